@@ -1,0 +1,164 @@
+Stockerau-AVG interface
+=======================
+
+This document gives what is seen at the ports and registers of Stockerau-AVG,
+for integration and verification. The function and the arithmetic are in the
+Stockerau-AVG specification.
+
+Ports
+-----
+
+=====================  =====  ====  ==========  =====================================================
+Port                   Width  Dir   Clock       Function
+=====================  =====  ====  ==========  =====================================================
+``clk``                1      in                core clock, 1.0 GHz
+``rst_n``              1      in    async       core reset, active low
+``in_valid``           1      in    core_clk    a beat is on ``in_data``
+``in_first``           1      in    core_clk    first beat of an A-scan (bins 0 and 1)
+``in_last_repeat``     1      in    core_clk    this A-scan closes its position; sampled with ``in_first``
+``in_data``            64     in    core_clk    bins ``2b`` in [31:0] and ``2b+1`` in [63:32]; each bin
+                                                I in the lower and Q in the upper 16 bits
+``out_valid``          1      out   core_clk    an averaged beat is on ``out_data``
+``out_data``           96     out   core_clk    bins ``2j`` in [47:0] and ``2j+1`` in [95:48]; each bin
+                                                coherent I [15:0], coherent Q [31:16], incoherent [47:32]
+``s_axi_aclk``         1      in                AXI4-Lite clock, ``clk`` divided by 2
+``s_axi_aresetn``      1      in    async       AXI4-Lite reset, active low
+``s_axi_aw*``          16     in/o  axi_clk     ``awvalid``, ``awready``, ``awaddr[13:0]``
+``s_axi_w*``           38     in/o  axi_clk     ``wvalid``, ``wready``, ``wdata[31:0]``, ``wstrb[3:0]``
+``s_axi_b*``           4      in/o  axi_clk     ``bvalid``, ``bready``, ``bresp[1:0]``
+``s_axi_ar*``          16     in/o  axi_clk     ``arvalid``, ``arready``, ``araddr[13:0]``
+``s_axi_r*``           36     in/o  axi_clk     ``rvalid``, ``rready``, ``rdata[31:0]``, ``rresp[1:0]``
+``scan_en``            1      in    both        scan shift enable; 0 in functional mode
+``scan_mode``          1      in    static      scan test mode; 0 in functional mode
+``scan_in``            10     in    both        scan chain inputs
+``scan_out``           10     out   both        scan chain outputs
+=====================  =====  ====  ==========  =====================================================
+
+Neither data interface has back-pressure. The input and output are
+valid-only: a beat is transferred in every cycle in which its valid is high.
+
+Input stream
+~~~~~~~~~~~~
+
+An A-scan is 1,024 beats on consecutive cycles, the first marked by
+``in_first``. Starts must be at least 1,040 cycles apart. ``in_first`` and
+``in_last_repeat`` are read only when ``in_valid`` is high, and
+``in_last_repeat`` only with ``in_first``. Beats are accepted only while
+CTRL.ENABLE is 1 at the first beat of their A-scan. The handling of framing
+errors is given in the specification.
+
+Output stream
+~~~~~~~~~~~~~
+
+At the last repeat of each position the block sends one burst of 1,024 beats
+on consecutive cycles. Its first beat is on the port exactly 1,086 cycles
+after the first beat of that repeat was on the input port. Between bursts
+``out_valid`` is low and ``out_data`` holds no defined value.
+
+Registers
+---------
+
+The AXI4-Lite slave decodes 14 address bits and ignores ``addr[1:0]``. Every
+register is 32 bits wide. ``wstrb`` selects the bytes written, in the
+registers and in the floor table alike.
+
+=========  ===========  ======  ===========  =================================================
+Address    Name         Access  Reset        Fields
+=========  ===========  ======  ===========  =================================================
+0x0000     ID           RO      0xA5C7_0002  [31:16] block code 0xA5C7, [11:8] stepping
+                                             (0 for A, 1 for B), [1:0] ``LANES``
+0x0004     CTRL         RW      0            [0] ENABLE, [1] PHASE_RESET
+0x0008     STATUS       RW1C    0            [0] FRAMING, [1] REPEAT_OVERFLOW,
+                                             [2] INCOH_SAT (stepping B; reads 0 in A),
+                                             [3] QUEUE_OVERFLOW
+0x000C     WINDOW       RW      0x07FF_0000  [10:0] FIRST, [26:16] LAST
+0x0010     SHIFTS       RW      0            [3:0] FLOOR_SHIFT, [11:8] POWER_SHIFT
+0x0014     LOG_NEXT     RO      0            [7:0] index of the next log entry to be written
+0x1000     FLOOR        RW      none         word ``i`` (0 to 1023): floor of bin ``2i`` in
+ - 0x1FFF                                    [15:0], of bin ``2i+1`` in [31:16]
+0x2000     LOG          RO      none         entry ``e`` (0 to 255): bits [31:0] at
+ - 0x27FF                                    0x2000 + 8e, bits [63:32] at 0x2004 + 8e
+=========  ===========  ======  ===========  =================================================
+
+Bits not listed read 0 and ignore writes. Other addresses read 0 and ignore
+writes, with an OKAY response.
+
+CTRL.PHASE_RESET: writing 1 makes the next accepted A-scan a phase reference.
+The bit reads 1 until that A-scan has started. Writing 0 has no effect.
+
+STATUS: each bit is set by its event and cleared by writing 1 to it. An event
+in the same cycle as the clearing write leaves the bit set.
+
+Log entry
+~~~~~~~~~
+
+One entry is written for every accepted A-scan, at index LOG_NEXT, which then
+increments modulo 256.
+
+========  ================  ===================================================
+Bits      Field             Meaning
+========  ================  ===================================================
+[15:0]    ``phase``         running phase after this A-scan, 2^16 units a turn
+[31:16]   ``step``          phase step of this A-scan
+[48:32]   ``magnitude``     CORDIC magnitude mantissa ``m``
+[53:49]   ``exponent``      normalization shift ``e``
+[54]      ``phase_ref``     context bit
+[55]      ``first_repeat``  context bit
+[56]      ``last_repeat``   context bit
+[60:57]   ``repeat_index``  context field
+[61]      ``framing``       context bit
+[63:62]   0
+========  ================  ===================================================
+
+AXI4-Lite behaviour
+~~~~~~~~~~~~~~~~~~~
+
+The slave serves one access at a time. A write needs both its address and its
+data, which may arrive in either order or together. When a read and a write
+are both ready to start in the same cycle, the write is served first. Each
+access completes with its response before the next one is accepted. A
+response is held unchanged until the master takes it.
+
+``bresp`` and ``rresp`` are OKAY (0) except in these cases, which give SLVERR
+(2) and read data 0:
+
+* the core is in reset when the access is accepted, or enters reset before it
+  has acknowledged the access (the ready signals are low while the core is in
+  reset, so this happens only for an access accepted just before).
+
+Outcome where requests meet
+---------------------------
+
+=================================================  ==============================================
+Case                                               Outcome
+=================================================  ==============================================
+Register write during a burst                      The running A-scan keeps its context. The new
+                                                   value applies from the next A-scan that starts
+                                                   after the write response.
+CTRL.ENABLE cleared during a burst                 The running A-scan completes and is averaged.
+                                                   Later first beats are ignored.
+Floor write to bins 0 to 7 in an input gap         Applies to an A-scan whose first beat comes at
+                                                   least 8 cycles after the write response.
+Floor write to other bins during a burst           Applies to the running A-scan if it lands before
+                                                   the stream reads that word, otherwise from the
+                                                   next. The order is free.
+Log read of the entry being written                Returns the old or the new entry. Reading an
+                                                   entry as two words is not atomic.
+Read and write at the same time                    The write is served first.
+Core reset alone                                   Ready signals fall before the core enters reset.
+                                                   An access not yet acknowledged completes with
+                                                   SLVERR. A floor write that the core had begun
+                                                   may still land. A response already presented
+                                                   is held until taken. Input beats are ignored
+                                                   and ``out_valid`` stays low until the reset
+                                                   ends. Configuration, repeat count, running
+                                                   phase and log index return to their reset
+                                                   values.
+AXI reset alone                                    The slave returns to idle and drops its
+                                                   request. An access in flight may or may not
+                                                   take effect in the core. The core keeps its
+                                                   configuration and keeps averaging.
+Both resets together                               Both of the above.
+First access after a reset ends                    Served normally.
+Framing error                                      See the specification, Framing errors.
+=================================================  ==============================================

@@ -1,0 +1,444 @@
+Stockerau-AVG specification
+===========================
+
+Stockerau-AVG averages repeated A-scans of a spectral-domain OCT system after
+removing the bulk-motion phase between them. The chip carries two copies, one
+for each spectrometer camera. Each copy receives A-scans of 2,048 complex
+depth bins from the transform partition, estimates the phase step between
+consecutive A-scans, accumulates a running phase, rotates every A-scan by
+minus that phase, and averages 1 to 16 repeats of each scan position into
+coherent and incoherent sums. The last repeat of a position streams out scaled
+by 1/N. The block runs at 1.0 GHz in ASAP7 and is implemented flat, with 14
+SRAM macros. A metal-only stepping B adds two changes on spare cells.
+
+The ports and registers are specified in the interface document (Stockerau-AVG
+interface). This document gives the function, the arithmetic, the schedule,
+the clocks and resets, the memories and the physical plan.
+
+Normal operation
+----------------
+
+An A-scan arrives as one burst of 1,024 beats on consecutive cycles, two bins
+per beat. Beat ``b`` carries bins ``2b`` and ``2b+1``. The first beat is marked
+by ``in_first``, and ``in_last_repeat`` is sampled with it. A new A-scan may
+start every 1,040 cycles or later.
+
+The A-scans of one scan position are its repeats, numbered ``r = 0, 1, ...``.
+A position closes at an A-scan that carries the last-repeat mark, or at its
+16th repeat (``r = 15``), which also sets the sticky bit REPEAT_OVERFLOW. The
+number of repeats of a closed position is ``N = r + 1`` of its last A-scan.
+The A-scan after a closed position is repeat 0 of the next position.
+
+For each A-scan the block performs these steps:
+
+1. Each bin's power is compared with the floor of that bin.
+2. Bins above their floor and inside the depth window are multiplied by the
+   conjugate of the same bin of the previous A-scan, and the products are
+   summed.
+3. The angle of the sum is the phase step. It is added to the running phase.
+4. The A-scan, kept in the replay buffer, is replayed and rotated by minus the
+   running phase.
+5. The rotated bins are added to the coherent sums and their power to the
+   incoherent sums. At the last repeat of a position the sums are scaled by
+   1/N and leave on the output port.
+
+The first averaged beat of a position leaves exactly ``D = 1086`` cycles after
+the first beat of its last repeat was on the input port, and every following
+beat one cycle later. This offset is the same for every bin, every position
+and every ``N``.
+
+Data formats
+------------
+
+All bins are two's complement. An input bin has a 16-bit I and a 16-bit Q
+component, I in the lower half. An output bin has a 16-bit coherent I, a
+16-bit coherent Q (both signed) and a 16-bit incoherent power (unsigned). The
+bit positions are given in the interface document.
+
+In this document ``>>>`` is an arithmetic shift right (rounding towards minus
+infinity), ``>>`` a logical shift right of an unsigned value, and every
+intermediate value is exact unless a width is stated.
+
+Arithmetic
+----------
+
+Noise mask
+~~~~~~~~~~
+
+For bin ``k`` with components ``I`` and ``Q`` the power is
+``P = I*I + Q*Q``, an unsigned 32-bit value (at most 2^31). The floor table
+holds a 16-bit unsigned floor ``F(k)`` for every bin. The bin is *unmasked*
+when ``P >= F(k) << floor_shift``, with ``floor_shift`` from the A-scan's
+context (0 to 15). A floor of 0 leaves its bin unmasked.
+
+Correlation sum
+~~~~~~~~~~~~~~~
+
+Let ``x(k)`` be bin ``k`` of the current A-scan and ``y(k)`` bin ``k`` of the
+previous accepted A-scan, as stored in the replay buffer. Bin ``k``
+contributes when it is unmasked in the current A-scan and
+``window_first <= k <= window_last``. With ``LANES = 1`` only even bins
+contribute. The contribution is
+
+* ``re(k) = xI*yI + xQ*yQ``
+* ``im(k) = xQ*yI - xI*yQ``
+
+and the correlation sum is ``X = sum re(k)``, ``Y = sum im(k)``, each held in
+44 bits, which no input can overflow. A window with ``window_first >
+window_last`` contributes nothing.
+
+Normalization
+~~~~~~~~~~~~~
+
+When ``X = Y = 0`` the phase step is 0 and the magnitude fields are 0, and the
+next two steps are skipped. Otherwise the shift ``e`` is the smallest value in
+0 to 28 for which both ``X >>> e`` and ``Y >>> e`` lie in [-32768, 32767], and
+``x0 = X >>> e``, ``y0 = Y >>> e``.
+
+Arctangent
+~~~~~~~~~~
+
+Angles are counted in turns. Inside the CORDIC an angle has 18 fraction bits
+(2^18 units per turn). The table entries are
+``A(i) = round(atan(2^-i) / (2*pi) * 2^18)`` for ``i = 0 .. 15``:
+
+=====  ======  ======  ======  ======  ======  ======  ======
+ i      0       1       2       3       4       5       6
+ A     32768   19344   10221   5188    2604    1303    652
+=====  ======  ======  ======  ======  ======  ======  ======
+
+=====  ====  ====  ====  ====  ====  ====  ====  ====  ====
+ i      7     8     9     10    11    12    13    14    15
+ A     326   163   81    41    20    10    5     3     1
+=====  ====  ====  ====  ====  ====  ====  ====  ====  ====
+
+The vectoring CORDIC starts with
+
+* ``x = 4 * |x0|`` and ``y = 4 * y0``, ``z = 0``, when ``x0 >= 0``
+* ``x = -4 * x0``, ``y = -4 * y0``, ``z = 2^17``, when ``x0 < 0``
+
+and runs 16 iterations, ``i = 0 .. 15``, each from the previous values:
+
+* if ``y >= 0``: ``x += y >>> i``, ``y -= x >>> i``, ``z += A(i)``
+* else: ``x -= y >>> i``, ``y += x >>> i``, ``z -= A(i)``
+
+``x`` and ``y`` fit in 20 bits. The phase step is
+``step = ((z mod 2^18) + 2) >> 2``, taken modulo 2^16, so that 2^16 units are
+one turn. The magnitude mantissa is ``m = x >>> 2`` of the last iteration, 17
+bits, about 1.647 times the length of ``(x0, y0)``. The correlation magnitude
+is therefore close to ``m * 2^e / 1.6468``.
+
+Running phase
+~~~~~~~~~~~~~
+
+The running phase ``phi`` is a 16-bit register in turn units. For each A-scan,
+in arrival order:
+
+* if ``phase_clear``: ``phi = 0``
+* else: ``phi = (phi + step) mod 2^16``
+
+In the base stepping ``phase_clear`` is the context bit ``phase_ref``. It is
+set for the first accepted A-scan after a core reset, after CTRL.ENABLE was 0,
+and after a write of 1 to CTRL.PHASE_RESET. Such an A-scan also takes
+``step = 0``, ``m = 0`` and ``e = 0``, whatever its sum, because the replay
+buffer holds no valid previous A-scan for it. The clear takes priority over
+the add.
+
+Cosine and sine
+~~~~~~~~~~~~~~~
+
+From the new ``phi``:
+
+* ``a = (phi + 8192) mod 2^16``, ``q = a >> 14``,
+  ``t = (a mod 16384) - 8192``, so ``t`` lies in [-8192, 8191]
+* ``x = 39797``, ``y = 0``, ``z = 4 * t``
+* 16 iterations, ``i = 0 .. 15``:
+
+  * if ``z >= 0``: ``x -= y >>> i``, ``y += x >>> i``, ``z -= A(i)``
+  * else: ``x += y >>> i``, ``y -= x >>> i``, ``z += A(i)``
+
+* by ``q``: 0 gives ``(c, s) = (x, y)``, 1 gives ``(-y, x)``, 2 gives
+  ``(-x, -y)``, 3 gives ``(y, -x)``.
+
+39797 is ``2^16`` divided by the CORDIC gain of 16 iterations, rounded. ``c``
+and ``s`` lie within +-65541 and are held in 18 bits. Against the true
+``65536*cos(2*pi*phi/2^16)`` the error is at most 12 units.
+
+Rotation
+~~~~~~~~
+
+Each replayed bin ``(I, Q)`` of the A-scan is multiplied by ``c - j*s``:
+
+* ``Ir = (I*c + Q*s + 32768) >>> 16``
+* ``Qr = (Q*c - I*s + 32768) >>> 16``
+
+``Ir`` and ``Qr`` are 17-bit signed values. The rotator also forms the power
+``P = I*I + Q*Q`` of the unrotated bin.
+
+Averaging
+~~~~~~~~~
+
+The averager keeps, for every bin, a coherent sum ``CI``, ``CQ`` (21-bit
+signed each) and an incoherent sum ``S`` (22-bit unsigned). At repeat ``r``,
+with the previous sums taken as 0 when ``r = 0``:
+
+* ``CI = CI + Ir`` and ``CQ = CQ + Qr``, which cannot overflow in 16 repeats
+* ``T = P >> power_shift``, with ``power_shift`` from the A-scan's context
+* ``S = min(S + T, 2^22 - 1)``; the sum *saturates* when ``S + T >= 2^22``
+
+Every repeat writes its new sums. At the last repeat of a position, with
+``R(N) = round(65536 / N)``:
+
+=====  =====  =====  =====  =====  =====  =====  =====  =====
+ N      1      2      3      4      5      6      7      8
+ R     65536  32768  21845  16384  13107  10923  9362   8192
+=====  =====  =====  =====  =====  =====  =====  =====  =====
+
+=====  =====  =====  =====  =====  =====  =====  =====  =====
+ N      9      10     11     12     13     14     15     16
+ R     7282   6554   5958   5461   5041   4681   4369   4096
+=====  =====  =====  =====  =====  =====  =====  =====  =====
+
+* coherent output ``sat16((CI * R(N) + 32768) >>> 16)``, and the same for Q,
+  where ``sat16`` clamps to [-32768, 32767]
+* incoherent output ``min((S * R(N) + 32768) >> 16, 65535)``
+
+The sums are those just formed, including the last repeat's own bins.
+
+Per-A-scan context
+------------------
+
+At the 1,040-cycle spacing the stages work on different A-scans at once, so
+every A-scan carries its own context. The input stage forms it at the first
+beat. The turnaround takes its copy when the correlation sum is due, carries
+it along its pipeline and hands it to the rotator and averager at the replay
+start. No stage reads another stage's copy.
+
+==================  =====  ====================================================
+Field               Bits   Meaning
+==================  =====  ====================================================
+``phase_ref``       1      phase reference A-scan (see Running phase)
+``first_repeat``    1      ``r = 0``
+``last_repeat``     1      the position closes at this A-scan
+``repeat_index``    4      ``r``
+``set``             1      replay set written by this A-scan
+``framing``         1      the A-scan started less than 1,040 cycles after the
+                           previous one
+``window_first``    11     first bin of the depth window (WINDOW)
+``window_last``     11     last bin of the depth window (WINDOW)
+``floor_shift``     4      SHIFTS.FLOOR_SHIFT
+``power_shift``     4      SHIFTS.POWER_SHIFT
+==================  =====  ====================================================
+
+The configuration fields are sampled at the first beat, so a register write
+takes effect from the next A-scan that starts after it.
+
+Schedule and latency
+--------------------
+
+Cycle 0 is the cycle in which the first beat of an A-scan is on the input
+port. All other times are counted from it.
+
+========================================================  =======  ==========
+Step                                                      Cycles   In cycle
+========================================================  =======  ==========
+Input register (beat ``b`` in cycle ``b + 1``)            1        1
+Last beat in the input register                           1,023    1,024
+Power, floor compare, product, lane sum, correlation sum  6        1,030
+Turnaround: normalize, arctangent, phase add, cos and     44       1,074
+sine, to the rotator
+Replay beat 0 at the rotator                                       1,074
+Rotation                                                  4        1,078
+Read-add-write, 1/N, rounding, output register            8        1,086
+========================================================  =======  ==========
+
+The turnaround therefore uses 48 cycles from the last bin entering the phase
+sum (cycle 1,030) to the first rotated bin (cycle 1,078). The replay of every
+A-scan starts in cycle 1,074 whatever its window and its content, so the
+output offset ``D = 1086`` is fixed. It leaves 14 cycles of the 1,100 allowed.
+
+Replays last 1,024 cycles and start at least 1,040 cycles apart in normal
+operation, so they never overlap and no stage stalls.
+
+Framing errors
+--------------
+
+A burst with a gap, a first-beat mark inside a burst, or a start less than
+1,040 cycles after the previous start is a framing error and sets the sticky
+bit FRAMING. Beats that arrive while no A-scan is open (before the first
+``in_first``, or after the 1,024th beat) are ignored and also set FRAMING.
+While CTRL.ENABLE is 0 every input beat is ignored without an error.
+
+Every accepted ``in_first`` starts a new A-scan and every last-repeat mark
+closes its position, so each position still gives one output burst at the
+offset ``D`` and later positions stay in step. Beat indices count accepted
+beats from the first beat. A gap delays the following beats, and their
+products join the correlation sum only if they reach it by cycle 1,030. The
+sums of a position with a framing error are undefined.
+
+The context of each started A-scan waits in a queue of four entries until
+cycle 1,030, when the turnaround takes it. Four starts within any 1,030 cycles
+are handled as described. A start that finds the queue full is merged into
+the newest queued A-scan: it does not start an A-scan, its beats continue that
+A-scan's beat count, its last-repeat mark is ORed into that A-scan's context,
+and the sticky bit QUEUE_OVERFLOW is set.
+
+A replay runs for 1,024 beats or until the next replay starts, whichever
+comes first, so a replay that the next one would overlap is cut short. Its
+output burst is then shorter.
+
+Memories
+--------
+
+All macros are the kit's single-port ``fakeram_256x128`` and
+``fakeram_256x64``, each behind a wrapper (``sram_256x128``, ``sram_256x64``).
+The kit provides a typical timing view only. Figures that rest on it are
+estimates, and the macro instances carry a 10% derate in the constraints.
+
+===================================  =====  ===========================================
+Instances                            Count  Contents
+===================================  =====  ===========================================
+``u_floor``                          1      2,048 floors of 16 bits, 8 bins a word
+``u_log``                            1      256 log entries of 64 bits
+``u_replay_s0_m0`` .. ``s1_m1``      4      set ``s``: word ``w`` (bins ``4w`` to
+                                            ``4w+3``) in macro ``w mod 2`` at address
+                                            ``w / 2``
+``u_acc_ping_0..3``,                 8      bank of 1,024 words of 2 bins, 64 bits a
+``u_acc_pong_0..3``                         bin (CI 21, CQ 21, S 22). Word ``w`` in
+                                            macro ``w mod 4`` at address ``w / 4``
+===================================  =====  ===========================================
+
+Accumulator bin layout, bin ``2w`` in bits [63:0] and bin ``2w+1`` in bits
+[127:64]: ``CI`` in [20:0], ``CQ`` in [41:21], ``S`` in [63:42].
+
+Replay sets alternate: the n-th accepted A-scan since reset writes set
+``n mod 2``. The correlation of an A-scan reads the other set. Repeat ``r``
+writes the accumulator bank ``r mod 2`` (ping for even ``r``) and reads the
+other bank.
+
+Each replay macro serves three streams in a fixed wheel of four cycles: the
+write of the arriving A-scan, the correlation read for the arriving A-scan,
+and the replay read. At most two of them use one set at a time. The floor
+table is read by the stream one cycle in four and is free for register
+accesses in the others. While the input is idle, floor word 0 and the first
+words of the previous A-scan are read again in every free slot, because a
+burst gives no warning and a floor write made in a gap must apply to the next
+A-scan. The log takes one write per A-scan and serves register reads in
+between.
+
+Clocks and resets
+-----------------
+
+``clk`` (SDC clock ``core_clk``) runs at 1.0 GHz. ``s_axi_aclk`` (``axi_clk``,
+500 MHz) is made outside the block by dividing ``clk`` by two, so its rising
+edges coincide with every other rising edge of ``clk``. The two clocks are
+timed together and transfers between them need no synchronizer. The AXI4-Lite
+slave runs on ``axi_clk``. The register file, the floor table and the log are
+in the core domain. A register access crosses as a four-phase handshake: the
+request is held until the acknowledge is seen, and the acknowledge is held
+until the request falls.
+
+Each domain has its own reset input. ``rst_n`` passes a two-stage synchronizer
+on ``clk`` and ``s_axi_aresetn`` one on ``s_axi_aclk``, so both are asserted
+and released on a clock edge. Both clocks must run during reset. ``scan_mode``
+bypasses both synchronizers. Control registers are reset synchronously and
+datapath registers are not reset. Clock gates are opened by the reset and by
+every clear term.
+
+A core reset is seen by the AXI4-Lite side first: the synchronized request
+is registered on ``clk``, and the core logic enters reset four cycles later,
+after the AXI ready signals have fallen. A core reset alone empties the
+pipeline and the context queue, clears the repeat count, the running phase,
+the log index and the configuration, keeps ``out_valid`` low and ignores
+input beats. An AXI reset alone returns the slave to idle and drops its
+request. The core keeps averaging with its configuration, and an acknowledge
+that arrives for a dropped request is discarded.
+
+=================  ==========================  ================================
+Reset              Minimum length              Reason
+=================  ==========================  ================================
+``rst_n``          8 cycles of ``clk``         2 synchronizer stages, 4 cycles
+                                               for the AXI side to stop
+                                               accepting, 1 cycle of internal
+                                               reset, 1 cycle of margin
+``s_axi_aresetn``  4 cycles of ``s_axi_aclk``  2 synchronizer stages, 1 cycle
+                                               of reset, 1 cycle of margin
+=================  ==========================  ================================
+
+Stepping B provisions
+---------------------
+
+Stepping B changes two things by metal only, each with at most 30 spare gates:
+
+1. The running phase is cleared at each position's first repeat, so that each
+   average is referenced to its own first A-scan. ``phase_clear`` becomes
+   ``phase_ref OR first_repeat``. The turnaround's context holds
+   ``first_repeat`` in the phase-add cycle and writes it into each log entry,
+   so the net exists in the base.
+2. STATUS.INCOH_SAT, a sticky flag set when an incoherent sum saturates on a
+   write, readable and cleared by writing 1. In the base the bit reads 0. The
+   averager's saturation select and write valid exist as nets in the base.
+
+The ID register's stepping field is driven from tie cells, so that the metal
+change can re-tie it.
+
+Units
+-----
+
+Each unit is one module. The signals between them follow the A-scan schedule
+above: every handoff happens in a fixed cycle, counted from cycle 0 of the
+A-scan, and nothing between the units stalls. ``rst`` is the synchronized core
+reset, active high. ``test_enable`` is ``scan_en``, for the clock gates.
+
+===================  ===================================================================
+Module               Function
+===================  ===================================================================
+``avg_input``        Registers the port, checks framing, counts beats and repeats,
+                     forms the context at the first beat, holds the context queue and
+                     signals ``due_valid`` in cycle 1,030 of each queued A-scan
+``noise_mask``       Owns ``u_floor``. Power and floor compare of both bins of a beat;
+                     serves floor-table accesses of the register file
+``replay_buffer``    Owns the four replay macros. Writes the arriving A-scan, reads the
+                     previous A-scan for the correlation, and replays an A-scan
+``phase_estimator``  Correlation products, window and mask, lane sum and the queue of
+                     finished sums
+``phase_turnaround`` Owns ``u_log``. Normalization, arctangent, running phase, cosine
+                     and sine, the log write and the replay start
+``rotator``          Rotation of the replayed bins and their power
+``averager``         Owns the eight accumulator macros. Read-add-write, 1/N and the
+                     output register
+``axi_regs``         AXI4-Lite slave on ``axi_clk``, register file on ``clk``, and the
+                     windows onto the floor table and the log
+``reset_control``    Both reset synchronizers and the delayed internal core reset
+===================  ===================================================================
+
+=========================================  =====================  ===============================================
+Signal                                     From, to               Cycle (for beat ``b``, replay beat ``j``)
+=========================================  =====================  ===============================================
+``beat_valid``, ``beat_first``,            input to mask,         ``b + 1``
+``beat_index``, ``beat_data``              replay, estimator
+``start_ctx``                              input to mask,         1, with ``beat_first``
+                                           replay, estimator
+``prev_valid``, ``prev_data``              replay to estimator    ``b + 3``: the previous A-scan's beat ``b``
+``mask_valid``, ``mask_bits[1:0]``         mask to estimator      ``b + 5``: bit ``l`` is 1 when bin ``2b+l`` is
+                                                                  unmasked
+``due_valid``, ``due_ctx``                 input to turnaround    1,030
+``sum_re``, ``sum_im``                     estimator to           1,030, the sum of the A-scan that is due
+                                           turnaround
+``replay_start``, ``replay_set``           turnaround to replay   1,062
+``replay_valid``, ``replay_first``,        replay to rotator      ``1074 + j``; ``replay_last`` with ``j = 1023``
+``replay_last``, ``replay_data``
+``rot_load``, ``rot_cos``, ``rot_sin``,    turnaround to rotator  1,074
+``rot_ctx``                                and averager
+``rot_valid``, ``rot_first``,              rotator to averager    ``1078 + j``
+``rot_last``, ``rot_i``, ``rot_q``,
+``rot_power``
+``out_valid``, ``out_data``                averager to port       ``1086 + j``
+=========================================  =====================  ===============================================
+
+``fl_req`` and ``lg_req`` are one-cycle requests of the register file, each
+answered by a one-cycle ``fl_ack`` or ``lg_ack`` with the read data, with one
+request outstanding at a time. ``fl_addr`` selects a 32-bit floor word (two
+bins) and ``lg_addr`` a 32-bit half of a log entry (entry ``lg_addr >> 1``,
+upper half when ``lg_addr[0]`` is 1). A floor write is a read-modify-write of
+the 128-bit macro word, so it takes two slots.
