@@ -1,0 +1,136 @@
+Design review
+=============
+
+The plan of Stockerau-AVG was reviewed before design work against the
+requirements, by working concrete cases through it. Each row gives a failing
+case that was shown, its severity, the change made to the plan, and the test
+or run that covers it. Bench runs are named by their ``+test`` argument.
+Later findings on the plan are added as further rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - At the 1,040-cycle spacing the turnaround and averager read the
+       context of the next A-scan. With N = 2 (a1, a2) followed by b1, the
+       phase of a2 is cleared and b1 is not, and N and the shifts at replay
+       belong to the wrong A-scan. A spacing of 1,043 or more hides it.
+     - high
+     - Every A-scan carries its own context: formed at the first beat, queued
+       until cycle 1,030, carried through the turnaround pipeline and taken
+       by the rotator and averager at the replay start.
+     - ``test=spacing`` (1,040 to 1,043 across position changes and an
+       enable write), ``test=workload``, stepping B run
+   * - R2
+     - Floor word 0 is fetched when a burst ends; a floor write to bins 0 to
+       7 during a long gap leaves the next A-scan with the old floors.
+     - medium
+     - While the input is idle, floor word 0 is read again in every free
+       stream slot. The interface document states when a floor write
+       applies.
+     - ``test=axi`` (floor word 0 rewritten in a gap, then a burst checked
+       against the model)
+   * - R3
+     - An asynchronous core reset reached flops of both domains; the flops
+       that raise a request and those that answer SLVERR could resolve
+       differently, and BVALID never rose.
+     - medium
+     - Both resets pass a two-stage synchronizer on their own clock. The AXI
+       side sees the core reset only through a ``clk`` register.
+     - ``test=core_reset`` (core reset in each cycle of a write and of a
+       read)
+   * - R4
+     - A floor write is a read-modify-write; a core reset after the write
+       enable is registered still writes the macro, and a presented
+       response must not change.
+     - medium
+     - The response follows the acknowledge captured on ``axi_clk``, a
+       presented response is held, and the interface document states that a
+       floor write in flight may land.
+     - ``test=core_reset`` (core reset in each cycle of a floor write, with
+       BREADY held low)
+   * - R5
+     - With N = 4 and the last repeat 10 cycles early, keeping the schedule
+       dropped that A-scan and its mark, so the next position's repeats were
+       added to this one.
+     - medium
+     - Every accepted first beat starts an A-scan and every last-repeat mark
+       closes its position, so each position gives one burst at the fixed
+       offset.
+     - ``test=framing``
+   * - R6
+     - A core reset while the turnaround's clock gate was closed left the
+       running phase unchanged, and the first log entry showed the old
+       phase.
+     - medium
+     - The synchronized reset and every clear term open the clock gates.
+     - ``test=core_reset`` (reset at several points of the schedule, log and
+       phase checked), four-state simulation after reset
+   * - R7
+     - Power ties at a uniform 60 um pitch missed six of seven channels and
+       ten of fourteen macros, whose only supply pins are M4 stripes.
+     - medium
+     - Ties placed by query: one in every channel, M5 straps over every
+       macro joined to its M4 pins and stacked to M8, the IR pitch used only
+       in the band.
+     - flow supply check in CI, sign-off ``grid`` and ``macros``
+   * - R8
+     - VDD and VSS alternating on one 50 um bump grid gave about 3.9% drop on
+       average and 7% over the macro row, before rails and vias.
+     - medium
+     - Each rail is fed on its own 50 um grid. The 2% is split into mesh and
+       bumps, via stacks, and rails, and the M8 and M9 straps under the pads
+       are widened for the first share.
+     - sign-off ``ir`` with the bump feed points, and the project's IR share
+       breakdown
+   * - R9
+     - The size budget had no SRAM input hold buffers, about 3,700 to 5,600
+       cells at FF with the SRAMs clocked at the register leaves.
+     - medium
+     - The SRAM clock pins are tapped about 50 ps ahead of the leaves, a
+       hold-buffer line is in the size table, and ``LANES`` is chosen with
+       it.
+     - hold slack at FF and buffer count after clock-tree synthesis
+   * - R10
+     - The reason given for double-buffering cosine and sine was wrong; at
+       1,040 spacing the turnaround of A-scan n+1 ends after the last
+       rotated bin of A-scan n.
+     - low
+     - The rotator takes each new pair at the replay start.
+     - the R1 runs
+   * - S1
+     - ``s_axi_aclk`` can arrive at the block 60 ps after ``clk``; data
+       launched on the shared edge then reaches ``axi_clk`` registers before
+       their clock at the fast corner, and a read returns mixed data.
+       Balancing the trees inside the block does not help.
+     - medium
+     - The integration notes limit the arrival skew between the two clock
+       ports, and sign-off adds that skew as setup and hold uncertainty on
+       every path between the clocks.
+     - sign-off ``timing`` with the inter-clock uncertainty
+   * - S2
+     - An early first-beat mark overwrote the previous A-scan's context
+       before the turnaround copied it, so a position lost its burst or gave
+       two. Starts at 0, 500 and 1,000 left three replays pending with one
+       context per stage.
+     - medium
+     - Contexts wait in a queue of four until cycle 1,030 and the
+       turnaround is fully pipelined. A start that finds the queue full is
+       merged into the newest A-scan and sets QUEUE_OVERFLOW.
+     - ``test=framing`` (starts at 0, 500 and 1,000 with mixed marks, and a
+       queue overflow)
+   * - S3
+     - With the core reset active at 1 ns, an ARREADY register on
+       ``axi_clk`` falls only after the edge at 2 ns, so a read is accepted
+       into a core already in reset.
+     - medium
+     - The reset request reaches the AXI side first, and the core logic
+       enters reset four cycles later, after the ready signals are low. The
+       minimum reset length includes this delay.
+     - ``test=core_reset`` (core reset asserted in each cycle of an access)
