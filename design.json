@@ -21,6 +21,7 @@
     "rtl/rotator.sv",
     "rtl/averager.sv",
     "rtl/axi_lite_slave.sv",
+    "rtl/stepping_tie.sv",
     "rtl/register_file.sv",
     "rtl/axi_regs.sv",
     "rtl/stockerau_avg.sv"

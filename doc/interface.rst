@@ -84,7 +84,12 @@ Bits not listed read 0 and ignore writes. Other addresses read 0 and ignore
 writes, with an OKAY response.
 
 CTRL.PHASE_RESET: writing 1 makes the next accepted A-scan a phase reference.
-The bit reads 1 until that A-scan has started. Writing 0 has no effect.
+The bit reads 1 until that A-scan has started. Writing 0 has no effect. A
+write of 1 in the cycle in which an A-scan takes the request leaves the bit
+set.
+
+STATUS.REPEAT_OVERFLOW is set when the 16th repeat of a position carries no
+last-repeat mark. The 16th repeat still closes the position.
 
 STATUS: each bit is set by its event and cleared by writing 1 to it. An event
 in the same cycle as the clearing write leaves the bit set.
@@ -113,18 +118,29 @@ Bits      Field             Meaning
 AXI4-Lite behaviour
 ~~~~~~~~~~~~~~~~~~~
 
-The slave serves one access at a time. A write needs both its address and its
-data, which may arrive in either order or together. When a read and a write
-are both ready to start in the same cycle, the write is served first. Each
+The slave serves one access at a time. AWREADY and WREADY are high while the
+slave is idle. ARREADY rises in the cycle after ARVALID is seen, so a read
+takes one cycle more than a write. A write needs both its address and its
+data, which may arrive in either order or together. A write counts as begun as soon as either of
+its channels is offered, and a begun write is served before a read, also
+when the read was offered first while the slave was busy. An access is
+accepted when its last channel is taken. Each
 access completes with its response before the next one is accepted. A
 response is held unchanged until the master takes it.
 
 ``bresp`` and ``rresp`` are OKAY (0) except in these cases, which give SLVERR
 (2) and read data 0:
 
-* the core is in reset when the access is accepted, or enters reset before it
-  has acknowledged the access (the ready signals are low while the core is in
-  reset, so this happens only for an access accepted just before).
+* the access is accepted on the ``axi_clk`` edge where the core reset is first
+  seen, or the core reset is seen before the core has acknowledged it. The
+  ready signals are low while the core is in reset, so this happens only for
+  an access accepted just before. An acknowledge seen on the same edge as the
+  reset gives OKAY.
+
+If one channel of a write was taken before a core reset, the other waits for
+the reset to end, and the write then completes with OKAY. Writes to the LOG
+window are ignored with OKAY. ``bresp``, ``rresp`` and ``rdata`` hold no
+defined value while ``bvalid`` or ``rvalid`` is low.
 
 Outcome where requests meet
 ---------------------------
@@ -138,7 +154,7 @@ Register write during a burst                      The running A-scan keeps its 
 CTRL.ENABLE cleared during a burst                 The running A-scan completes and is averaged.
                                                    Later first beats are ignored.
 Floor write to bins 0 to 7 in an input gap         Applies to an A-scan whose first beat comes at
-                                                   least 8 cycles after the write response.
+                                                   least 2 cycles after the write response.
 Floor write to other bins during a burst           Applies to the running A-scan if it lands before
                                                    the stream reads that word, otherwise from the
                                                    next. The order is free.

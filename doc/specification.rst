@@ -239,21 +239,30 @@ Schedule and latency
 Cycle 0 is the cycle in which the first beat of an A-scan is on the input
 port. All other times are counted from it.
 
-========================================================  =======  ==========
-Step                                                      Cycles   In cycle
-========================================================  =======  ==========
-Input register (beat ``b`` in cycle ``b + 1``)            1        1
-Last beat in the input register                           1,023    1,024
-Power, floor compare, product, lane sum, correlation sum  6        1,030
-Turnaround: normalize, arctangent, phase add, cos and     44       1,074
-sine, to the rotator
-Replay beat 0 at the rotator                                       1,074
-Rotation                                                  4        1,078
-Read-add-write, 1/N, rounding, output register            8        1,086
-========================================================  =======  ==========
+=========================================================  =======  ==========
+Step                                                       Cycles   In cycle
+=========================================================  =======  ==========
+Input register (beat ``b`` in cycle ``b + 1``)             1        1
+Last beat in the input register                            1,023    1,024
+Power, floor compare, product, lane sum, correlation sum   6        1,030
+Normalization, two stages, and the half-plane fold         3        1,033
+Arctangent, one iteration a cycle                          16       1,049
+Step rounding and phase add                                1        1,050
+Log write in cycle 1,051, then a wait                      6        1,056
+Cosine and sine, one iteration a cycle, and quadrant map   17       1,073
+Replay start at the replay buffer                                   1,062
+Cosine, sine and context to the rotator, replay beat 0     1        1,074
+Rotation                                                   4        1,078
+Read-add-write, 1/N, rounding, output register             8        1,086
+=========================================================  =======  ==========
 
 The turnaround therefore uses 48 cycles from the last bin entering the phase
-sum (cycle 1,030) to the first rotated bin (cycle 1,078). The replay of every
+sum (cycle 1,030) to the first rotated bin (cycle 1,078). Two CORDIC
+iterations do not fit one cycle at the slow corner (about 1.1 ns against
+0.64 ns for one), so each CORDIC runs one iteration a cycle, and the phase
+waits five cycles (1,052 to 1,056) before the cosine and sine start. The
+turnaround is fully pipelined and accepts a new A-scan in any cycle, because
+framing errors can bring A-scans closer together than its length. The replay of every
 A-scan starts in cycle 1,074 whatever its window and its content, so the
 output offset ``D = 1086`` is fixed. It leaves 14 cycles of the 1,100 allowed.
 
@@ -284,8 +293,28 @@ A-scan's beat count, its last-repeat mark is ORed into that A-scan's context,
 and the sticky bit QUEUE_OVERFLOW is set.
 
 A replay runs for 1,024 beats or until the next replay starts, whichever
-comes first, so a replay that the next one would overlap is cut short. Its
-output burst is then shorter.
+comes first, so a replay that the next one would overlap is cut short. A
+burst cut short in this way has ``s - 9`` beats, where ``s`` is the spacing of
+the two starts in cycles.
+
+Further rules of the input stage:
+
+* CTRL.ENABLE is read with the first beat at the port (cycle 0), the window,
+  the shifts and CTRL.PHASE_RESET in cycle 1.
+* A burst whose first beat came while ENABLE was 0 is ignored up to its next
+  idle cycle, without FRAMING, even if ENABLE is set during it.
+* A first beat while ENABLE is 0 ends the open A-scan without an error.
+* A gap sets FRAMING once and the A-scan stays open across it. A burst cut
+  short stays open until the next first beat, which then also counts as a
+  first beat inside a burst.
+* The first beat of a merged start counts as an ordinary beat of the newest
+  A-scan, and restarts the count of the 1,040-cycle spacing.
+* A product of the beat in the input register in cycle ``t`` joins the sum
+  of its A-scan when ``t + 5`` is before the A-scan's due cycle.
+* The correlation reads of the previous A-scan and the floor reads need 5
+  idle cycles before a first beat to have their first words ready. With
+  less, which is already a framing error, bins of beats 0 to 3 are compared
+  and correlated with undefined values.
 
 Memories
 --------
@@ -316,15 +345,19 @@ Replay sets alternate: the n-th accepted A-scan since reset writes set
 writes the accumulator bank ``r mod 2`` (ping for even ``r``) and reads the
 other bank.
 
-Each replay macro serves three streams in a fixed wheel of four cycles: the
-write of the arriving A-scan, the correlation read for the arriving A-scan,
-and the replay read. At most two of them use one set at a time. The floor
-table is read by the stream one cycle in four and is free for register
-accesses in the others. While the input is idle, floor word 0 and the first
-words of the previous A-scan are read again in every free slot, because a
-burst gives no warning and a floor write made in a gap must apply to the next
-A-scan. The log takes one write per A-scan and serves register reads in
-between.
+Each replay macro serves three streams in a fixed wheel of four cycles, each
+stream in a slot of its own: the write of the arriving A-scan (slot 0), the
+correlation read for the arriving A-scan (slot 1) and the replay read (slot
+2). Slot 3 is unused. Streams start at any phase of the wheel, so each has a
+one-word buffer for every macro. Because every stream owns its slot, no two
+can collide, whatever the sets or framing errors. The floor table is read by
+the stream one cycle in four and is free for register accesses in the others.
+While the input is idle, the correlation stream and the floor stream read
+their first words again in every slot of their own, because a burst gives no
+warning and a floor write made in a gap must apply to the next A-scan. A
+floor write applies to an A-scan whose first beat is on the port 2 or more
+cycles after the floor access is acknowledged in the core. The log takes one
+write per A-scan in cycle 1,051 and serves register reads in between.
 
 Clocks and resets
 -----------------
@@ -357,13 +390,20 @@ that arrives for a dropped request is discarded.
 =================  ==========================  ================================
 Reset              Minimum length              Reason
 =================  ==========================  ================================
-``rst_n``          8 cycles of ``clk``         2 synchronizer stages, 4 cycles
-                                               for the AXI side to stop
-                                               accepting, 1 cycle of internal
-                                               reset, 1 cycle of margin
-``s_axi_aresetn``  4 cycles of ``s_axi_aclk``  2 synchronizer stages, 1 cycle
-                                               of reset, 1 cycle of margin
+``rst_n``          8 cycles of ``clk``         4 cycles of delay before the
+                                               core enters reset, 1 cycle of
+                                               core reset, 1 cycle for the
+                                               asynchronous edge, 2 cycles of
+                                               margin
+``s_axi_aresetn``  4 cycles of ``s_axi_aclk``  2 synchronizer stages, 1 edge
+                                               to clear the ready registers,
+                                               1 cycle of margin
 =================  ==========================  ================================
+
+The synchronizer stages delay the assertion and the release alike, so they do
+not add to the minimum length. The core leaves reset on the third ``clk`` edge
+after ``rst_n`` rises and accepts input beats from the fourth. A core reset
+also clears STATUS.
 
 Stepping B provisions
 ---------------------

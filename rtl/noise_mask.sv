@@ -168,12 +168,15 @@ module noise_mask
   // merge the written bytes into the word read back
   logic [127:0] merge_word;
 
-  always_comb begin
-    merge_word = rdata;
-    for (int k = 0; k < 4; k++)
-      if (request_strobe[k])
-        merge_word[{request_address[1:0], 5'd0} + 7'(8 * k) +: 8] = request_data[8*k +: 8];
-  end
+  // Constant part-selects only: Yosys dropped all but the lowest byte of the
+  // variable-offset form of this merge.
+  always_comb
+    for (int w = 0; w < 4; w++)
+      for (int k = 0; k < 4; k++)
+        if (request_address[1:0] == 2'(w) && request_strobe[k])
+          merge_word[32*w + 8*k +: 8] = request_data[8*k +: 8];
+        else
+          merge_word[32*w + 8*k +: 8] = rdata[32*w + 8*k +: 8];
 
   always_ff @(posedge clk)
     if (register_flight[1])

@@ -40,8 +40,11 @@ module register_file
   input  logic [7:0]  log_next
 );
 
-  // stepping A; stepping B re-ties this field in metal
-  localparam logic [3:0] STEPPING = 4'h0;
+  logic [3:0] stepping;
+
+  stepping_tie u_stepping (
+    .stepping (stepping)
+  );
 
   logic busy;
   logic dropped;
@@ -107,7 +110,7 @@ module register_file
     case (request_addr)
       ADDR_ID[13:2]: begin
         read_value[31:16] = ID_CODE;
-        read_value[11:8] = STEPPING;
+        read_value[11:8] = stepping;
         read_value[1:0] = 2'(LANES);
       end
       ADDR_CTRL[13:2]: begin
