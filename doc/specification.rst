@@ -482,3 +482,31 @@ request outstanding at a time. ``fl_addr`` selects a 32-bit floor word (two
 bins) and ``lg_addr`` a 32-bit half of a log entry (entry ``lg_addr >> 1``,
 upper half when ``lg_addr[0]`` is 1). A floor write is a read-modify-write of
 the 128-bit macro word, so it takes two slots.
+
+Size
+----
+
+``LANES`` was set at the first synthesis. The flat synthesis of the whole
+RTL gave 77,853 cells with ``LANES = 2`` and 68,216 with ``LANES = 1``
+(9,712 and 8,466 um2 of standard cells), so ``LANES = 1`` comes nearest the
+planned 50,000 placed cells and is the top's default. The planned size of
+about 50,000 cells is corrected here to the measured one: after scan, spare
+cells, taps and placement repair the design holds about 84,000 cells. The
+units are larger than planned mainly because every multiplier, the two
+16-iteration CORDICs and the correlation lane are pipelined for 1.0 GHz at
+the slow corner, and because ASAP7 full adders map to three cells each.
+
+=====================================  =========  ===========================
+Unit                                   Planned    Synthesized alone (approx.)
+=====================================  =========  ===========================
+Input and noise mask                   4,000      9,800
+Phase estimator, ``LANES = 1``         4,000      6,400
+Replay control and buffers             3,000      4,400
+Turnaround                             3,500      15,300
+Rotator                                7,000      13,300
+Averager and 1/N scaling               12,000     14,500
+Registers, AXI4-Lite, log              2,500      800
+=====================================  =========  ===========================
+
+The unit figures come from synthesizing each unit alone for the slow corner
+and are estimates. Flat synthesis merges and prunes across units.

@@ -1,0 +1,62 @@
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_VARIANT ?= base
+FLOW_WORK := $(CURDIR)/build/flow
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/stockerau_avg/$(FLOW_VARIANT)
+FLOW_LOGS := $(FLOW_WORK)/logs/asap7/stockerau_avg/$(FLOW_VARIANT)
+
+# DONT_USE_CELLS goes on the command line because the platform overwrites it.
+# DFFHQx4 has no scan twin.
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(FLOW_WORK) \
+  FLOW_VARIANT=$(FLOW_VARIANT) \
+  NUM_CORES=4 \
+  DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
+
+.PHONY: synth floorplan place flow-ci
+
+synth:
+	$(ORFS) synth
+
+floorplan:
+	$(ORFS) floorplan
+
+place:
+	$(ORFS) place
+	PLACED_ODB=$(FLOW_RESULTS)/3_place.odb PLACED_IMAGE=$(FLOW_WORK)/placed_$(FLOW_VARIANT).png \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit flow/scripts/place_image.tcl
+
+# through global placement, then unconstrained endpoints, illegal macros and
+# unconnected supplies in each mode, and any constraint that matches nothing
+flow-ci:
+	$(ORFS) $(FLOW_RESULTS)/3_3_place_gp.odb
+	for mode in func shift; do \
+	  $(ORFS) CHECK_MODE=$$mode RUN_SCRIPT=$(CURDIR)/flow/scripts/ci_check.tcl \
+	    RUN_LOG_NAME_STEM=ci_check_$$mode run || exit 1; \
+	  if grep -E "STA-[0-9]+\] [a-z ]+ '[^']*' not found" $(FLOW_LOGS)/ci_check_$$mode.log; then \
+	    echo "flow-ci: $$mode constraints name objects that do not exist"; exit 1; \
+	  fi; \
+	done
+
+include flow/dft.mk
+
+# sign-off, each partial run in a folder of its own
+SIGNOFF_CONFIG = signoff/stockerau_avg.toml
+SIGNOFF_OUT = $(CURDIR)/build/signoff
+
+.PHONY: bench function early ci
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench -j 6
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function -j 6
+
+early:
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out $(SIGNOFF_OUT)/early
+
+# the test command: function checks beside the flow, then the placed checks
+ci:
+	$(MAKE) --no-print-directory --output-sync=target -j 2 function flow-ci
+	$(MAKE) --no-print-directory early check-floorplan-placed
+	@echo "ci: 4 passed, 0 failed"

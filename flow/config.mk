@@ -1,0 +1,62 @@
+export DESIGN_NAME = stockerau_avg
+export DESIGN_NICKNAME = stockerau_avg
+export PLATFORM = asap7
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_DIR := $(PROJECT_DIR)/flow
+
+# sources
+DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_DIR)/design.json"))["files"]))')
+export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(DESIGN_FILES))
+export SDC_FILE = $(FLOW_DIR)/constraints/func.sdc
+export FLOW_SDC = $(SDC_FILE)
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# corners
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# floorplan: die 2:1, core inset by 2.16 um, which is a whole number of
+# rows, sites, M4 tracks and M8/M9 tracks. The core holds the macros and the
+# synthesized cells with their allowances for scan, spares, repair, clock
+# tree, hold buffers and taps at 54% utilization.
+export DIE_HEIGHT ?= 169.29
+export CORE_INSET = 2.16
+export DIE_AREA := 0 0 $(shell echo "2 * $(DIE_HEIGHT)" | bc) $(DIE_HEIGHT)
+export CORE_AREA := $(CORE_INSET) $(CORE_INSET) \
+                    $(shell echo "2 * $(DIE_HEIGHT) - $(CORE_INSET)" | bc) \
+                    $(shell echo "$(DIE_HEIGHT) - $(CORE_INSET)" | bc)
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macro_place.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export TAPCELL_TCL = $(FLOW_DIR)/scripts/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/scripts/pdn.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/post_floorplan.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/scripts/supply_check.tcl
+
+# placement
+export PLACE_DENSITY = 0.60
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/pin_constraints.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/post_global_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/supply_connect.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/scripts/repair_place.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/place_report.tcl
+
+# clock tree and routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10

@@ -1,0 +1,103 @@
+# supply nets
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_x [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set core_y [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+set die_width [expr {[[$block getDieArea] dx] / double($dbu)}]
+set die_height [expr {[[$block getDieArea] dy] / double($dbu)}]
+
+# bumps: each rail on its own 50 um grid, VSS half a pitch off in both
+# directions, the pattern centred on the die and 8 um clear of its edges
+set bump_pitch 50.0
+set columns [expr {int(($die_width - 16.0) / ($bump_pitch / 2))}]
+set rows [expr {int(($die_height - 16.0) / ($bump_pitch / 2))}]
+set vdd_x [expr {round(($die_width - $columns * $bump_pitch / 2) / 2.0 * 1000) / 1000.0}]
+set vdd_y [expr {round(($die_height - $rows * $bump_pitch / 2) / 2.0 * 1000) / 1000.0}]
+utl::info FLW 910 "VDD bumps at ($vdd_x + 50i, $vdd_y + 50j), VSS 25 um further in x and y"
+
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+
+# M1 and M2 rails
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+
+# M5 ties: the pair pitch of the macro row divided into the fewest equal
+# steps that keep the rails and ties within their share of the drop (4.4 um
+# at most), phased so that one pair of ties runs up the middle of every
+# channel. A step count that puts a tie across the edge of a macro's halo is
+# skipped, because pdngen would trim that tie to a sliver.
+set tie_width 0.216
+set tie_spacing 0.5
+set tie_span [expr {2 * $tie_width + $tie_spacing}]
+set halo 1.08
+set zones {}
+foreach inst [find_macros] {
+  set box [$inst getBBox]
+  lappend zones [list [expr {[$box xMin] / double($dbu) - $halo}] [expr {[$box xMax] / double($dbu) + $halo}] \
+    [[$inst getMaster] getName] [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+}
+set zones [lsort -real -index 0 $zones]
+set first_channel [expr {([lindex $zones 0 4] + [lindex $zones 1 3]) / 2.0}]
+set pair_pitch [expr {[lindex $zones 2 3] - [lindex $zones 0 3]}]
+set core_width [expr {[[$block getCoreArea] dx] / double($dbu)}]
+
+set steps [expr {int(ceil($pair_pitch / 4.4))}]
+while {$steps < 40} {
+  set tie_pitch [expr {$pair_pitch / $steps}]
+  set tie_offset [expr {fmod($first_channel - $core_x - $tie_span / 2.0, $tie_pitch)}]
+  set clean 1
+  for {set x [expr {$core_x + $tie_offset}]} {$x < $core_x + $core_width} {set x [expr {$x + $tie_pitch}]} {
+    foreach zone $zones {
+      lassign $zone low high
+      set inside [expr {$x >= $low && $x + $tie_span <= $high}]
+      set outside [expr {$x + $tie_span <= $low || $x >= $high}]
+      if {!$inside && !$outside} {
+        set clean 0
+      }
+    }
+  }
+  if {$clean} break
+  incr steps
+}
+if {!$clean} {
+  utl::error FLW 912 "no tie pitch clears the macro halos"
+}
+# pdngen takes the offset to the centre line of the first strap
+set tie_offset [expr {round(($tie_offset + $tie_width / 2.0) * 1000) / 1000.0}]
+set tie_pitch [expr {round($tie_pitch * 1000) / 1000.0}]
+utl::info FLW 911 "M5 ties every $tie_pitch um, $steps to a macro pair"
+add_pdn_stripe -grid core -layer M5 -width $tie_width -spacing $tie_spacing \
+  -pitch $tie_pitch -offset $tie_offset
+
+# M8 and M9 mesh: straps every 25/7 um, alternating VDD and VSS, so that every
+# bump centre lies on a strap of its own rail. The three straps of a rail under
+# each row or column of its bumps are widened from 1.2 to 1.6 um. pdngen drops
+# a strap closer than about 2 um to one of the other net, which sets the widths.
+set slot [expr {$bump_pitch / 14}]
+foreach {layer origin base} [list M9 $vdd_x $core_x M8 $vdd_y $core_y] {
+  for {set k 0} {$k < 14} {incr k} {
+    set net [expr {$k % 2 == 0 ? "VDD" : "VSS"}]
+    set width [expr {$k in {12 0 2 5 7 9} ? 1.6 : 1.2}]
+    set offset [expr {fmod($origin + $k * $slot - $base + 10 * $bump_pitch, $bump_pitch)}]
+    set offset [expr {round($offset * 250) / 250.0}]
+    add_pdn_stripe -grid core -layer $layer -nets $net -width $width -pitch $bump_pitch -offset $offset
+  }
+}
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# macros: four pairs of M5 straps over each, joined to its M4 supply pins and
+# stacked to M8
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram_256x64} \
+  -halo [list $halo $halo $halo $halo]
+add_pdn_stripe -grid macros -layer M5 -width 0.504 -spacing 1.586 -pitch 4.18 -offset 1.0
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch 0.078
