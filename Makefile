@@ -29,7 +29,8 @@ place:
 # through global placement, then unconstrained endpoints, illegal macros and
 # unconnected supplies in each mode, and any constraint that matches nothing
 flow-ci:
-	$(ORFS) $(FLOW_RESULTS)/3_3_place_gp.odb
+	$(ORFS) floorplan
+	$(ORFS) 3_3_place_gp
 	for mode in func shift; do \
 	  $(ORFS) CHECK_MODE=$$mode RUN_SCRIPT=$(CURDIR)/flow/scripts/ci_check.tcl \
 	    RUN_LOG_NAME_STEM=ci_check_$$mode run || exit 1; \
