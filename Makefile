@@ -23,7 +23,7 @@ floorplan:
 
 place:
 	$(ORFS) place
-	PLACED_ODB=$(FLOW_RESULTS)/3_place.odb PLACED_IMAGE=$(FLOW_WORK)/placed_$(FLOW_VARIANT).png \
+	PLACED_ODB=$(FLOW_RESULTS)/3_place.odb PLACED_IMAGE=$(CURDIR)/runs/layout_placed.png IMAGE_RESOLUTION=0.25 \
 	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit flow/scripts/place_image.tcl
 
 # through global placement, then unconstrained endpoints, illegal macros and

@@ -1,17 +1,17 @@
-# picture of the placed design, supply straps hidden
+# picture of the placed design: cell outlines only, which keeps the file small
 read_db $::env(PLACED_ODB)
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]
 gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Shape Types/*" visible true
 gui::set_display_controls "Nets/*" visible true
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
-save_image -resolution 0.15 \
+save_image -resolution $::env(IMAGE_RESOLUTION) \
   -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] \
   $::env(PLACED_IMAGE)
 exit

@@ -1,8 +1,8 @@
 # settings, which a hook may set beforehand
 if {![info exists ::spare_fraction]} {
-  # cell area grows by a fifth to a half from here to the routed layout
-  # (a fifth already by detailed placement), so 3.3% now ends inside 2 to 3%
-  set ::spare_fraction 0.033
+  # share of the cell area at creation; repair, the clock tree and hold
+  # buffers add cells later, and 3.3% here still read 3.25% after placement
+  set ::spare_fraction 0.026
 }
 if {![info exists ::spare_clusters]} {
   # the phase register in the turnaround and the STATUS bits in the register file

@@ -1,0 +1,62 @@
+Runs
+====
+
+Each row is a run that decided something. Timing is at the slow corner with
+5% derates and the specification's uncertainty; before the clock tree the
+clocks are ideal. Area is the standard-cell area without the 18,960 um2 of
+macros. A dash means that the run did not reach the stage that gives the
+figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL and flow
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - :doc:`r01_first_synthesis`, ``LANES = 2``
+     - c1a0057
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 77,853
+     - 9,712
+   * - :doc:`r01_first_synthesis`, ``LANES = 1``
+     - c1a0057
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 68,216
+     - 8,466
+   * - :doc:`r02_yosys_part_select`
+     - c1a0057
+     - mutant check, run without a mutant
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - :doc:`r03_first_placement`
+     - 61e55c3, flow of e1af060
+     - detailed placement
+     - -6.2
+     - -30.1
+     - -11.9 (fast, ideal clocks)
+     - -
+     - -
+     - 84,080
+     - 10,293
