@@ -9,13 +9,13 @@ document lists what the chip must provide and what it can rely on.
 Clocks
 ------
 
-=============  ===========  =======  ==================================================
-Port           SDC clock    Period   Requirement
-=============  ===========  =======  ==================================================
-``clk``        core_clk     1.0 ns   from the chip's core clock tree
-``s_axi_aclk`` axi_clk      2.0 ns   ``clk`` divided by two outside the block, rising
-                                     edges coincident with every other ``clk`` edge
-=============  ===========  =======  ==================================================
+==============  ===========  =======  ==================================================
+Port            SDC clock    Period   Requirement
+==============  ===========  =======  ==================================================
+``clk``         core_clk     1.0 ns   from the chip's core clock tree
+``s_axi_aclk``  axi_clk      2.0 ns   ``clk`` divided by two outside the block, rising
+                                      edges coincident with every other ``clk`` edge
+==============  ===========  =======  ==================================================
 
 The block times the paths between the two clocks as synchronous, with no
 synchronizer. The rising edges of ``clk`` and ``s_axi_aclk`` must therefore
@@ -57,11 +57,20 @@ writer is across the die. The AXI4-Lite ports budget 1.0 ns on ``axi_clk``.
 Supply
 ------
 
-Signals use M1 to M7. The supply mesh is on M8 (horizontal) and M9
+Signals use M2 to M7. The supply mesh is on M8 (horizontal) and M9
 (vertical), and the chip connects to the M9 straps only. The static IR-drop
-analysis assumes that the chip feeds the block from micro-bumps on a 50 um
-grid for each rail, the VDD and VSS grids offset by half a pitch, with each
-bump taken as feed points on the M9 straps under its pad. The chip must
+analysis assumes that the chip feeds the block from micro-bumps of 16 um on
+a 50 um grid for each rail, with each bump taken as feed points on the M9
+straps of its rail under the pad:
+
+=====  ================================  ================
+Rail   Bump centres (um, block origin)   Bumps over block
+=====  ================================  ================
+VDD    (19.29 + 50i, 9.645 + 50j)        28
+VSS    (44.29 + 50i, 34.645 + 50j)       18
+=====  ================================  ================
+
+The chip must
 provide this bump pattern over the block, or an equivalent feed, for the
 block's 2% drop limit to hold. Any drop in the chip's own grid comes on top
 and must be budgeted at the chip level.

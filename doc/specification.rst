@@ -292,10 +292,10 @@ the newest queued A-scan: it does not start an A-scan, its beats continue that
 A-scan's beat count, its last-repeat mark is ORed into that A-scan's context,
 and the sticky bit QUEUE_OVERFLOW is set.
 
-A replay runs for 1,024 beats or until the next replay starts, whichever
-comes first, so a replay that the next one would overlap is cut short. A
-burst cut short in this way has ``s - 9`` beats, where ``s`` is the spacing of
-the two starts in cycles.
+A replay runs for 1,024 beats, or is cut short when the next A-scan starts
+less than 1,033 cycles after it, so a replay that the next one would overlap
+never runs into it. A burst cut short in this way has ``s - 9`` beats, where
+``s`` is the spacing of the two starts in cycles.
 
 Further rules of the input stage:
 
@@ -312,9 +312,10 @@ Further rules of the input stage:
 * A product of the beat in the input register in cycle ``t`` joins the sum
   of its A-scan when ``t + 5`` is before the A-scan's due cycle.
 * The correlation reads of the previous A-scan and the floor reads need 5
-  idle cycles before a first beat to have their first words ready. With
-  less, which is already a framing error, bins of beats 0 to 3 are compared
-  and correlated with undefined values.
+  idle cycles (``in_valid`` low) before a first beat to have their first
+  words ready. With 1 to 4, which is already a framing error, bins of beats
+  0 to 3 are compared and correlated with undefined values, and with none,
+  bins of beats 0 to 5.
 
 Memories
 --------
@@ -430,27 +431,27 @@ above: every handoff happens in a fixed cycle, counted from cycle 0 of the
 A-scan, and nothing between the units stalls. ``rst`` is the synchronized core
 reset, active high. ``test_enable`` is ``scan_en``, for the clock gates.
 
-===================  ===================================================================
-Module               Function
-===================  ===================================================================
-``avg_input``        Registers the port, checks framing, counts beats and repeats,
-                     forms the context at the first beat, holds the context queue and
-                     signals ``due_valid`` in cycle 1,030 of each queued A-scan
-``noise_mask``       Owns ``u_floor``. Power and floor compare of both bins of a beat;
-                     serves floor-table accesses of the register file
-``replay_buffer``    Owns the four replay macros. Writes the arriving A-scan, reads the
-                     previous A-scan for the correlation, and replays an A-scan
-``phase_estimator``  Correlation products, window and mask, lane sum and the queue of
-                     finished sums
-``phase_turnaround`` Owns ``u_log``. Normalization, arctangent, running phase, cosine
-                     and sine, the log write and the replay start
-``rotator``          Rotation of the replayed bins and their power
-``averager``         Owns the eight accumulator macros. Read-add-write, 1/N and the
-                     output register
-``axi_regs``         AXI4-Lite slave on ``axi_clk``, register file on ``clk``, and the
-                     windows onto the floor table and the log
-``reset_control``    Both reset synchronizers and the delayed internal core reset
-===================  ===================================================================
+====================  ===================================================================
+Module                Function
+====================  ===================================================================
+``avg_input``         Registers the port, checks framing, counts beats and repeats,
+                      forms the context at the first beat, holds the context queue and
+                      signals ``due_valid`` in cycle 1,030 of each queued A-scan
+``noise_mask``        Owns ``u_floor``. Power and floor compare of both bins of a beat;
+                      serves floor-table accesses of the register file
+``replay_buffer``     Owns the four replay macros. Writes the arriving A-scan, reads the
+                      previous A-scan for the correlation, and replays an A-scan
+``phase_estimator``   Correlation products, window and mask, lane sum and the queue of
+                      finished sums
+``phase_turnaround``  Owns ``u_log``. Normalization, arctangent, running phase, cosine
+                      and sine, the log write and the replay start
+``rotator``           Rotation of the replayed bins and their power
+``averager``          Owns the eight accumulator macros. Read-add-write, 1/N and the
+                      output register
+``axi_regs``          AXI4-Lite slave on ``axi_clk``, register file on ``clk``, and the
+                      windows onto the floor table and the log
+``reset_control``     Both reset synchronizers and the delayed internal core reset
+====================  ===================================================================
 
 =========================================  =====================  ===============================================
 Signal                                     From, to               Cycle (for beat ``b``, replay beat ``j``)
@@ -510,3 +511,96 @@ Registers, AXI4-Lite, log              2,500      800
 
 The unit figures come from synthesizing each unit alone for the slow corner
 and are estimates. Flat synthesis merges and prunes across units.
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle with the long side from west to east, sized
+for 54% utilization on the final layout: standard cells (taps and spare
+cells included) and macros over the core. From the first synthesis
+(8,904 um2 of cells with ``LANES = 1``) and a growth of 1.22 to the final
+layout (scan flops 0.073 um2 larger each, spare cells, placement repair,
+taps, the clock trees and hold buffers), the final cell area is about
+10,860 um2 and the core ``(10,860 + 18,960) / 0.54 = 55,200 um2``.
+
+==========================  ===========================================
+Item                        Value
+==========================  ===========================================
+Die                         338.58 x 169.29 um
+Core                        334.26 x 164.97 um, inset 2.16 um (whole
+                            rows, sites and tracks)
+Macro row                   14 macros along the south edge, flush with
+                            the west and south core edges
+Pair channel                8.01 um between the pin edges of a pair
+Gap between pairs           7.34 um
+Logic band                  about 80 um above the macro row
+Macro halo                  1.08 um
+==========================  ===========================================
+
+The 14 macros stand in seven facing pairs. The west macro of each pair is
+mirrored (MY) and the east one is not (R0), so their pins face the pair's
+channel. From west to east the pairs are the floor table with the log, the
+replay macros m0 of both sets, the replay macros m1 of both sets, and the
+four accumulator pairs, ping and pong of the same word slot together. The
+input stage's memories are therefore at the west end and the averager's at
+the east end, under the logic that uses them. Input pins are on the west
+edge and output pins on the east edge, both within the logic band. The
+AXI4-Lite, clock, reset and scan pins are on the north edge. Signals are
+routed on M2 to M7.
+
+Supply grid
+~~~~~~~~~~~
+
+The drop limit is 2% of the 0.70 V typical supply, 14 mV on each rail. It
+is shared as 7.0 mV for the M8 and M9 mesh and the bumps, 2.1 mV for the via
+stacks, and 4.9 mV for the rails and ties.
+
+* Bumps: each rail is fed from its own 50 um grid of 16 um pads, VDD at
+  ``(19.29 + 50i, 9.645 + 50j)`` and VSS at ``(44.29 + 50i, 34.645 + 50j)``
+  um, 28 VDD and 18 VSS bumps over the die. Each bump is taken as nine feed
+  points on the three M9 straps of its rail under the pad.
+* Mesh: M8 (horizontal) and M9 (vertical) straps every 25/7 um, VDD and VSS
+  alternating, so that each rail has a pitch of 50/7 um and every bump line
+  falls on a strap of its rail. The three straps under each row or column of
+  bumps are widened from 1.2 to 1.6 um. Each rail then has 9.6 um of metal
+  in every 50 um, and a spreading estimate gives about 6 mV at 10 mA a bump.
+* Via stacks: arrays from M5 to M8 at a cut pitch of 0.078 um and from M8
+  to M9 at 0.114 um, about 0.15 mV each.
+* Ties: M5 pairs 0.216 um wide at a pitch of 4.07 um in the band (the pair
+  pitch of the macro row divided into 12), one pair up the middle of every
+  channel, and four pairs of 0.504 um M5 straps over each macro, joined to
+  its M4 supply pins and stacked to M8.
+
+An estimate of the static drop with the cell power spread by area (80 mW)
+and the macros' 119 mW read 4.3% on VDD and 5.0% on VSS at its worst point,
+with a median of 1.0 to 1.3%. Lowering the M8 and M9 resistance tenfold
+changed nothing, and lowering that of M1 and M2 tenfold brought the worst
+point to 2.7%, so the band's rails and lower vias limit the drop. The grid
+of the band is therefore still open, and sign-off's drop on the workload's
+power will decide it.
+
+Clock trees
+~~~~~~~~~~~
+
+Both trees start at their ports on the north edge. The SRAM clock pins are
+tapped about 50 ps ahead of the register leaves, so that the macros' 50 ps
+input hold is met without buffer chains while their write and address paths
+keep over 400 ps of setup slack. The ``axi_clk`` tree is built to the
+insertion delay of the core tree, so that paths between the domains see
+ordinary skew. Clock gates with a test enable on ``scan_en`` stop the
+estimator, turnaround and averager registers when idle.
+
+Scan
+~~~~
+
+Every flip-flop except the reset synchronizers' is a scan flop, in ten
+chains of 809 or 810 flops stitched by placement in west-to-east strips.
+The ``core_clk`` flops come first, and the ``axi_clk`` flops stand at the
+end of one chain behind a lockup latch. The ASAP7 scan flop has only an
+inverted output, so each chain inverts once per flop: ``scan_out`` is
+``scan_in`` delayed by the chain's length, inverted when the length is odd.
+Spare cells are 2.6% of the cell area when they are created after global
+placement: NAND2, NOR2, inverters, AOI22, OAI22, AO22 (the kit has no
+MUX2), buffers and scan flops, in groups spread over the band with three
+groups each at the phase register and at the STATUS register. Their inputs
+are tied, and the spare flops are clocked and on the chains.

@@ -248,12 +248,18 @@ package avg_model_pkg;
     int          beats;
     int          replay_beats;
     bit          broken;
+    bit          gapped;
+    bit          merged;
+    longint      idle;
 
     function new(longint start_cycle);
       start = start_cycle;
       beats = 0;
       replay_beats = BEATS;
       broken = 0;
+      gapped = 0;
+      merged = 0;
+      idle = BEATS;
       ctx = '0;
       foreach (bin_data[k]) begin
         bin_data[k] = '0;
@@ -342,6 +348,23 @@ package avg_model_pkg;
       return 1;
     endfunction
 
+    // a sum is defined when every bin that it takes was delivered in order, and the first words were
+    // fetched in time: bins 0 to 7 need five idle cycles before the first beat, and with no idle
+    // cycle at all bins 8 to 11 are left open too
+    function bit step_defined(ascan_record a, ascan_record b);
+      int open_bins;
+      if (a.gapped || a.merged || b.gapped || b.merged)
+        return 0;
+      if (!window_floors_known(a))
+        return 0;
+      open_bins = a.idle >= 5 ? 0 : a.idle > 0 ? 8 : 12;
+      for (int k = 0; k < BINS; k++)
+        if (bin_in_window(k, a.ctx, lanes))
+          if (k >= 2 * a.beats || k >= 2 * b.beats || k < open_bins)
+            return 0;
+      return 1;
+    endfunction
+
     function void correlate(ascan_record a, ascan_record b, output longint x, output longint y);
       longint re;
       longint im;
@@ -378,7 +401,7 @@ package avg_model_pkg;
       end else begin
         step_known = 0;
         if (previous != null) begin
-          step_known = !a.broken && !previous.broken && window_floors_known(a);
+          step_known = step_defined(a, previous);
           if (window_floors_known(a)) begin
             correlate(a, previous, sum_re, sum_im);
             phase_step(sum_re, sum_im, step, magnitude, exponent);

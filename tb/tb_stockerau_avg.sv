@@ -32,8 +32,10 @@ module tb_stockerau_avg;
   // a floor write applies to a first beat this many cycles after its response
   localparam int FLOOR_SETTLE = 8;
 
+  // a replay cut short by the next start loses this many beats of its spacing
+  localparam int CUT_LOSS = 9;
+
   // tolerances where no exact cycle is specified
-  localparam int CUT_MARGIN = 16;
   localparam int LOG_SETTLE = 80;
   localparam int AXI_TIMEOUT = 300;
 
@@ -589,6 +591,8 @@ module tb_stockerau_avg;
   bit          have_last_start = 0;
   longint      last_start = 0;
   longint      last_merge = -100000;
+  longint      last_valid = -100000;
+  longint      idle_before = 0;
   longint      last_first_cycle = -100000;
   int          repeat_next = 0;
   bit          ref_pending = 1;
@@ -666,6 +670,7 @@ module tb_stockerau_avg;
       status_hit(QUEUE_OVERFLOW, cycle);
       status_hit(FRAMING, cycle);
       record.broken = 1;
+      record.merged = 1;
       if (last_mark && !record.ctx.last_repeat) begin
         record.ctx.last_repeat = 1;
         repeat_next = 0;
@@ -697,6 +702,7 @@ module tb_stockerau_avg;
     record.ctx.floor_shift = trk_floor_shift;
     record.ctx.power_shift = trk_power_shift;
     record.broken = framing;
+    record.idle = idle_before;
     if (repeat_next == MAX_REPEATS - 1 && !last_mark)
       status_hit(REPEAT_OVERFLOW, cycle);
     for (int k = 0; k < BINS; k++) begin
@@ -719,10 +725,13 @@ module tb_stockerau_avg;
     if (in_valid !== 1'b1) begin
       if (ascan_open()) begin
         current_ascan.broken = 1;
+        current_ascan.gapped = 1;
         status_hit(FRAMING, cycle);
       end
       return;
     end
+    idle_before = cycle - last_valid - 1;
+    last_valid = cycle;
     if (in_first === 1'b1) begin
       last_first_cycle = cycle;
       if (!trk_enable) begin
@@ -816,9 +825,10 @@ module tb_stockerau_avg;
                  saturated_incoherent);
       end
       if (burst != null) begin
-        // the end of a replay cut short by the next one is fixed only to within the pipeline depth
-        if (burst.length < BEATS)
-          burst.required = burst.length > CUT_MARGIN ? burst.length - CUT_MARGIN : 0;
+        if (burst.length < BEATS) begin
+          burst.length = burst.length > CUT_LOSS ? burst.length - CUT_LOSS : 0;
+          burst.required = burst.length;
+        end
         bursts.push_back(burst);
       end
       if (stepping == 1) begin
@@ -1514,6 +1524,11 @@ module tb_stockerau_avg;
 
   // floor table
 
+  task automatic check_floors(int first_word, int words);
+    for (int w = first_word; w < first_word + words; w++)
+      check_register(ADDR_FLOOR + 14'(4 * w));
+  endtask
+
   task automatic write_floor(int word, int low, int high, input logic [3:0] strobe = 4'hf);
     write_register(ADDR_FLOOR + 14'(4 * word), {16'(high), 16'(low)}, strobe);
   endtask
@@ -1623,6 +1638,19 @@ module tb_stockerau_avg;
     rst_n = 1'b1;
   endtask
 
+  // the channels carry junk while the valids are low, floor addresses mostly
+  longint unsigned junk_state = 64'h6a09_e667_f3bc_c908;
+
+  function automatic void junk_channels();
+    junk_state ^= junk_state >> 12;
+    junk_state ^= junk_state << 25;
+    junk_state ^= junk_state >> 27;
+    s_axi_awaddr = junk_state[40] ? ADDR_FLOOR + 14'(4 * junk_state[6:0]) : junk_state[13:0];
+    s_axi_araddr = junk_state[41] ? ADDR_FLOOR + 14'(4 * junk_state[22:16]) : junk_state[29:16];
+    s_axi_wdata = junk_state[63:32];
+    s_axi_wstrb = junk_state[45:42];
+  endfunction
+
   task automatic axi_reset(int length);
     @(negedge clk);
     s_axi_aresetn = 1'b0;
@@ -1634,7 +1662,10 @@ module tb_stockerau_avg;
     s_axi_arvalid = 1'b0;
     s_axi_bready = 1'b0;
     s_axi_rready = 1'b0;
-    wait_cycles(2 * length);
+    repeat (2 * length) begin
+      junk_channels();
+      @(negedge clk);
+    end
     s_axi_aresetn = 1'b1;
   endtask
 
@@ -1909,6 +1940,7 @@ module tb_stockerau_avg;
     longint slot;
     longint start;
     int floor_shift;
+    int minimum;
     open_run(128);
     floor_shift = random_range(0, 4);
     configure(random_range(0, 40), random_range(160, 255), floor_shift, random_range(8, 13));
@@ -1958,7 +1990,11 @@ module tb_stockerau_avg;
     check_register(ADDR_STATUS);
     write_register(ADDR_STATUS, 32'h9);
     check_register(ADDR_STATUS);
-    finish_run(5 * BEATS);
+
+    // crowded starts through a full turn of the log
+    watchdog_limit = 200000;
+    crowds(floor_shift, minimum);
+    finish_run(5 * BEATS + minimum);
   endtask
 
   // runs a write and a read that start in the same axi_clk cycle
@@ -2143,6 +2179,19 @@ module tb_stockerau_avg;
     finish_run(5 * BEATS);
   endtask
 
+  // the last floor accesses before a reset: a write, sometimes of some bytes, then a read of another macro word
+  task automatic floor_mix();
+    int word;
+    int other;
+    word = random_range(8, 127);
+    do
+      other = random_range(8, 127);
+    while ((other >> 2) == (word >> 2));
+    write_floor(word, stim.choose_floor(2 * word), stim.choose_floor(2 * word + 1),
+                chance(50) ? 4'hf : 4'(random_range(1, 14)));
+    check_register(ADDR_FLOOR + 14'(4 * other));
+  endtask
+
   // core reset at several points of the schedule, then in every cycle of an access (R3, R4, R6)
   task automatic run_core_reset();
     int offsets [4] = '{310, 1033, 1063, 1095};
@@ -2154,9 +2203,18 @@ module tb_stockerau_avg;
     configure(random_range(0, 40), random_range(160, 255), floor_shift, random_range(8, 13));
     write_register(ADDR_CTRL, 32'h1);
 
+    // a floor write, a read of another macro word, then a reset with nothing in flight
+    floor_mix();
+    wait_cycles(random_range(20, 200));
+    core_reset(CORE_RESET_CYCLES);
+    check_floors(0, 128);
+    configure(random_range(0, 40), random_range(160, 255), floor_shift, random_range(8, 13));
+    write_register(ADDR_CTRL, 32'h1);
+
     foreach (offsets[n]) begin
       int counts [$];
       counts = '{3};
+      floor_mix();
       slot = cycle + 40;
       void'(schedule_positions(slot, counts, ASCAN_CYCLES, floor_shift));
       if (offsets[n] > 400) begin
@@ -2170,6 +2228,7 @@ module tb_stockerau_avg;
       // the first access after the reset is served normally
       write_register(ADDR_WINDOW, {5'h0, 11'(random_range(160, 255)), 5'h0, 11'(random_range(0, 40))});
       check_state();
+      check_floors(0, 128);
       while (!input_idle())
         @(negedge clk);
       cancel_input();
@@ -2184,8 +2243,8 @@ module tb_stockerau_avg;
     end
     check_log(0, 3);
 
-    // reset in every core cycle of a register write, a floor write and a read
-    for (int kind = 0; kind < 3; kind++) begin
+    // reset in every core cycle of a register write, a floor write, a register read and a floor read
+    for (int kind = 0; kind < 4; kind++) begin
       for (int k = 0; k < 34; k++) begin
         logic [31:0] old_window;
         logic [31:0] new_window;
@@ -2203,12 +2262,16 @@ module tb_stockerau_avg;
         new_high = random_below(65536);
         old_low = stim.floor_value[2 * (k + 64)];
         old_high = stim.floor_value[2 * (k + 64) + 1];
+        if (kind == 1 || kind == 3)
+          check_register(ADDR_FLOOR + 14'(4 * random_range(0, 63)));
         if (kind == 0)
           request = write_request(ADDR_WINDOW, new_window);
         else if (kind == 1)
           request = write_request(ADDR_FLOOR + 14'(4 * (k + 64)), {16'(new_high), 16'(new_low)});
-        else
+        else if (kind == 2)
           request = read_request(ADDR_WINDOW);
+        else
+          request = read_request(ADDR_FLOOR + 14'(4 * (k + 64)));
         request.response_delay = hold;
         fork
           issue(request);
@@ -2229,15 +2292,99 @@ module tb_stockerau_avg;
             fail($sformatf("read with the core reset %0d cycles into it returned %h", k, request.data));
         end
 
-        // first access after the reset, then the outcome
+        if (kind == 3 && request.done && request.resp === RESP_OKAY)
+          void'(read_matches(request.address, request.data, request.accept));
+
+        // first access after the reset, then the outcome and the rest of its macro word
         if (kind == 1)
           resolve_floor(k + 64, old_low, old_high, new_low, new_high, request.done && request.resp === RESP_OKAY);
         else
           check_register(ADDR_WINDOW);
         check_register(ADDR_CTRL);
+        if (kind == 1 || kind == 3)
+          check_floors((k + 64) & ~3, 4);
       end
     end
+    check_floors(0, 128);
     finish_run(2 * BEATS);
+  endtask
+
+  // a floor word of another macro word than the given one, away from every window
+  function automatic int other_floor_word(int word);
+    int other;
+    do
+      other = random_range(100, 127);
+    while ((other >> 2) == (word >> 2));
+    return other;
+  endfunction
+
+  // a settled log entry with a step, other than the given one
+  function automatic int other_log_entry(int entry);
+    int other;
+    do
+      other = random_range(1, 6);
+    while (other == entry);
+    return other;
+  endfunction
+
+  // kind 0 floor write, 1 floor read, 2 log read, each cut by an AXI reset k cycles after it is issued
+  task automatic drop_sweep(int cycles);
+    axi_request request;
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int k = 0; k < cycles; k++) begin
+        int word;
+        int entry;
+        int other;
+        int old_low;
+        int old_high;
+        int new_low;
+        int new_high;
+        word = random_range(100, 127);
+        entry = random_range(1, 6);
+        old_low = stim.floor_value[2 * word];
+        old_high = stim.floor_value[2 * word + 1];
+        new_low = random_below(65536);
+        new_high = random_below(65536);
+        if (kind == 0)
+          request = write_request(ADDR_FLOOR + 14'(4 * word), {16'(new_high), 16'(new_low)});
+        else if (kind == 1)
+          request = read_request(ADDR_FLOOR + 14'(4 * word));
+        else
+          request = read_request(ADDR_LOG + 14'(8 * entry + 4 * (k % 2)));
+        request.check = kind != 0;
+        request.response_delay = k % 5 == 3 ? 4 : 0;
+        fork
+          issue(request);
+          begin
+            wait_cycles(k);
+            axi_reset(AXI_RESET_CYCLES);
+          end
+        join
+
+        // the first access after the reset
+        case ((k + kind) % 4)
+          0: check_register(ADDR_FLOOR + 14'(4 * other_floor_word(word)));
+          1: begin
+            other = other_log_entry(entry);
+            check_register(ADDR_LOG + 14'(8 * other + 4 * (k % 2)));
+          end
+          2: begin
+            other = other_floor_word(word);
+            write_floor(other, random_below(65536), random_below(65536));
+            check_floors(other & ~3, 4);
+          end
+          default: check_register(ADDR_WINDOW);
+        endcase
+
+        // the cut access took effect or not, and nothing else changed
+        if (kind == 0) begin
+          resolve_floor(word, old_low, old_high, new_low, new_high, request.done && request.resp === RESP_OKAY);
+          check_floors(word & ~3, 4);
+        end else begin
+          check_register(request.address);
+        end
+      end
+    end
   endtask
 
   // AXI reset alone, with averaging going on
@@ -2293,7 +2440,7 @@ module tb_stockerau_avg;
     check_state();
     wait_quiet();
 
-    // in every core cycle of a register write, a floor write and a read
+    // in every core cycle of a register write, a floor write and a read of LOG_NEXT
     for (int kind = 0; kind < 3; kind++) begin
       for (int k = 0; k < 30; k++) begin
         logic [31:0] old_window;
@@ -2331,11 +2478,26 @@ module tb_stockerau_avg;
             write_register(ADDR_WINDOW, new_window);
         end else if (kind == 1) begin
           resolve_floor(k + 90, old_low, old_high, new_low, new_high, request.done && request.resp === RESP_OKAY);
+          check_floors((k + 90) & ~3, 4);
         end else begin
           check_register(ADDR_LOG_NEXT);
         end
       end
     end
+
+    // floor and log accesses cut by the AXI reset in every core cycle, idle and beside bursts, each
+    // followed at once by another access whose answer must be its own
+    drop_sweep(36);
+
+    // beside bursts, whose starts fall on varied phases of the floor stream's four-cycle wheel
+    slot = cycle + 40;
+    for (int n = 0; n < 12; n++) begin
+      schedule(make_ascan(slot, n % 3 != 0, floor_shift));
+      slot += ASCAN_CYCLES + random_below(4);
+    end
+    drop_sweep(40);
+    wait_quiet();
+    check_floors(0, 128);
 
     // averaging after all of it
     counts = '{2};
@@ -2450,6 +2612,67 @@ module tb_stockerau_avg;
     wait_until(starts[10] + 200);
     configure(random_range(0, 60), random_range(100, 255), floor_shift, random_range(0, 15));
     finish_run(8 * BEATS);
+  endtask
+
+  // starts closer than an A-scan, up to four within 1,030 cycles, with clean positions between the
+  // crowds and a full turn of the log; every window lies inside the beats that arrived in time, so the
+  // phase steps and the running phase stay defined
+  task automatic crowds(input int floor_shift, output int minimum);
+    longint slot;
+    int checked_at [3] = '{40, 70, 140};
+    int checkpoint;
+    configure(random_range(12, 30), random_range(150, 255), floor_shift, random_range(8, 13));
+    slot = cycle + 40;
+    minimum = 0;
+    checkpoint = 0;
+    while (log_count < 270) begin
+      int left;
+      int crowd;
+      longint spacings [4];
+      crowd = random_range(20, 34);
+      left = random_range(1, 4);
+      for (int n = 0; n < 4; n++)
+        spacings[n] = ASCAN_CYCLES;
+
+      // a crowd in which any five starts span at least 1,048 cycles
+      for (int n = 0; n < crowd; n++) begin
+        int spacing;
+        bit last;
+        last = left == 1 || n == crowd - 1;
+        left = last ? random_range(1, 4) : left - 1;
+        schedule(make_ascan(slot, last, floor_shift));
+        spacing = random_range(262, 330);
+        if (spacings[1] + spacings[2] + spacings[3] + spacing < 1048)
+          spacing = int'(1048 - spacings[1] - spacings[2] - spacings[3]);
+        spacings = '{spacings[1], spacings[2], spacings[3], spacing};
+        if (n == crowd - 1)
+          spacing = ASCAN_CYCLES + random_below(4);
+        wait_until(slot + 60);
+        if (checkpoint < 3 && log_count >= checked_at[checkpoint]) begin
+          check_register(ADDR_LOG_NEXT);
+          checkpoint++;
+        end else if (chance(20)) begin
+          check_log(log_count > 0 ? log_count - 1 : 0, 1);
+        end
+        slot += spacing;
+        wait_until(slot - 100);
+      end
+
+      // a clean position with its own N, back to back at 1,040 to 1,043, after a new configuration
+      wait_until(slot - ASCAN_CYCLES + 60);
+      configure(random_range(8, 30), random_range(100, 255), floor_shift, random_range(0, 15));
+      if (chance(20))
+        configure(300, 200, floor_shift, random_range(0, 15));
+      check_register(ADDR_LOG_NEXT);
+      left = random_range(1, 3);
+      for (int r = 0; r < left; r++) begin
+        schedule(make_ascan(slot, r == left - 1, floor_shift));
+        slot += ASCAN_CYCLES + random_below(4);
+      end
+      minimum += BEATS;
+      wait_until(slot - 200);
+      configure(random_range(12, 30), random_range(150, 255), floor_shift, random_range(8, 13));
+    end
   endtask
 
   // model values against hand calculations

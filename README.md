@@ -11,11 +11,43 @@ built flat in ASAP7 at 1.0 GHz with 14 SRAM macros.
 
 ## Targets and results
 
-FIGURES_TABLE
+Figures are from the runs named, on the RTL and flow of the commit given.
+Timing before the clock tree uses ideal clocks. Items with no figure have not
+been run yet.
+
+| Target (specification) | Limit | Measured | Run, commit |
+| --- | --- | --- | --- |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, WNS >= 0 | WNS -6.2 ps, TNS -30.1 ps after placement | first placement, 61e55c3 |
+| Hold at FF | >= 0 | not run (no clock tree yet) | |
+| A-scan interval, sustained | <= 1,040 cycles | 1,040 | bench workload, 61e55c3 |
+| First averaged bin after the final repeat's first bin | <= 1,100 cycles, constant | 1,086 in every run, spread 0 | bench, 61e55c3 |
+| Phase turnaround | <= 48 cycles | 48 (cycle 1,030 to 1,078) | specification schedule |
+| Outline | 2:1, long side west to east | die 338.58 x 169.29 um | first placement |
+| Utilization incl. spares and macros | 54% | 53.0% after placement | first placement |
+| Spare cells | 2 to 3% of cell area | 3.25% after placement (flow now set to 2.6% at creation) | first placement |
+| Scan | 10 balanced chains | 10 chains of 809 or 810 flops | first placement |
+| Standard cells | about 50,000 | 84,080 placed (planned size corrected in the specification) | first placement |
+| SLVT share | <= 32% of cells | 18.4% of synthesized cells | first synthesis, 61e55c3 |
+| Static IR drop | <= 2% per rail | not run; own estimate 4.3% VDD, 5.0% VSS | first placement |
+| Signal and supply layers | M1 to M7, M8 and M9 | M2 to M7 routing, M8 and M9 mesh (settings) | floorplan check |
+| Bench, coverage, mutants | pass | pass; coverage 3 of 3 items, mutants 2 of 2 items with 5 survivors | sign-off function checks, this commit's bench |
 
 ## Status
 
-STATUS_TEXT
+The design is not signed off. The full-size RTL, the reference model and
+the testbench are complete, and the design is synthesized and placed on the
+planned floorplan at 1.0 GHz. Sign-off's function checks (lock, design,
+bench, coverage, mutants) and its early check on the placed database pass.
+
+Open:
+
+* Clock trees, routing, GDS and the whole sign-off run have not been done.
+* The static IR drop of the logic band is estimated above the 2% limit.
+* Setup misses by 6.2 ps after placement in the averager's 1/N multiply and
+  the rotator's products.
+* Five mutants survive the bench. The verification document lists them
+  with the reason each is not seen at the ports; none is proved.
+* The RTL is not frozen yet.
 
 ## Building and testing
 
