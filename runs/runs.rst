@@ -20,7 +20,7 @@ figure.
      - DRC
      - Cells
      - Area (um2)
-   * - :doc:`r01_first_synthesis`, ``LANES = 2``
+   * - First synthesis, ``LANES = 2``
      - c1a0057
      - synthesis
      - -
@@ -30,7 +30,7 @@ figure.
      - -
      - 77,853
      - 9,712
-   * - :doc:`r01_first_synthesis`, ``LANES = 1``
+   * - First synthesis, ``LANES = 1``
      - c1a0057
      - synthesis
      - -
@@ -40,7 +40,7 @@ figure.
      - -
      - 68,216
      - 8,466
-   * - :doc:`r02_yosys_part_select`
+   * - Floor merge read by Yosys
      - c1a0057
      - mutant check, run without a mutant
      - -
@@ -50,7 +50,7 @@ figure.
      - -
      - -
      - -
-   * - :doc:`r03_first_placement`
+   * - First placement
      - 61e55c3, flow of e1af060
      - detailed placement
      - -6.2
@@ -60,3 +60,13 @@ figure.
      - -
      - 84,080
      - 10,293
+   * - Own checks seen to fail
+     - 8f1b245
+     - global placement (CI flow)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
