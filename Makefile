@@ -6,14 +6,15 @@ FLOW_LOGS := $(FLOW_WORK)/logs/asap7/stockerau_avg/$(FLOW_VARIANT)
 
 # DONT_USE_CELLS goes on the command line because the platform overwrites it.
 # DFFHQx4 has no scan twin.
+NUM_CORES ?= 4
 ORFS = MAKEFLAGS= $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(FLOW_WORK) \
   FLOW_VARIANT=$(FLOW_VARIANT) \
-  NUM_CORES=4 \
+  NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
 
-.PHONY: synth floorplan place flow-ci
+.PHONY: synth floorplan place cts route finish layout flow-ci
 
 synth:
 	$(ORFS) synth
@@ -25,6 +26,21 @@ place:
 	$(ORFS) place
 	PLACED_ODB=$(FLOW_RESULTS)/3_place.odb PLACED_IMAGE=$(CURDIR)/runs/layout_placed.png IMAGE_RESOLUTION=0.25 \
 	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit flow/scripts/place_image.tcl
+
+cts:
+	$(ORFS) cts
+
+route:
+	$(ORFS) route
+
+# fill, the final report and the GDS, then a picture of the routed design
+finish:
+	$(ORFS) finish
+	PLACED_ODB=$(FLOW_RESULTS)/6_final.odb PLACED_IMAGE=$(CURDIR)/runs/layout_routed.png IMAGE_RESOLUTION=0.25 \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit flow/scripts/place_image.tcl
+
+layout: place
+	$(MAKE) --no-print-directory cts route finish
 
 # through global placement, then unconstrained endpoints, illegal macros and
 # unconnected supplies in each mode, and any constraint that matches nothing
@@ -45,7 +61,7 @@ include flow/dft.mk
 SIGNOFF_CONFIG = signoff/stockerau_avg.toml
 SIGNOFF_OUT = $(CURDIR)/build/signoff
 
-.PHONY: bench function early ci
+.PHONY: bench function early four-state ci
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench -j 6
@@ -56,8 +72,12 @@ function:
 early:
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out $(SIGNOFF_OUT)/early
 
+# no control output unknown after both resets, in Icarus
+four-state:
+	scripts/four_state_sim.sh
+
 # the test command: function checks beside the flow, then the placed checks
 ci:
 	$(MAKE) --no-print-directory --output-sync=target -j 2 function flow-ci
-	$(MAKE) --no-print-directory early check-floorplan-placed
-	@echo "ci: 4 passed, 0 failed"
+	$(MAKE) --no-print-directory early check-floorplan-placed four-state
+	@echo "ci: 5 passed, 0 failed"

@@ -24,3 +24,9 @@ which one scan input was reconnected to skip a flop::
 
 It has not yet been run on the full design's final netlist, which does not
 exist yet.
+
+The four-state simulation (``make four-state``, Icarus on the RTL) passed
+with both resets at their minimum lengths. Run with ``+no_reset``, so that
+neither reset is applied, it failed and exited 1::
+
+    four_state_sim: FAIL, 61 checks with unknown values

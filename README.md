@@ -58,8 +58,7 @@ The test command, which CI runs, is
 It runs sign-off's lock, design, bench, coverage and mutant checks, the flow
 through global placement with its constraint and supply checks, sign-off's
 early check on the placed database, and the project's floorplan and scan
-check. `make signoff` rebuilds the design from a clean checkout and runs the
-whole sign-off; it takes hours and runs outside CI.
+check, and the four-state simulation. It takes about 20 minutes.
 
 | Target | What it does |
 | --- | --- |
@@ -68,6 +67,7 @@ whole sign-off; it takes hours and runs outside CI.
 | `make flow-ci` | the flow through global placement with its checks |
 | `make early` | sign-off's early check on the placed database |
 | `make check-floorplan-placed` | the floorplan and scan targets on the placed database |
+| `make four-state` | four-state simulation in Icarus: no control output unknown after reset |
 | `make ci` | all of the above that CI runs |
 
 Tools needed, all installed on the build machine: the sign-off command
