@@ -30,6 +30,7 @@ set channel_target 8.0
 set channel_margin 0.5
 set spare_low 2.0
 set spare_high 3.0
+set slvt_ceiling 32.0
 set chain_count 10
 set top_signal_layer 7
 set synchronizer_pattern {*u_reset*stage*}
@@ -96,6 +97,8 @@ set macro_area 0.0
 set cell_area 0.0
 set logic_area 0.0
 set spare_area 0.0
+set logic_cells 0
+set slvt_cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
@@ -111,6 +114,10 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
   if {$type ne "CORE_WELLTAP" && ![string match ENDCAP* $type]} {
     set logic_area [expr {$logic_area + $area}]
+    incr logic_cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr slvt_cells
+    }
   }
   if {[string match spare_* [$inst getName]]} {
     set spare_area [expr {$spare_area + $area}]
@@ -130,6 +137,10 @@ if {$::env(CHECK_PLACED)} {
 set spare_share [expr {$logic_area > 0 ? 100.0 * $spare_area / $logic_area : 0.0}]
 result [expr {$spare_share >= $spare_low && $spare_share <= $spare_high}] spares \
   [format "%.2f%% of the cell area (%.1f um2)" $spare_share $spare_area]
+
+set slvt_share [expr {$logic_cells > 0 ? 100.0 * $slvt_cells / $logic_cells : 0.0}]
+result [expr {$slvt_share <= $slvt_ceiling}] slvt \
+  [format "%.1f%% of %d cells (taps and fill aside)" $slvt_share $logic_cells]
 
 # macro row
 set found [dict create]

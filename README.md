@@ -23,11 +23,11 @@ been run yet.
 | First averaged bin after the final repeat's first bin | <= 1,100 cycles, constant | 1,086 in every run, spread 0 | bench, 61e55c3 |
 | Phase turnaround | <= 48 cycles | 48 (cycle 1,030 to 1,078) | specification schedule |
 | Outline | 2:1, long side west to east | die 338.58 x 169.29 um | first placement |
-| Utilization incl. spares and macros | 54% | 53.0% after placement | first placement |
-| Spare cells | 2 to 3% of cell area | 3.25% after placement (flow now set to 2.6% at creation) | first placement |
+| Utilization incl. spares and macros | 54% | 53.0% after placement | placement of 8f1b245 |
+| Spare cells | 2 to 3% of cell area | 2.54% after placement | placement of 8f1b245 |
 | Scan | 10 balanced chains | 10 chains of 809 or 810 flops | first placement |
 | Standard cells | about 50,000 | 84,080 placed (planned size corrected in the specification) | first placement |
-| SLVT share | <= 32% of cells | 18.4% of synthesized cells | first synthesis, 61e55c3 |
+| SLVT share | <= 32% of cells | 13.4% of placed cells | placement of 8f1b245 |
 | Static IR drop | <= 2% per rail | not run; own estimate 4.3% VDD, 5.0% VSS | first placement |
 | Signal and supply layers | M1 to M7, M8 and M9 | M2 to M7 routing, M8 and M9 mesh (settings) | floorplan check |
 | Bench, coverage, mutants | pass | pass; coverage 3 of 3 items, mutants 2 of 2 items with 5 survivors | sign-off function checks, this commit's bench |
