@@ -11,9 +11,8 @@ coherent and incoherent sums. The last repeat of a position streams out scaled
 by 1/N. The block runs at 1.0 GHz in ASAP7 and is implemented flat, with 14
 SRAM macros. A metal-only stepping B adds two changes on spare cells.
 
-The ports and registers are specified in the interface document (Stockerau-AVG
-interface). This document gives the function, the arithmetic, the schedule,
-the clocks and resets, the memories and the physical plan.
+The ports and registers are specified in the interface document
+(Stockerau-AVG interface).
 
 Normal operation
 ----------------
@@ -25,7 +24,8 @@ start every 1,040 cycles or later.
 
 The A-scans of one scan position are its repeats, numbered ``r = 0, 1, ...``.
 A position closes at an A-scan that carries the last-repeat mark, or at its
-16th repeat (``r = 15``), which also sets the sticky bit REPEAT_OVERFLOW. The
+16th repeat (``r = 15``). A 16th repeat without the mark also sets the sticky
+bit REPEAT_OVERFLOW. The
 number of repeats of a closed position is ``N = r + 1`` of its last A-scan.
 The A-scan after a closed position is repeat 0 of the next position.
 
