@@ -89,4 +89,3 @@ not committed.
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | table of runs and records of the runs that decided something |
-| `eco/` | stepping B changes |
