@@ -14,7 +14,7 @@ ORFS = MAKEFLAGS= $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
 
-.PHONY: synth floorplan place cts route finish layout flow-ci
+.PHONY: synth floorplan place cts global-route route finish layout flow-ci
 
 synth:
 	$(ORFS) synth
@@ -29,6 +29,10 @@ place:
 
 cts:
 	$(ORFS) cts
+
+# global routing alone, to judge congestion and timing before detailed routing
+global-route:
+	$(ORFS) grt
 
 route:
 	$(ORFS) route
@@ -56,6 +60,7 @@ flow-ci:
 	done
 
 include flow/dft.mk
+include flow/ir.mk
 
 # sign-off, each partial run in a folder of its own
 SIGNOFF_CONFIG = signoff/stockerau_avg.toml

@@ -571,13 +571,16 @@ stacks, and 4.9 mV for the rails and ties.
   channel, and four pairs of 0.504 um M5 straps over each macro, joined to
   its M4 supply pins and stacked to M8.
 
-An estimate of the static drop with the cell power spread by area (80 mW)
-and the macros' 119 mW read 4.3% on VDD and 5.0% on VSS at its worst point,
-with a median of 1.0 to 1.3%. Lowering the M8 and M9 resistance tenfold
-changed nothing, and lowering that of M1 and M2 tenfold brought the worst
-point to 2.7%, so the band's rails and lower vias limit the drop. The grid
-of the band is therefore still open, and sign-off's drop on the workload's
-power will decide it.
+The project's share analysis (``make ir-shares``) on the database after
+clock-tree synthesis, at the typical corner with every net at 0.5 toggles a
+cycle and the macros at 6 and 3 mW, reads a worst drop of 3.6 mV (0.51%) on
+VDD and 8.3 mV (1.19%) on VSS, within the 2% limit. The split does not hold
+the plan's shares: the VSS mesh and bumps take 7.95 mV against 7.0, while the
+rails and ties take 2.0 mV against 4.9. The VSS share is set by the bump
+pattern, whose outermost VSS bumps are 44 um from the west and east edges
+against 19 um for VDD, and not by the strap widths. The bump pattern or the
+split of the budget is still open. These figures rest on a uniform activity
+and are estimates until sign-off's drop on the workload's power is run.
 
 Clock trees
 ~~~~~~~~~~~

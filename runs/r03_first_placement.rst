@@ -37,7 +37,9 @@ Sign-off's early check on the placed database passed lock, placement (taps),
 sdc, constrained and exceptions in both modes.
 
 Not yet checked at this stage: the clock trees, hold after repair, routing,
-and the static IR drop. An own estimate of the drop with cell power spread
-by area and the planned bump feed read 4.3% on VDD and 5.0% on VSS, against
-the 2% limit, with the band's M1/M2 rails and lower vias as the main cause.
-This is the first risk for the power grid.
+and the static IR drop. An own estimate of the drop made at this stage read
+4.3% on VDD and 5.0% on VSS and put the cause in the band's rails. The later
+share analysis (Static IR drop by share of the budget) found that estimate
+misread: its test of the mesh had written the old resistances back, and most
+of its drop lay in the M8 and M9 mesh under an activity propagated from the
+inputs that put adder cells at 30 times the average.
