@@ -8,7 +8,8 @@ FLOW_DIR := $(PROJECT_DIR)/flow
 # sources
 DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_DIR)/design.json"))["files"]))')
 export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(DESIGN_FILES))
-export SDC_FILE = $(FLOW_DIR)/constraints/func.sdc
+export FLOW_CONSTRAINTS = $(FLOW_DIR)/constraints
+export SDC_FILE = $(FLOW_CONSTRAINTS)/flow.sdc
 export FLOW_SDC = $(SDC_FILE)
 
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
@@ -54,9 +55,24 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/supply_connect.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/scripts/repair_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/place_report.tcl
 
-# clock tree and routing
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M7
+# clock tree: BUFx12 in the flops' Vt. Repair runs in the post-tree hook,
+# after the SRAM taps and the axi_clk delay, from constraints read against
+# the built tree. The snapshot keeps the tree as built, before the hook.
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/pre_cts.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export CTS_SNAPSHOTS = 1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
+
+# The stock metric reports take minutes a stage at this size. The hooks
+# print the tree and slack figures instead.
+export SKIP_REPORT_METRICS = 1
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/post_global_route.tcl
+
+# finishing
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/pre_final_report.tcl

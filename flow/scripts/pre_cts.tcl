@@ -1,0 +1,14 @@
+# the tree is routed on M4 and above, so its wires are estimated at M5
+set_wire_rc -clock -layer M5
+
+# The SRAM clock pins are taken off the tree builder's sinks, which would put
+# them on a macro tree of their own, and are joined to the register tree
+# ahead of its leaves once it is built.
+set ::sram_clock_pins {}
+foreach inst [find_macros] {
+  set iterm [$inst findITerm clk]
+  set net [$iterm getNet]
+  lappend ::sram_clock_pins [list [$inst getName] [$net getName]]
+  $iterm disconnect
+}
+utl::info FLW 950 "[llength $::sram_clock_pins] SRAM clock pins held out of the tree"
