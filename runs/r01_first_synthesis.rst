@@ -23,5 +23,5 @@ Both are far above the plan's 40,000 synthesized cells. ``LANES = 1`` comes
 nearest the planned 50,000 placed cells and became the top's default. The
 planned size is corrected in the specification (Size) rather than met by
 removing function. The largest units are the fully pipelined turnaround,
-the rotator and the averager. The first placed run (r03) confirmed the
+the rotator and the averager. The first placed run (First placement at 1.0 GHz) confirmed the
 choice with 84,080 placed cells.

@@ -70,3 +70,33 @@ figure.
      - -
      - -
      - -
+   * - Clock trees and repair after the tree
+     - bf97903
+     - clock tree, setup and hold repair
+     - -40.4
+     - -960.1
+     - 2.8 (fast)
+     - -
+     - -
+     - 88,371
+     - 10,780
+   * - First global route
+     - bf97903
+     - global route and repair
+     - -54.2
+     - -1,324.6
+     - 9.8 (fast)
+     - 0
+     - -
+     - 89,049
+     - 10,856
+   * - Static IR drop by share of the budget
+     - 6803e2d, database of the clock tree run
+     - clock tree
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -17,34 +17,40 @@ been run yet.
 
 | Target (specification) | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, WNS >= 0 | WNS -6.2 ps, TNS -30.1 ps after placement | first placement, 61e55c3 |
-| Hold at FF | >= 0 | not run (no clock tree yet) | |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, WNS >= 0 | WNS -54.2 ps, TNS -1,324.6 ps after global route (-6.2 ps after placement with ideal clocks) | first global route, bf97903 |
+| Hold at FF | >= 0 | WNS 9.8 ps after global route | first global route, bf97903 |
 | A-scan interval, sustained | <= 1,040 cycles | 1,040 | bench workload, 61e55c3 |
 | First averaged bin after the final repeat's first bin | <= 1,100 cycles, constant | 1,086 in every run, spread 0 | bench, 61e55c3 |
 | Phase turnaround | <= 48 cycles | 48 (cycle 1,030 to 1,078) | specification schedule |
-| Outline | 2:1, long side west to east | die 338.58 x 169.29 um | first placement |
-| Utilization incl. spares and macros | 54% | 53.0% after placement | placement of 8f1b245 |
-| Spare cells | 2 to 3% of cell area | 2.54% after placement | placement of 8f1b245 |
-| Scan | 10 balanced chains | 10 chains of 809 or 810 flops | first placement |
-| Standard cells | about 50,000 | 84,080 placed (planned size corrected in the specification) | first placement |
-| SLVT share | <= 32% of cells | 13.4% of placed cells | placement of 8f1b245 |
-| Static IR drop | <= 2% per rail | not run; own estimate 4.3% VDD, 5.0% VSS | first placement |
+| Outline | 2:1, long side west to east | die 338.58 x 169.29 um | first placement, 61e55c3 |
+| Utilization incl. spares and macros | 54% | 54.1% after global route | first global route, bf97903 |
+| Spare cells | 2 to 3% of cell area | 2.54% after placement | placement of bf97903 |
+| Scan | 10 balanced chains | 10 chains of 809 or 810 flops | first placement, 61e55c3 |
+| Standard cells | about 50,000 | 89,049 after global route, taps included (planned size corrected in the specification) | first global route, bf97903 |
+| SLVT share | <= 32% of cells | 14.7% after global route | first global route, bf97903 |
+| Static IR drop | <= 2% per rail | own share analysis after the tree, uniform activity: 0.51% VDD, 1.19% VSS (VSS mesh share over its own budget); sign-off not run | static IR drop by share, 6803e2d |
 | Signal and supply layers | M1 to M7, M8 and M9 | M2 to M7 routing, M8 and M9 mesh (settings) | floorplan check |
 | Bench, coverage, mutants | pass | pass; coverage 3 of 3 items, mutants 2 of 2 items with 5 survivors | sign-off function checks, this commit's bench |
 
 ## Status
 
 The design is not signed off. The full-size RTL, the reference model and
-the testbench are complete, and the design is synthesized and placed on the
-planned floorplan at 1.0 GHz. Sign-off's function checks (lock, design,
-bench, coverage, mutants) and its early check on the placed database pass.
+the testbench are complete, and the design is synthesized, placed, clocked
+and globally routed on the planned floorplan at 1.0 GHz. Sign-off's function
+checks (lock, design, bench, coverage, mutants), size, the gate-level
+simulation of the synthesized netlist and the early check on the placed
+database pass. The figures above come from the commits named, whose RTL is
+that of 61e55c3.
 
 Open:
 
-* Clock trees, routing, GDS and the whole sign-off run have not been done.
-* The static IR drop of the logic band is estimated above the 2% limit.
-* Setup misses by 6.2 ps after placement in the averager's 1/N multiply and
-  the rotator's products.
+* Detailed routing, GDS and the whole sign-off run have not been done.
+* Setup misses by 54.2 ps after global route, in the averager's 1/N products
+  behind the scale register. Repair by the tools has reached its limit
+  there, and the next RTL change is to split the product over one more stage
+  or to replicate the scale register.
+* The VSS mesh and bump share of the IR budget is over its own 7.0 mV by
+  0.95 mV in the project's share analysis, because of the VSS bump pattern.
 * Five mutants survive the bench. The verification document lists them
   with the reason each is not seen at the ports; none is proved.
 * The RTL is not frozen yet.
