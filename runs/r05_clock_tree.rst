@@ -45,9 +45,14 @@ Setup WNS / TNS at slow (ps)           -3.9 / -33.0          -40.4 / -960.1
 Hold WNS at fast (ps)                  -11.2                 2.8
 core_clk mean leaf, slow / fast (ps)   -                     482.8 / 296.9
 axi_clk mean leaf, slow / fast (ps)    -                     491.2 / 285.1
-core_clk latency spread, slow (ps)     -                     404 to 559 (SRAMs included)
-axi_clk skew, slow / fast (ps)         -                     61 / 35
+core_clk latency, slow (ps)            -                     404 to 559
+axi_clk latency, slow (ps)             -                     460 to 522
 =====================================  ====================  ====================
+
+The latencies are the early and late extremes of ``report_clock_latency``,
+with the 5% derates, and the ``core_clk`` range includes the SRAM pins. The
+spread of the register leaves alone is given in the record of the first
+global route.
 
 Of the 3,042 hold buffers, 1,920 end at scan inputs (SI), 74 directly at
 SRAM pins, 112 at flop D pins and the rest at the inputs of other cells,

@@ -42,6 +42,18 @@ SLVT share of the cells    13.1%                  14.7%
 
 With the macros, the cells fill 54.1% of the core.
 
+The register leaves, without SRAMs and clock gates, at the midpoint of
+their early and late arrivals::
+
+    [INFO FLW-0968] slow: core_clk register leaves from 464.8 to 546.9 ps, spread 82.0 ps
+    [INFO FLW-0968] slow: axi_clk register leaves from 499.5 to 503.2 ps, spread 3.8 ps
+    [INFO FLW-0968] fast: core_clk register leaves from 283.6 to 345.2 ps, spread 61.6 ps
+    [INFO FLW-0968] fast: axi_clk register leaves from 289.6 to 292.8 ps, spread 3.2 ps
+
+Sign-off holds the registers on port paths to 30 ps of the mean, which the
+``core_clk`` spread of 82 ps may break at the east and west edges. That is
+the first thing to read on the routed layout.
+
 The routed wires are longer than the placement estimate, and the setup
 miss grew from -40 to -58 ps before repair. About 18 minutes of repair
 brought it back only to -54 ps, on the same paths as before: the averager's
@@ -53,4 +65,13 @@ register, or the product split over one more stage).
 Run times: pin access 3.9 min, routing 0.5 min, repair 17.8 min, 23.9 min
 in all.
 
-Not checked: detailed routing, DRC, extracted timing and everything after.
+Detailed routing was started on this database with 6 threads and stopped
+by hand in its second pass, for lack of time in the session. Its first pass
+took 18 minutes and 31 GB::
+
+    [INFO DRT-0199]   Number of violations = 17687.
+    [INFO DRT-0267] cpu time = 01:43:45, elapsed time = 00:18:05, memory = 30626.21 (MB), peak = 31346.15 (MB)
+        Completing 40% with 12539 violations.
+
+Not checked: a finished detailed route, DRC, fill, the GDS, extracted
+timing, and the whole sign-off run, none of which exists yet.

@@ -82,7 +82,7 @@ figure.
      - 10,780
    * - First global route
      - bf97903
-     - global route and repair
+     - global route and repair, detailed route stopped in its second pass
      - -54.2
      - -1,324.6
      - 9.8 (fast)
