@@ -593,6 +593,17 @@ insertion delay of the core tree, so that paths between the domains see
 ordinary skew. Clock gates with a test enable on ``scan_en`` stop the
 estimator, turnaround and averager registers when idle.
 
+The SRAM clock pins are held out of the tree while it is built. Each SRAM
+then gets a buffer of its own, fed from the tree net that passes a buffer
+near it with an arrival about 50 ps ahead of the register leaves at the fast
+corner. A chain of buffers at the root of the ``axi_clk`` tree brings its
+mean leaf arrival up to that of ``core_clk``. In the first clock-tree run the
+core tree's mean leaf arrival was 483 ps at the slow corner and 297 ps at the
+fast one, ten of the 14 SRAMs were clocked 20 to 52 ps ahead of the mean,
+and the two at the east end up to 43 ps behind it. Repair after the tree
+added 3,042 hold buffers, 1,920 of them on scan shift paths and 74 at SRAM
+pins, against the 2,000 that the plan allowed for hold.
+
 Scan
 ~~~~
 
