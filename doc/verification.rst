@@ -52,7 +52,7 @@ bars.
 Surviving mutants
 -----------------
 
-Five mutants of sign-off's draw survive. None of them changes a port under
+Four mutants of sign-off's draw survive. None of them changes a port under
 the specification, by the reasoning below. None is proved.
 
 ================================================  ===================================================
@@ -61,9 +61,6 @@ Mutant                                            Reason it is not seen at the p
 turnaround clock gate of one stage held open      The stage's result is taken only in its fixed
 (gate enable, or its stage valid, stuck at 1)     cycle, so an open gate reloads don't-care data.
                                                   Power only.
-averager scale loaded in every cycle but the      The context it loads changes only with the load,
-load cycle                                        so the scale is one cycle late and first needed
-                                                  four cycles after the load.
 register file's dropped-request flag              Every access has a fixed length (4 to 12 cycles),
 (``busy & answer``)                               and an AXI reset of minimum length keeps the next
                                                   request away until the late acknowledge is gone.

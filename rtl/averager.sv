@@ -48,7 +48,6 @@ module averager
   logic        first_repeat;
   logic        last_repeat;
   logic [3:0]  power_shift;
-  logic [16:0] scale;
 
   always_ff @(posedge clk)
     if (rot_load) begin
@@ -56,8 +55,19 @@ module averager
       first_repeat <= rot_ctx.first_repeat;
       last_repeat <= rot_ctx.last_repeat;
       power_shift <= rot_ctx.power_shift;
-      scale <= scale_table;
     end
+
+  // One copy of the scale for each of the six products. A single register
+  // fanned out through a buffer tree to all multipliers and missed setup,
+  // so the copies carry keep attributes against register merging.
+  logic [5:0][16:0] scale;
+
+  for (genvar k = 0; k < 6; k++) begin : scale_copy
+    (* keep *)
+    always_ff @(posedge clk)
+      if (rot_load)
+        scale[k] <= scale_table;
+  end
 
   // beat count
   logic [9:0] beat_count;
@@ -329,36 +339,42 @@ module averager
 
   assign ev_incoh_sat = acc_write_valid & (|incoh_saturated);
 
-  // 1/N in two stages, the scale split at bit 8
-  logic signed [9:0] scale_low;
-  logic signed [9:0] scale_high;
-
-  assign scale_low = $signed({2'b00, scale[7:0]});
-  assign scale_high = $signed({1'b0, scale[16:8]});
-
+  // 1/N in two stages, the scale split into 6-, 6- and 5-bit parts
   // A saturated incoherent sum scales above 65535 for every N, since R(N) is
   // at least 4096. The multiplier therefore takes the raw sum, and the flag
   // forces the output.
   logic signed [3:0][COH_W-1:0] coherent;
-  logic signed [3:0][28:0]      coherent_low;
-  logic signed [3:0][29:0]      coherent_high;
-  logic [1:0][29:0]             power_low;
-  logic [1:0][29:0]             power_high;
+  logic signed [3:0][26:0]      coherent_low;
+  logic signed [3:0][26:0]      coherent_middle;
+  logic signed [3:0][25:0]      coherent_high;
+  logic [1:0][27:0]             power_low;
+  logic [1:0][27:0]             power_middle;
+  logic [1:0][26:0]             power_high;
   logic [1:0]                   product_saturated;
 
   assign coherent = {sum_q[1], sum_i[1], sum_q[0], sum_i[0]};
 
   for (genvar k = 0; k < 4; k++) begin : coherent_product
+    logic signed [6:0] scale_low;
+    logic signed [6:0] scale_middle;
+    logic signed [5:0] scale_high;
+
+    assign scale_low = $signed({1'b0, scale[k][5:0]});
+    assign scale_middle = $signed({1'b0, scale[k][11:6]});
+    assign scale_high = $signed({1'b0, scale[k][16:12]});
+
     always_ff @(posedge scale_clk) begin
       coherent_low[k] <= $signed(coherent[k]) * scale_low;
+      coherent_middle[k] <= $signed(coherent[k]) * scale_middle;
       coherent_high[k] <= $signed(coherent[k]) * scale_high;
     end
   end
 
   for (genvar b = 0; b < 2; b++) begin : power_product
     always_ff @(posedge scale_clk) begin
-      power_low[b] <= sum_power[b] * scale[7:0];
-      power_high[b] <= sum_power[b] * scale[16:8];
+      power_low[b] <= sum_power[b] * scale[4+b][5:0];
+      power_middle[b] <= sum_power[b] * scale[4+b][11:6];
+      power_high[b] <= sum_power[b] * scale[4+b][16:12];
     end
   end
 
@@ -373,7 +389,7 @@ module averager
   for (genvar k = 0; k < 4; k++) begin : coherent_sum
     logic signed [37:0] product;
 
-    assign product = ($signed(coherent_high[k]) <<< 8) + $signed(coherent_low[k]);
+    assign product = ($signed(coherent_high[k]) <<< 12) + ($signed(coherent_middle[k]) <<< 6) + $signed(coherent_low[k]);
 
     always_ff @(posedge scale_clk)
       coherent_scaled[k] <= product[37:15];
@@ -382,7 +398,7 @@ module averager
   for (genvar b = 0; b < 2; b++) begin : power_sum
     logic [37:0] product;
 
-    assign product = (power_high[b] << 8) + power_low[b];
+    assign product = (power_high[b] << 12) + (power_middle[b] << 6) + power_low[b];
 
     always_ff @(posedge scale_clk)
       power_scaled[b] <= product[37:15];
