@@ -66,7 +66,7 @@ include flow/ir.mk
 SIGNOFF_CONFIG = signoff/stockerau_avg.toml
 SIGNOFF_OUT = $(CURDIR)/build/signoff
 
-.PHONY: bench function early four-state ci
+.PHONY: bench function early four-state ci signoff own-checks
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench -j 6
@@ -86,3 +86,17 @@ ci:
 	$(MAKE) --no-print-directory --output-sync=target -j 2 function flow-ci
 	$(MAKE) --no-print-directory early check-floorplan-placed four-state
 	@echo "ci: 5 passed, 0 failed"
+
+# The whole sign-off: the layout from a clean build, the command, then the
+# project's own checks. Every check runs even after a failure, and the target
+# fails if any of them failed.
+OWN_CHECKS = check-floorplan scan-shift-sim four-state ir-shares spare-map
+
+signoff: layout
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full -j $(NUM_CORES) || status=1; \
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
+	exit $$status
+
+own-checks:
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS)

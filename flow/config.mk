@@ -60,6 +60,10 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/place_report.tcl
 # the built tree. The snapshot keeps the tree as built, before the hook.
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/pre_cts.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# Levels are balanced across the clock gates, whose branches came out about
+# 30 ps ahead of the free ones at the slow corner.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
+                  -buf_list $(CTS_BUF_LIST)
 export CTS_SNAPSHOTS = 1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
