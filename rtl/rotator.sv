@@ -64,22 +64,28 @@ module rotator
     beat_sum[1] <= $signed(replay_data[47:32]) + $signed(replay_data[63:48]);
   end
 
-  // The coefficients are split at bit 9 into a signed upper and an unsigned
-  // lower slice, and each component into bytes for its square, so that no
-  // product of the first stage is wider than 17 x 10 bits.
-  logic signed [9:0] cosine_low;
-  logic signed [8:0] cosine_high;
-  logic signed [9:0] difference_low;
-  logic signed [9:0] difference_high;
-  logic signed [9:0] negative_sum_low;
-  logic signed [9:0] negative_sum_high;
+  // The coefficients are split at bits 6 and 12 into two unsigned lower
+  // slices and a signed upper one, and each component into bytes for its
+  // square, so that no product of the first stage is wider than 17 x 7 bits.
+  logic signed [6:0] cosine_low;
+  logic signed [6:0] cosine_middle;
+  logic signed [5:0] cosine_high;
+  logic signed [6:0] difference_low;
+  logic signed [6:0] difference_middle;
+  logic signed [6:0] difference_high;
+  logic signed [6:0] negative_sum_low;
+  logic signed [6:0] negative_sum_middle;
+  logic signed [6:0] negative_sum_high;
 
-  assign cosine_low = $signed({1'b0, cosine[8:0]});
-  assign cosine_high = cosine[17:9];
-  assign difference_low = $signed({1'b0, difference[8:0]});
-  assign difference_high = difference[18:9];
-  assign negative_sum_low = $signed({1'b0, negative_sum[8:0]});
-  assign negative_sum_high = negative_sum[18:9];
+  assign cosine_low = $signed({1'b0, cosine[5:0]});
+  assign cosine_middle = $signed({1'b0, cosine[11:6]});
+  assign cosine_high = cosine[17:12];
+  assign difference_low = $signed({1'b0, difference[5:0]});
+  assign difference_middle = $signed({1'b0, difference[11:6]});
+  assign difference_high = difference[18:12];
+  assign negative_sum_low = $signed({1'b0, negative_sum[5:0]});
+  assign negative_sum_middle = $signed({1'b0, negative_sum[11:6]});
+  assign negative_sum_high = negative_sum[18:12];
 
   for (genvar b = 0; b < 2; b++) begin : bin
     logic signed [15:0] in_i;
@@ -97,12 +103,15 @@ module rotator
     assign q_low = $signed({1'b0, in_q[7:0]});
 
     // products
-    logic signed [26:0] common_low;
-    logic signed [26:0] common_high;
-    logic signed [26:0] q_difference_low;
-    logic signed [26:0] q_difference_high;
-    logic signed [26:0] i_negative_sum_low;
-    logic signed [26:0] i_negative_sum_high;
+    logic signed [23:0] common_low;
+    logic signed [23:0] common_middle;
+    logic signed [23:0] common_high;
+    logic signed [23:0] q_difference_low;
+    logic signed [23:0] q_difference_middle;
+    logic signed [23:0] q_difference_high;
+    logic signed [23:0] i_negative_sum_low;
+    logic signed [23:0] i_negative_sum_middle;
+    logic signed [23:0] i_negative_sum_high;
     logic signed [16:0] i_square_high;
     logic signed [16:0] i_square_middle;
     logic signed [16:0] i_square_low;
@@ -112,10 +121,13 @@ module rotator
 
     always_ff @(posedge clk) begin
       common_low <= $signed(beat_sum[b]) * cosine_low;
+      common_middle <= $signed(beat_sum[b]) * cosine_middle;
       common_high <= $signed(beat_sum[b]) * cosine_high;
       q_difference_low <= in_q * difference_low;
+      q_difference_middle <= in_q * difference_middle;
       q_difference_high <= in_q * difference_high;
       i_negative_sum_low <= in_i * negative_sum_low;
+      i_negative_sum_middle <= in_i * negative_sum_middle;
       i_negative_sum_high <= in_i * negative_sum_high;
       i_square_high <= i_high * i_high;
       i_square_middle <= i_high * i_low;
@@ -126,18 +138,22 @@ module rotator
     end
 
     // slice sums
-    logic signed [27:0] real_low;
-    logic signed [27:0] real_high;
-    logic signed [27:0] imag_low;
-    logic signed [27:0] imag_high;
+    logic signed [24:0] real_low;
+    logic signed [24:0] real_middle;
+    logic signed [24:0] real_high;
+    logic signed [24:0] imag_low;
+    logic signed [24:0] imag_middle;
+    logic signed [24:0] imag_high;
     logic signed [17:0] square_high;
     logic signed [17:0] square_middle;
     logic signed [17:0] square_low;
 
     always_ff @(posedge clk) begin
       real_low <= common_low - q_difference_low;
+      real_middle <= common_middle - q_difference_middle;
       real_high <= common_high - q_difference_high;
       imag_low <= common_low + i_negative_sum_low;
+      imag_middle <= common_middle + i_negative_sum_middle;
       imag_high <= common_high + i_negative_sum_high;
       square_high <= i_square_high + q_square_high;
       square_middle <= i_square_middle + q_square_middle;
@@ -149,8 +165,8 @@ module rotator
     logic signed [36:0] imag_sum;
     logic signed [32:0] power_sum;
 
-    assign real_sum = (real_high <<< 9) + real_low + 37'sd32768;
-    assign imag_sum = (imag_high <<< 9) + imag_low + 37'sd32768;
+    assign real_sum = (real_high <<< 12) + (real_middle <<< 6) + real_low + 37'sd32768;
+    assign imag_sum = (imag_high <<< 12) + (imag_middle <<< 6) + imag_low + 37'sd32768;
     assign power_sum = (square_high <<< 16) + (square_middle <<< 9) + square_low;
 
     always_ff @(posedge clk) begin
