@@ -68,6 +68,8 @@ export CTS_SNAPSHOTS = 1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
+# detailed routing gives back some setup, so a small margin is enough here
+export SETUP_SLACK_MARGIN = 10
 
 # The stock metric reports take minutes a stage at this size. The hooks
 # print the tree and slack figures instead.
