@@ -57,17 +57,6 @@ module averager
       power_shift <= rot_ctx.power_shift;
     end
 
-  // One copy of the scale for each of the six products. A single register
-  // fanned out through a buffer tree to all multipliers and missed setup,
-  // so the copies carry keep attributes against register merging.
-  logic [5:0][16:0] scale;
-
-  for (genvar k = 0; k < 6; k++) begin : scale_copy
-    (* keep *)
-    always_ff @(posedge clk)
-      if (rot_load)
-        scale[k] <= scale_table;
-  end
 
   // beat count
   logic [9:0] beat_count;
@@ -118,7 +107,7 @@ module averager
   logic scale_clk;
 
   assign accumulate_enable = rst | rot_valid | issue_valid | fetch_valid | add_valid;
-  assign scale_enable = rst | (acc_write_valid & last_repeat) | product_valid | scaled_valid | rounded_valid;
+  assign scale_enable = rst | rot_load | (acc_write_valid & last_repeat) | product_valid | scaled_valid | rounded_valid;
 
   clock_gate u_accumulate_gate (
     .clk         (clk),
@@ -133,6 +122,20 @@ module averager
     .test_enable (test_enable),
     .gated_clk   (scale_clk)
   );
+
+  // One copy of the scale for each of the six products. A single register
+  // fanned out through a buffer tree to all multipliers and missed setup,
+  // so the copies carry keep attributes against register merging. They are
+  // clocked by the scale gate, which also opens on the load, so that they
+  // share the clock branch of the products.
+  logic [5:0][16:0] scale;
+
+  for (genvar k = 0; k < 6; k++) begin : scale_copy
+    (* keep *)
+    always_ff @(posedge scale_clk)
+      if (rot_load)
+        scale[k] <= scale_table;
+  end
 
   // issue stage
   logic [9:0]                  issue_index;
