@@ -89,9 +89,12 @@ foreach {layer origin base} [list M9 $vdd_x $core_x M8 $vdd_y $core_y] {
   }
 }
 
+# At most seven rows of cuts where an M5 tie meets an M8 strap, because the
+# stacked via's M6 pad must stay within M6's 640 nm maximum width across
+# the layer. A full 1.2 um strap gave 1.15 um pads.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 7
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # macros: four pairs of M5 straps over each, joined to its M4 supply pins and
@@ -100,4 +103,4 @@ define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeram_256x12
   -halo [list $halo $halo $halo $halo]
 add_pdn_stripe -grid macros -layer M5 -width 0.504 -spacing 1.586 -pitch 4.18 -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch 0.078 -max_rows 7
