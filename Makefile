@@ -7,12 +7,12 @@ FLOW_LOGS := $(FLOW_WORK)/logs/asap7/stockerau_avg/$(FLOW_VARIANT)
 # DONT_USE_CELLS goes on the command line because the platform overwrites it.
 # DFFHQx4 has no scan twin.
 NUM_CORES ?= 4
-ORFS = MAKEFLAGS= $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS_COMMON = MAKEFLAGS= $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(FLOW_WORK) \
-  FLOW_VARIANT=$(FLOW_VARIANT) \
   NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
+ORFS = $(ORFS_COMMON) FLOW_VARIANT=$(FLOW_VARIANT)
 
 .PHONY: synth floorplan place cts global-route route finish layout flow-ci
 
@@ -44,7 +44,22 @@ finish:
 	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit flow/scripts/place_image.tcl
 
 layout: place
-	$(MAKE) --no-print-directory cts route finish
+	$(MAKE) --no-print-directory cts route finish eco
+
+# the last setup and hold misses, repaired on the routed database with the
+# parasitics extracted from it, then the final report and the GDS again
+ECO_VARIANT = eco
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/stockerau_avg/$(ECO_VARIANT)
+ORFS_ECO = $(ORFS_COMMON) FLOW_VARIANT=$(ECO_VARIANT)
+
+.PHONY: eco
+eco:
+	mkdir -p $(ECO_RESULTS)
+	$(ORFS_ECO) ECO_SOURCE=$(FLOW_RESULTS) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl \
+	  RUN_LOG_NAME_STEM=6_eco run
+	$(ORFS_ECO) do-6_report do-gds
+	PLACED_ODB=$(ECO_RESULTS)/6_final.odb PLACED_IMAGE=$(CURDIR)/runs/layout_routed.png IMAGE_RESOLUTION=0.25 \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit flow/scripts/place_image.tcl
 
 # through global placement, then unconstrained endpoints, illegal macros and
 # unconnected supplies in each mode, and any constraint that matches nothing

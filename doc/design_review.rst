@@ -79,7 +79,8 @@ Later findings on the plan are added as further rows.
      - Ties placed by query: one in every channel, M5 straps over every
        macro joined to its M4 pins and stacked to M8, the IR pitch used only
        in the band.
-     - flow supply check in CI, sign-off ``grid`` and ``macros``
+     - flow supply check in CI, sign-off ``grid`` and ``macros`` (both
+       pass in the run "First full sign-off")
    * - R8
      - VDD and VSS alternating on one 50 um bump grid gave about 3.9% drop on
        average and 7% over the macro row, before rails and vias.
@@ -87,8 +88,9 @@ Later findings on the plan are added as further rows.
      - Each rail is fed on its own 50 um grid. The 2% is split into mesh and
        bumps, via stacks, and rails, and the M8 and M9 straps under the pads
        are widened for the first share.
-     - sign-off ``ir`` with the bump feed points, and the project's IR share
-       breakdown
+     - sign-off ``ir`` with the bump feed points (1.31% in the run "First
+       full sign-off"), and the project's IR share breakdown (run "Static IR
+       drop by share of the budget")
    * - R9
      - The size budget had no SRAM input hold buffers, about 3,700 to 5,600
        cells at FF with the SRAMs clocked at the register leaves.
@@ -96,7 +98,9 @@ Later findings on the plan are added as further rows.
      - The SRAM clock pins are tapped about 50 ps ahead of the leaves, a
        hold-buffer line is in the size table, and ``LANES`` is chosen with
        it.
-     - hold slack at FF and buffer count after clock-tree synthesis
+     - hold slack at FF and buffer count after clock-tree synthesis (run
+       "Clock trees and repair after the tree": SRAM clocks 20 to 52 ps
+       ahead of the mean leaf, 74 hold buffers at SRAM pins)
    * - R10
      - The reason given for double-buffering cosine and sine was wrong; at
        1,040 spacing the turnaround of A-scan n+1 ends after the last

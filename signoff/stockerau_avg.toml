@@ -2,10 +2,15 @@ include = "signoff/stockerau_avg.limits.toml"
 design = "design.json"
 related_clocks = [["core_clk", "axi_clk"]]
 
+# the layout after the timing ECO; -D variant=base judges the routed layout
+# before it
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/flow/results/asap7/stockerau_avg/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/stockerau_avg/base/6_final.odb"
-gds = "build/flow/results/asap7/stockerau_avg/base/6_final.gds"
+odb = "build/flow/results/asap7/stockerau_avg/$variant/6_final.odb"
+gds = "build/flow/results/asap7/stockerau_avg/$variant/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -28,6 +33,21 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after global placement, and scan_out is tied low in the RTL"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_2"]
+reason = "lockup latch where scan chain 2 passes from core_clk to axi_clk registers"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the block answers OKAY or SLVERR only, so the low bit of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "registers are 32-bit words, and the byte offset within a word is ignored"
 
 [[crossing]]
 scheme = "synchroniser"
