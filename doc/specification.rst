@@ -552,8 +552,11 @@ Supply grid
 ~~~~~~~~~~~
 
 The drop limit is 2% of the 0.70 V typical supply, 14 mV on each rail. It
-is shared as 7.0 mV for the M8 and M9 mesh and the bumps, 2.1 mV for the via
-stacks, and 4.9 mV for the rails and ties.
+is shared as 9.0 mV for the M8 and M9 mesh and the bumps, 2.1 mV for the via
+stacks, and 2.9 mV for the rails and ties. The first plan gave the mesh
+7.0 mV and the rails and ties 4.9 mV. It was moved after the share analysis
+below, because the bump pattern is fixed by the package and the rails and
+ties needed only 2.0 mV.
 
 * Bumps: each rail is fed from its own 50 um grid of 16 um pads, VDD at
   ``(19.29 + 50i, 9.645 + 50j)`` and VSS at ``(44.29 + 50i, 34.645 + 50j)``
@@ -565,7 +568,9 @@ stacks, and 4.9 mV for the rails and ties.
   bumps are widened from 1.2 to 1.6 um. Each rail then has 9.6 um of metal
   in every 50 um, and a spreading estimate gives about 6 mV at 10 mA a bump.
 * Via stacks: arrays from M5 to M8 at a cut pitch of 0.078 um and from M8
-  to M9 at 0.114 um, about 0.15 mV each.
+  to M9 at 0.114 um, about 0.15 mV each. The M5 to M8 arrays have at most
+  seven rows of cuts, because the M6 pad of a stack under a full M8 strap
+  would be wider than the 640 nm that the kit allows on M6.
 * Ties: M5 pairs 0.216 um wide at a pitch of 4.07 um in the band (the pair
   pitch of the macro row divided into 12), one pair up the middle of every
   channel, and four pairs of 0.504 um M5 straps over each macro, joined to
@@ -573,14 +578,14 @@ stacks, and 4.9 mV for the rails and ties.
 
 The project's share analysis (``make ir-shares``) on the database after
 clock-tree synthesis, at the typical corner with every net at 0.5 toggles a
-cycle and the macros at 6 and 3 mW, reads a worst drop of 3.6 mV (0.51%) on
-VDD and 8.3 mV (1.19%) on VSS, within the 2% limit. The split does not hold
-the plan's shares: the VSS mesh and bumps take 7.95 mV against 7.0, while the
-rails and ties take 2.0 mV against 4.9. The VSS share is set by the bump
-pattern, whose outermost VSS bumps are 44 um from the west and east edges
-against 19 um for VDD, and not by the strap widths. The bump pattern or the
-split of the budget is still open. These figures rest on a uniform activity
-and are estimates until sign-off's drop on the workload's power is run.
+cycle and the macros at 6 and 3 mW, read a worst drop of 3.6 mV (0.51%) on
+VDD and 8.3 mV (1.19%) on VSS. The VSS mesh and bumps took 7.95 mV, more
+than the first plan's 7.0, while the rails and ties took 2.0 mV. The VSS
+share is set by the bump pattern, whose outermost VSS bumps are 44 um from
+the west and east edges against 19 um for VDD, and not by the strap widths.
+The budget was therefore split anew as above. Sign-off's own analysis on
+the routed layout, with the bumps as feed points and the workload's power,
+read 9.18 mV (1.31%) in the run "First full sign-off".
 
 Clock trees
 ~~~~~~~~~~~

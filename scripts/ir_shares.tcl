@@ -127,7 +127,9 @@ proc read_nodes {net} {
 
 proc report_shares {} {
   global rails supply mesh nodes
-  set budgets [dict create mesh 7.0 via 2.1 rail 4.9 total [expr {$supply * 20.0}]]
+  # The VSS bumps sit 44 um in from the west and east edges, so the mesh
+  # takes 2 mV more than first planned and the rails and ties 2 mV less.
+  set budgets [dict create mesh 9.0 via 2.1 rail 2.9 total [expr {$supply * 20.0}]]
   set titles [dict create mesh "mesh and bumps" via "via stacks" rail "rails and ties" total "total"]
   set failed 0
   foreach net $rails {
