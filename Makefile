@@ -56,7 +56,8 @@ ORFS_ECO = $(ORFS_COMMON) FLOW_VARIANT=$(ECO_VARIANT)
 eco:
 	mkdir -p $(ECO_RESULTS)
 	$(ORFS_ECO) ECO_SOURCE=$(FLOW_RESULTS) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl \
-	  RUN_LOG_NAME_STEM=6_eco run
+	  RUN_LOG_NAME_STEM=6_eco_repair run
+	$(ORFS_ECO) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route run
 	$(ORFS_ECO) do-6_report do-gds
 	PLACED_ODB=$(ECO_RESULTS)/6_final.odb PLACED_IMAGE=$(CURDIR)/runs/layout_routed.png IMAGE_RESOLUTION=0.25 \
 	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit flow/scripts/place_image.tcl

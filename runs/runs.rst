@@ -100,3 +100,43 @@ figure.
      - -
      - -
      - -
+   * - Products split and scale copies
+     - 27374c8
+     - global route and repair (routing stopped)
+     - -59.0
+     - -551.4
+     - 9.9 (fast)
+     - 0
+     - -
+     - 90,915
+     - 11,122
+   * - First detailed route and GDS
+     - bf97903
+     - GDS
+     - -
+     - -
+     - -
+     - -
+     - 0 (router)
+     - 89,049
+     - 10,856
+   * - First full sign-off
+     - 07e7cfb, layout of bf97903
+     - sign-off of the routed layout
+     - -43.5
+     - -802.1
+     - -23.1 (SS), -19.1 (FF)
+     - -
+     - 801 (M6.W.2)
+     - 89,049
+     - 10,550 (sign-off)
+   * - Second layout
+     - bcae12a
+     - GDS, extracted timing at the flow's corners
+     - +1.4
+     - 0
+     - -23.5
+     - 0
+     - 0 (router)
+     - 89,821
+     - 11,022
