@@ -41,7 +41,7 @@ route:
 finish:
 	$(ORFS) finish
 	PLACED_ODB=$(FLOW_RESULTS)/6_final.odb PLACED_IMAGE=$(CURDIR)/runs/layout_routed.png IMAGE_RESOLUTION=0.25 \
-	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit flow/scripts/place_image.tcl
+	  IMAGE_LAYERS="M2 M3 M4 M5 M6 M7" QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit flow/scripts/place_image.tcl
 
 layout: place
 	$(MAKE) --no-print-directory cts route finish eco
@@ -60,7 +60,7 @@ eco:
 	$(ORFS_ECO) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route run
 	$(ORFS_ECO) do-6_report do-gds
 	PLACED_ODB=$(ECO_RESULTS)/6_final.odb PLACED_IMAGE=$(CURDIR)/runs/layout_routed.png IMAGE_RESOLUTION=0.25 \
-	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit flow/scripts/place_image.tcl
+	  IMAGE_LAYERS="M2 M3 M4 M5 M6 M7" QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit flow/scripts/place_image.tcl
 
 # through global placement, then unconstrained endpoints, illegal macros and
 # unconnected supplies in each mode, and any constraint that matches nothing

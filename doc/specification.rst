@@ -484,6 +484,17 @@ bins) and ``lg_addr`` a 32-bit half of a log entry (entry ``lg_addr >> 1``,
 upper half when ``lg_addr[0]`` is 1). A floor write is a read-modify-write of
 the 128-bit macro word, so it takes two slots.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit b27b15f. The last changes before the freeze came
+from the first layouts: the averager's 1/N products and the rotator's
+coefficient products were split into three slices, the averager's scale was
+copied once for each product, and the copies were moved onto the clock
+branch of the products. Each change has its run record. From the freeze on,
+an RTL change needs a reason from a report, a review or a failing test, and
+is recorded with it.
+
 Size
 ----
 
