@@ -140,3 +140,13 @@ figure.
      - 0 (router)
      - 89,821
      - 11,022
+   * - Sign-off of the second layout
+     - b27b15f, flow of bcae12a
+     - sign-off of the routed layout before the hold ECO
+     - +1.4
+     - 0
+     - -24.6 (SS), -24.2 (FF)
+     - -
+     - 0
+     - 89,821
+     - 10,716 (sign-off)
