@@ -45,3 +45,21 @@ layout:
 The ECO therefore removes every signal and clock wire after the repair and
 routes the layout again from new global routes, as a second step
 (``flow/scripts/eco_route.tcl``).
+
+The route step took 41 minutes on 8 threads and ended with no violation
+(390,817 um of wire). Sign-off of the ECO layout then passed every setup
+and hold item in both modes (run "Final sign-off"):
+
+===========================  ====================  ====================
+Slack (ps), func mode        Before the ECO        After the ECO
+===========================  ====================  ====================
+Setup SS / TT / FF           +1.4 / +223.1 /       +0.5 / +230.2 /
+                             +260.7                +269.9
+Hold SS / TT / FF            -24.6 / -22.2 /       +20.9 / +13.7 /
+                             -24.2                 +3.8
+Cells (fillers, macros out)  89,821                90,528
+Cell area, taps included     11,022 um2            11,074 um2
+===========================  ====================  ====================
+
+Setup at SS kept 0.5 ps, after the new wiring of the whole layout. Hold at
+FF kept 3.8 of the 10 ps margin of the repair.
