@@ -150,3 +150,13 @@ figure.
      - 0
      - 89,821
      - 10,716 (sign-off)
+   * - Hold ECO and final sign-off
+     - RTL b27b15f, flow and ECO of af6543e
+     - ECO, GDS, sign-off (SIGNOFF OPEN, rtl pending)
+     - +0.5
+     - 0
+     - +20.9 (SS), +3.8 (FF)
+     - -
+     - 0
+     - 90,528
+     - 10,767 (sign-off)

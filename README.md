@@ -17,22 +17,22 @@ are estimates.
 
 | Target (specification) | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Core clock, setup at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, slack >= 0 | +1.4 ps (func SS); TT +223.1 ps, FF +260.7 ps; shift +4.76 ns | sign-off of the second layout, af6543e |
-| Hold at SS, TT and FF, both modes | >= 0 | -24.6 ps SS, -22.2 ps TT, -24.2 ps FF before the hold ECO (16, 60 and 172 endpoints at input ports and between the clocks) | sign-off of the second layout, af6543e |
-| Clocks at port registers | 5% of the period | port skew 45.6 ps; tree latency 531 ps, skew 129 ps, clock slew 30 ps | sign-off of the second layout, af6543e |
+| Core clock, setup at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, slack >= 0 | +0.5 ps (func SS); TT +230.2 ps, FF +269.9 ps; shift +4.75 ns | final sign-off (ECO layout), af6543e |
+| Hold at SS, TT and FF, both modes | >= 0 | +20.9 ps SS, +13.7 ps TT, +3.8 ps FF (-24.6 ps before the hold ECO) | final sign-off (ECO layout), af6543e |
+| Clocks at port registers | 5% of the period | port skew 44.6 ps; tree latency 531 ps, skew 129 ps, clock-pin slew 30 ps | final sign-off (ECO layout), af6543e |
 | A-scan interval, sustained | <= 1,040 cycles | 1,040 | bench workload, b27b15f |
 | First averaged bin after the final repeat's first bin | <= 1,100 cycles, constant | 1,086 in every run, spread 0 | bench, b27b15f |
 | Phase turnaround | <= 48 cycles | 48 (cycle 1,030 to 1,078) | specification schedule |
 | Outline | 2:1, long side west to east | die 338.58 x 169.29 um, core 334.26 x 164.97 um | second layout, af6543e |
-| Utilization incl. spares and macros | 54% | 54.4% (cells 10,716 um2, macros 18,960 um2, core 55,143 um2) | sign-off of the second layout, af6543e |
-| Spare cells | 2 to 3% of cell area | 99 groups, 1,881 gates and flops with 594 tie cells, 261.3 um2: 2.60% of the cell area at creation, 2.44% of the final 10,716 um2 | second layout, af6543e |
+| Utilization incl. spares and macros | 54% | 54.47% (cells 11,074 um2 with taps, macros 18,960 um2, core 55,143 um2) | own floorplan check on the ECO layout, af6543e |
+| Spare cells | 2 to 3% of cell area | 99 groups, 1,881 gates and flops with 594 tie cells, 261.3 um2: 2.60% of the cell area at creation, 2.43% of the final 11,074 um2 | own floorplan check on the ECO layout, af6543e |
 | Scan | 10 balanced chains | 10 chains of 847 or 848 flops | second layout, af6543e |
-| Standard cells | about 50,000 | 89,821 placed, taps included (planned size corrected in the specification); 71,004 synthesized | second layout, af6543e |
-| SLVT share | <= 32% of cells | 10.9% of 79,319 cells, taps and fillers aside (own floorplan check, 18 of 18 items pass) | second layout, af6543e |
-| Static IR drop | <= 2% per rail | 9.92 mV, 1.42% (sign-off, bump feed points, workload power) | sign-off of the second layout, af6543e |
-| Signal and supply layers | M1 to M7, M8 and M9 | routing on M2 to M7, supply mesh on M8 and M9 | sign-off of the second layout, af6543e |
-| DRC, LVS | clean | DRC 0 markers in judged rules on 116 of 578 windows; LVS passes | sign-off of the second layout, af6543e |
-| Bench, coverage, mutants | pass | pass; lines 99.9%, branches 99.0%, mutants 96.7% (control 85.0%), 4 survivors | sign-off of the second layout, af6543e |
+| Standard cells | about 50,000 | 90,528 placed, taps included (planned size corrected in the specification); 71,004 synthesized | ECO layout, af6543e |
+| SLVT share | <= 32% of cells | 10.8% of 80,026 cells, taps and fillers aside (own floorplan check, 18 of 18 items pass) | own floorplan check on the ECO layout, af6543e |
+| Static IR drop | <= 2% per rail | 9.94 mV, 1.42% (sign-off, bump feed points, workload power 139.8 mW); own share analysis at 0.5 toggles a cycle: VDD 0.78%, VSS 1.68%, VSS shares over their own budgets | final sign-off and own IR shares (ECO layout), af6543e |
+| Signal and supply layers | M1 to M7, M8 and M9 | routing on M2 to M7 (390,818 um), supply mesh on M8 and M9 | final sign-off (ECO layout), af6543e |
+| DRC, LVS | clean | DRC: 0 markers in judged rules on the 116 of 578 windows that the deck ran on (94,448 in the 19 rules that stock blocks also break, not judged); LVS passes | final sign-off (ECO layout), af6543e |
+| Bench, coverage, mutants, gate-level bench | pass | pass; lines 99.9%, branches 99.0%, mutants 96.7% (control 85.0%), 4 survivors; bench passes on the synthesized and final netlists | final sign-off (ECO layout), af6543e |
 
 The latency constant is D = 1,086 cycles: the first averaged beat of a
 position leaves 1,086 cycles after the final repeat's first beat is on the
@@ -42,47 +42,54 @@ input port, for every bin and position.
 
 The design is not signed off. The RTL is frozen (b27b15f). The design has
 been taken to GDS twice and signed off in full, in both modes and at every
-corner (records in `runs/`). On the second layout, sign-off fails only in
-hold, in the RTL comparison and in its record of figures:
+corner, and the second layout has had its hold ECO (records in `runs/`,
+the last three being "Sign-off of the second layout", "Hold ECO" and
+"Final sign-off").
 
-    SIGNOFF FAIL stockerau_avg (not signed off): 26 passed; failed: rtl, slack, record
+The last run, on the ECO layout, ends
 
-Setup is met at every corner in both modes (+1.4 ps at SS), and DRC, LVS,
-routing, the supply grid, IR drop, clocks, crossings, equivalence, the bench
-on both netlists, coverage and mutants pass. The hold misses are repaired by
-`make eco` on the routed database; its sign-off had not finished at this
-commit.
+    SIGNOFF OPEN stockerau_avg (not signed off): 27 passed; open: rtl; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup and hold are met in both modes at SS, TT and FF, and DRC, LVS,
+routing, the supply grid, IR drop, clocks, crossings, constraints,
+equivalence, the bench on the RTL and both netlists, coverage and mutants
+pass. The only failing check is `rtl`, which stands in the pending list.
+Its figures are recorded in `runs/signoff.csv`.
 
 Open:
 
-* Hold before the ECO: -24.6 ps at SS, -22.2 ps at TT and -24.2 ps at FF, at
-  input ports into their first registers and on a few paths between the
-  clocks. The flow met them by 10 ps at global route; the ECO repairs them
-  with the extracted parasitics (record "Hold ECO").
-* `rtl`: 306 of 8,519 registers of the final netlist are not proved against
-  the RTL (16 differ, 290 unmatched), where synthesis removed or merged
-  registers of the rotation CORDIC's constant start and renamed the
-  averager's scale copies, the estimator's lane sums and the previous-A-scan
-  reader's data. Equivalence with the synthesized netlist and the bench on
-  both netlists pass. The cause is not traced in full. It stands in
+* `rtl`: 306 of 8,519 registers of the final netlist are not proved against the RTL (16 differ, 290 unmatched), where
+  synthesis removed or merged registers of the rotation CORDIC's constant
+  start and renamed the averager's scale copies, the estimator's lane sums
+  and the previous-A-scan reader's data. Equivalence with the synthesized
+  netlist and the bench on both netlists pass. The cause is not traced in
+  full. It stands in `signoff/pending`.
+* `ir-shares` (own check): on the ECO layout the VSS mesh and bumps take
+  11.14 mV of their 9.0, the via stacks 3.60 of 2.1 (the seven-row stacks
+  have fewer cuts) and the rails and ties 3.34 of 2.9, at a uniform 0.5
+  toggles a cycle. The VSS total, 11.76 mV (1.68%), and sign-off's drop on
+  the workload (1.42%) are within the 2% limit. It stands in
   `signoff/pending`.
-* `record`: `runs/signoff.csv` is written with `--record` from the run that
-  the figures come from, which is the ECO layout's.
-* Setup at SS has 1.4 ps of margin on the second layout.
+* Setup at SS has 0.5 ps of margin and hold at FF 3.8 ps, and the port skew
+  (44.6 ps) has 5.4 ps to the 5% limit.
 * The rotation CORDIC's first two iterations hold registers whose values are
   fixed by its constant start vector; rewriting them as direction bits would
   remove them, but needs an RTL change after the freeze with the rtl check's
   report as its reason.
+* The ECO routes the whole layout again (41 minutes), because routing only
+  the changed nets stopped with pins that had no access point.
 * Hand-off views (LEF, Liberty) have no make target yet, and stepping B is
   not built.
 * Four mutants survive the bench; `doc/verification.rst` gives the reason
   for each, and none is proved.
 
-The project's own checks (scan shift simulation through every chain, the
-floorplan and scan targets, the four-state simulation, the IR shares and
-the spare map) run in `make own-checks` on the final layout. The SDC sets
-no clock slew limit, so there is no own clock-slew check; sign-off's clock
-check reads 30 ps of clock-pin slew.
+The project's own checks ran on the ECO layout (`make own-checks`): the
+floorplan and scan check passes 18 of 18 items, the scan shift simulation
+shifts all ten chains of the final netlist (1,048 cycles), the four-state
+simulation passes, and the IR share check fails as listed above. The SDC
+sets no clock slew limit, so there is no own clock-slew check; sign-off's
+clock check reads 30 ps of clock-pin slew. The design is flat, so there is
+no hierarchy to time flat.
 
 ## Building and testing
 
