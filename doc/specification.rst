@@ -620,6 +620,13 @@ and the two at the east end up to 43 ps behind it. Repair after the tree
 added 3,042 hold buffers, 1,920 of them on scan shift paths and 74 at SRAM
 pins, against the 2,000 that the plan allowed for hold.
 
+The tree builder balances levels across the clock gates. The averager's
+scale copies are clocked behind its scale gate, with the products that they
+feed, because on the free register tree they were clocked 96 ps later than
+the products' gated branch. On the final layout the core tree's latency is
+531 ps at the slow corner and its skew 129 ps, and the registers at the
+ports lie within 44.6 ps of the mean arrival.
+
 Scan
 ~~~~
 
