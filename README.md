@@ -58,9 +58,9 @@ Its figures are recorded in `runs/signoff.csv`.
 
 Open:
 
-* `rtl`: 306 of 8,519 registers of the final netlist are not proved against the RTL (16 differ, 290 unmatched), where
-  synthesis removed or merged registers of the rotation CORDIC's constant
-  start and renamed the averager's scale copies, the estimator's lane sums
+* `rtl`: 306 of 8,519 registers of the final netlist are not proved
+  against the RTL (16 differ, 290 unmatched), where synthesis removed or
+  merged registers of the rotation CORDIC's constant start and renamed the averager's scale copies, the estimator's lane sums
   and the previous-A-scan reader's data. Equivalence with the synthesized
   netlist and the bench on both netlists pass. The cause is not traced in
   full. It stands in `signoff/pending`.
