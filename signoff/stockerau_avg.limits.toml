@@ -94,3 +94,10 @@ max = 1100
 figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# outline: the 2:1 die on whole rows that gives 54% utilization of the
+# frozen design's cells and macros (338.58 x 169.29 um); it may not grow
+[[goal]]
+figure = "die_area_um2"
+min = 56800
+max = 57320
