@@ -28,8 +28,10 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 # Hold only: setup repair crashes in a session whose parasitics come from
-# a SPEF file, so setup must be met before detailed routing.
-repair_timing -hold -hold_margin 10 -verbose
+# a SPEF file, so setup must be met before detailed routing. The margin is
+# twice the flow's, since sign-off read hold at FF 6 ps below this session
+# after the second layout's ECO.
+repair_timing -hold -hold_margin 20 -verbose
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -53,12 +55,23 @@ utl::info FLW 970 "ECO added [expr {[llength [$block getInsts]] - [dict size $ma
 # Every signal and clock wire is removed, and the layout is routed again in
 # the next step. Routing only the changed nets and their neighbours stopped
 # after 35 minutes with pins of untouched flops that had no access point
-# (DRT-1231), on the ECO of the second layout.
-foreach net [$block getNets] {
-  if {[$net getSigType] in {SIGNAL CLOCK}} {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+# (DRT-1231), on the ECO of the second layout. Without a change the wires
+# stay, and the next step only fills.
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    incr changed
+  }
+}
+utl::info FLW 971 "ECO changed $changed cells"
+if {$changed > 0} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK}} {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
     }
   }
 }
