@@ -78,8 +78,7 @@ Open:
   report as its reason.
 * The ECO routes the whole layout again (41 minutes), because routing only
   the changed nets stopped with pins that had no access point.
-* Hand-off views (LEF, Liberty) have no make target yet, and stepping B is
-  not built.
+* Stepping B is not built.
 * Four mutants survive the bench; `doc/verification.rst` gives the reason
   for each, and none is proved.
 
@@ -117,6 +116,7 @@ and the four-state simulation. It takes about 20 minutes.
 | `make four-state` | four-state simulation in Icarus: no control output unknown after reset |
 | `make ir-shares` | static drop by share of the budget on the final database |
 | `make spare-map` | the spare cells of the final database, by name, master and place |
+| `make views` | the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC by mode) of each stepping in `build/views/` |
 | `make ci` | all that CI runs |
 
 Tools needed, all installed on the build machine: the sign-off command
