@@ -503,10 +503,12 @@ RTL gave 77,853 cells with ``LANES = 2`` and 68,216 with ``LANES = 1``
 (9,712 and 8,466 um2 of standard cells), so ``LANES = 1`` comes nearest the
 planned 50,000 placed cells and is the top's default. The planned size of
 about 50,000 cells is corrected here to the measured one: after scan, spare
-cells, taps and placement repair the design holds about 84,000 cells. The
-units are larger than planned mainly because every multiplier, the two
-16-iteration CORDICs and the correlation lane are pipelined for 1.0 GHz at
-the slow corner, and because ASAP7 full adders map to three cells each.
+cells, taps, placement repair, the clock trees and hold repair, the final
+layout holds 90,528 cells, taps included and fillers and macros left out
+(run "Final sign-off"). The units are larger than planned mainly because
+every multiplier, the two 16-iteration CORDICs and the correlation lane are
+pipelined for 1.0 GHz at the slow corner, and because ASAP7 full adders map
+to three cells each.
 
 =====================================  =========  ===========================
 Unit                                   Planned    Synthesized alone (approx.)
@@ -631,11 +633,14 @@ Scan
 ~~~~
 
 Every flip-flop except the reset synchronizers' is a scan flop, in ten
-chains of 809 or 810 flops stitched by placement in west-to-east strips.
-The ``core_clk`` flops come first, and the ``axi_clk`` flops stand at the
-end of one chain behind a lockup latch. The ASAP7 scan flop has only an
-inverted output, so each chain inverts once per flop: ``scan_out`` is
-``scan_in`` delayed by the chain's length, inverted when the length is odd.
+chains stitched by placement in west-to-east strips. The ``core_clk`` flops
+come first, and the 90 ``axi_clk`` flops stand at the end of chain 2 behind
+a lockup latch. The ASAP7 scan flop has only an inverted output, so each
+chain inverts once per flop: ``scan_out`` is ``scan_in`` delayed by the
+chain's length, inverted when the length is odd. The project's own checks
+on the final layout (run "Final sign-off") counted 8,476 scan flops in
+chains of 848 flops (chains 0, 1 and 3 to 6) and 847 flops (chains 2, 7, 8
+and 9).
 Spare cells are 2.6% of the cell area when they are created after global
 placement: NAND2, NOR2, inverters, AOI22, OAI22, AO22 (the kit has no
 MUX2), buffers and scan flops, in groups spread over the band with three
