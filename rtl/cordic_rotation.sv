@@ -39,40 +39,101 @@ module cordic_rotation (
   assign z_start = {phase[13], phase[13:0], 2'b00};
   assign quadrant_start = phase[15:14] + {1'b0, phase[13]};
 
-  for (genvar i = 0; i < ITERATIONS; i++) begin : g_iteration
+  // The start vector is constant and the first two turns depend on the sign
+  // of t alone, so those iterations keep their turn directions and not x and
+  // y, which would be constant or copies of one bit.
+  localparam int TURN_ITERATIONS = 2;
+
+  // x and y after the given turns, the first turn in the highest bit
+  function automatic logic signed [35:0] turned_start(int count, logic [TURN_ITERATIONS-1:0] turn);
     logic signed [17:0] x;
     logic signed [17:0] y;
+    logic signed [17:0] x_shifted;
+    logic signed [17:0] y_shifted;
+
+    x = X_START;
+    y = '0;
+    for (int j = 0; j < count; j++) begin
+      x_shifted = x >>> j;
+      y_shifted = y >>> j;
+      if (!turn[count-1-j]) begin
+        x = x - y_shifted;
+        y = y + x_shifted;
+      end else begin
+        x = x + y_shifted;
+        y = y - x_shifted;
+      end
+    end
+    return {x, y};
+  endfunction
+
+  for (genvar i = 0; i < TURN_ITERATIONS; i++) begin : g_turn
+    logic [i:0] turn;
+
+    if (i == 0) begin : g_in
+      always_ff @(posedge stage_clk[i])
+        turn <= z_start[16];
+    end else begin : g_in
+      always_ff @(posedge stage_clk[i])
+        turn <= {g_turn[i-1].turn, g_iteration[i-1].g_z.z[16]};
+    end
+  end
+
+  for (genvar i = 0; i < ITERATIONS; i++) begin : g_iteration
     logic [1:0]         quadrant;
-    logic signed [17:0] x_prev;
-    logic signed [17:0] y_prev;
     logic signed [16:0] z_prev;
     logic [1:0]         quadrant_prev;
 
     if (i == 0) begin : g_in
-      assign x_prev = X_START;
-      assign y_prev = '0;
       assign z_prev = z_start;
       assign quadrant_prev = quadrant_start;
     end else begin : g_in
-      assign x_prev = g_iteration[i-1].x;
-      assign y_prev = g_iteration[i-1].y;
       assign z_prev = g_iteration[i-1].g_z.z;
       assign quadrant_prev = g_iteration[i-1].quadrant;
     end
 
-    always_ff @(posedge stage_clk[i]) begin
+    always_ff @(posedge stage_clk[i])
       quadrant <= quadrant_prev;
-      if (!z_prev[16]) begin
-        x <= x_prev - (y_prev >>> i);
-        y <= y_prev + (x_prev >>> i);
-      end else begin
-        x <= x_prev + (y_prev >>> i);
-        y <= y_prev - (x_prev >>> i);
+
+    // the turn directions stand in for x and y up to here
+    if (i >= TURN_ITERATIONS) begin : g_xy
+      logic signed [17:0] x;
+      logic signed [17:0] y;
+      logic signed [17:0] x_prev;
+      logic signed [17:0] y_prev;
+
+      if (i == TURN_ITERATIONS) begin : g_in
+        assign {x_prev, y_prev} = turned_start(i, g_turn[i-1].turn);
+      end else begin : g_in
+        assign x_prev = g_iteration[i-1].g_xy.x;
+        assign y_prev = g_iteration[i-1].g_xy.y;
       end
+
+      always_ff @(posedge stage_clk[i])
+        if (!z_prev[16]) begin
+          x <= x_prev - (y_prev >>> i);
+          y <= y_prev + (x_prev >>> i);
+        end else begin
+          x <= x_prev + (y_prev >>> i);
+          y <= y_prev - (x_prev >>> i);
+        end
     end
 
-    // the last iteration leaves z unused
-    if (i < ITERATIONS - 1) begin : g_z
+    // The first z lies within an eighth of a turn of zero, so its top two
+    // bits are equal and only the lower one is kept. The last iteration
+    // leaves z unused.
+    if (i == 0) begin : g_z
+      logic signed [16:0] z;
+      logic signed [15:0] z_kept;
+
+      always_ff @(posedge stage_clk[i])
+        if (!z_prev[16])
+          z_kept <= 16'(z_prev - angle(i));
+        else
+          z_kept <= 16'(z_prev + angle(i));
+
+      assign z = {z_kept[15], z_kept};
+    end else if (i < ITERATIONS - 1) begin : g_z
       logic signed [16:0] z;
 
       always_ff @(posedge stage_clk[i]) begin
@@ -88,8 +149,8 @@ module cordic_rotation (
   logic signed [17:0] x_last;
   logic signed [17:0] y_last;
 
-  assign x_last = g_iteration[ITERATIONS-1].x;
-  assign y_last = g_iteration[ITERATIONS-1].y;
+  assign x_last = g_iteration[ITERATIONS-1].g_xy.x;
+  assign y_last = g_iteration[ITERATIONS-1].g_xy.y;
 
   always_ff @(posedge stage_clk[ITERATIONS]) begin
     case (g_iteration[ITERATIONS-1].quadrant)
