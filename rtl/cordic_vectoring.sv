@@ -46,31 +46,72 @@ module cordic_vectoring (
     half_turn <= x_in[15];
   end
 
+  // z of the first iterations is the half turn plus a sum of fixed angles,
+  // whose bits are often constant or repeat one another. Those iterations
+  // keep their turn directions instead, and the next one forms z from them.
+  localparam int TURN_ITERATIONS = 4;
+
+  // z after the given turns, the half turn in the highest bit and the first
+  // turn below it
+  function automatic logic [17:0] turned_angle(int count, logic [TURN_ITERATIONS:0] turn);
+    logic [17:0] z;
+
+    z = {turn[count], 17'd0};
+    for (int j = 0; j < count; j++)
+      if (!turn[count-1-j])
+        z = z + angle(j);
+      else
+        z = z - angle(j);
+    return z;
+  endfunction
+
+  for (genvar i = 0; i < TURN_ITERATIONS; i++) begin : g_turn
+    logic [i+1:0] turn;
+
+    if (i == 0) begin : g_in
+      always_ff @(posedge stage_clk[i+1])
+        turn <= {half_turn, y_folded[19]};
+    end else begin : g_in
+      always_ff @(posedge stage_clk[i+1])
+        turn <= {g_turn[i-1].turn, g_iteration[i-1].g_y.y[19]};
+    end
+  end
+
   for (genvar i = 0; i < ITERATIONS; i++) begin : g_iteration
     logic signed [19:0] x;
-    logic [17:0]        z;
     logic signed [19:0] x_prev;
     logic signed [19:0] y_prev;
-    logic [17:0]        z_prev;
 
     if (i == 0) begin : g_in
       assign x_prev = x_folded;
       assign y_prev = y_folded;
-      assign z_prev = {half_turn, 17'd0};
     end else begin : g_in
       assign x_prev = g_iteration[i-1].x;
       assign y_prev = g_iteration[i-1].g_y.y;
-      assign z_prev = g_iteration[i-1].z;
     end
 
-    always_ff @(posedge stage_clk[i+1]) begin
-      if (!y_prev[19]) begin
+    always_ff @(posedge stage_clk[i+1])
+      if (!y_prev[19])
         x <= x_prev + (y_prev >>> i);
-        z <= z_prev + angle(i);
-      end else begin
+      else
         x <= x_prev - (y_prev >>> i);
-        z <= z_prev - angle(i);
+
+    // the turn directions stand in for z up to here
+    if (i >= TURN_ITERATIONS) begin : g_z
+      logic [17:0] z;
+      logic [17:0] z_prev;
+
+      if (i == TURN_ITERATIONS) begin : g_in
+        assign z_prev = turned_angle(i, g_turn[i-1].turn);
+      end else begin : g_in
+        assign z_prev = g_iteration[i-1].g_z.z;
       end
+
+      always_ff @(posedge stage_clk[i+1])
+        if (!y_prev[19])
+          z <= z_prev + angle(i);
+        else
+          z <= z_prev - angle(i);
     end
 
     // the last iteration leaves y unused
@@ -87,6 +128,6 @@ module cordic_vectoring (
   end
 
   assign x_out = g_iteration[ITERATIONS-1].x;
-  assign z_out = g_iteration[ITERATIONS-1].z;
+  assign z_out = g_iteration[ITERATIONS-1].g_z.z;
 
 endmodule
