@@ -106,12 +106,14 @@ module rotator
     logic signed [23:0] common_low;
     logic signed [23:0] common_middle;
     logic signed [23:0] common_high;
-    logic signed [23:0] q_difference_low;
-    logic signed [23:0] q_difference_middle;
-    logic signed [23:0] q_difference_high;
-    logic signed [23:0] i_negative_sum_low;
-    logic signed [23:0] i_negative_sum_middle;
-    logic signed [23:0] i_negative_sum_high;
+    // A 16 x 7-bit product fits 23 bits. A wider register would repeat the
+    // sign bit, and synthesis merges the copies into one flop.
+    logic signed [22:0] q_difference_low;
+    logic signed [22:0] q_difference_middle;
+    logic signed [22:0] q_difference_high;
+    logic signed [22:0] i_negative_sum_low;
+    logic signed [22:0] i_negative_sum_middle;
+    logic signed [22:0] i_negative_sum_high;
     logic signed [16:0] i_square_high;
     logic signed [16:0] i_square_middle;
     logic signed [16:0] i_square_low;
