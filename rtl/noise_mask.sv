@@ -61,7 +61,7 @@ module noise_mask
   logic [3:0]      held_shift;
   logic [2:0]      valid_stage;
   logic [1:0][2:0] index_stage;
-  logic [1:0][3:0] shift_stage;
+  logic [3:0]      shift_stage;
 
   assign starting = beat_valid && beat_first;
 
@@ -69,16 +69,24 @@ module noise_mask
     if (starting)
       held_shift <= start_ctx.floor_shift;
 
+  // The beat markers repeat those of the estimator and the previous-A-scan
+  // reader. They carry keep attributes, so that synthesis does not merge
+  // them across the units and each register keeps its name for the RTL
+  // proof.
+  (* keep *)
   always_ff @(posedge clk)
     if (rst)
       valid_stage <= '0;
     else
       valid_stage <= {valid_stage[1:0], beat_valid};
 
-  always_ff @(posedge clk) begin
+  (* keep *)
+  always_ff @(posedge clk)
     index_stage <= {index_stage[0], beat_index[2:0]};
-    shift_stage <= {shift_stage[0], starting ? start_ctx.floor_shift : held_shift};
-  end
+
+  // held_shift already stands one cycle after the beat
+  always_ff @(posedge clk)
+    shift_stage <= held_shift;
 
   // The floor stream reads in every stream slot. While a burst streams, it
   // reads the word after the one of the beat in the input register, which
@@ -210,8 +218,9 @@ module noise_mask
 
   always_ff @(posedge clk)
     for (int l = 0; l < 2; l++)
-      threshold[l] <= 31'(floor[l]) << shift_stage[1];
+      threshold[l] <= 31'(floor[l]) << shift_stage;
 
+  (* keep *)
   always_ff @(posedge clk)
     if (rst)
       mask_valid <= 1'b0;

@@ -85,6 +85,9 @@ module replay_previous_reader (
   assign held_word = entry[take_index[1]];
   assign arriving_word = pair_rdata[take_index[1]];
 
+  // Kept apart from the equal beat markers of the mask and the estimator,
+  // so that these registers keep their names for the RTL proof.
+  (* keep *)
   always_ff @(posedge clk)
     if (rst) begin
       take <= 1'b0;
@@ -94,8 +97,11 @@ module replay_previous_reader (
       prev_valid <= take;
     end
 
-  always_ff @(posedge clk) begin
+  (* keep *)
+  always_ff @(posedge clk)
     take_index <= beat_index[1:0];
+
+  always_ff @(posedge clk) begin
     if (take_index[0])
       prev_data <= held_word[127:64];
     else if (arriving)
