@@ -27,7 +27,10 @@ export ASAP7_USE_VT = LVT RVT SLVT
 # synthesis
 export SYNTH_HDL_FRONTEND = slang
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
+# No flip-flop is merged into an inferred read port: memory_dff took the
+# context register in front of the 1/N table into the table, and the flops
+# behind it then had no partner in the RTL proof.
+export SYNTH_ARGS = -noabc -nordff
 
 # floorplan: die 2:1, core inset by 2.16 um, which is a whole number of
 # rows, sites, M4 tracks and M8/M9 tracks. The core holds the macros and the
