@@ -160,3 +160,13 @@ figure.
      - 0
      - 90,528
      - 10,767 (sign-off)
+   * - RTL proof on the synthesized netlist
+     - 41e083e
+     - synthesis, sign-off ``rtl`` check (pass)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 70,322
+     - 8,679
