@@ -127,8 +127,7 @@ proc read_nodes {net} {
 
 proc report_shares {} {
   global rails supply mesh nodes
-  # The VSS bumps sit 44 um in from the west and east edges, so the mesh
-  # takes 2 mV more than first planned and the rails and ties 2 mV less.
+  # shares of the 2% limit
   set budgets [dict create mesh 9.0 via 2.1 rail 2.9 total [expr {$supply * 20.0}]]
   set titles [dict create mesh "mesh and bumps" via "via stacks" rail "rails and ties" total "total"]
   set failed 0

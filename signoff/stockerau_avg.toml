@@ -61,149 +61,137 @@ from = ["rst_n", "s_axi_aresetn"]
 modes = ["shift"]
 reason = "scan_mode bypasses both reset synchronizers, and the tester holds both resets inactive while shifting"
 
-# micro-bumps on a 50 um grid for each rail, each fed at nine points on the
-# three M9 straps of its rail under the pad
+# micro-bumps on a 50 um grid for each rail, VDD and VSS rows alternating,
+# each fed at nine points on the three M9 straps of its rail under the pad
 [power]
 mode = "func"
 sources.VDD = [
-  ["M9", 12.147, 4.645], ["M9", 12.147, 9.645], ["M9", 12.147, 14.645],
-  ["M9", 19.29, 4.645], ["M9", 19.29, 9.645], ["M9", 19.29, 14.645],
-  ["M9", 26.433, 4.645], ["M9", 26.433, 9.645], ["M9", 26.433, 14.645],
-  ["M9", 12.147, 54.645], ["M9", 12.147, 59.645], ["M9", 12.147, 64.645],
-  ["M9", 19.29, 54.645], ["M9", 19.29, 59.645], ["M9", 19.29, 64.645],
-  ["M9", 26.433, 54.645], ["M9", 26.433, 59.645], ["M9", 26.433, 64.645],
-  ["M9", 12.147, 104.645], ["M9", 12.147, 109.645], ["M9", 12.147, 114.645],
-  ["M9", 19.29, 104.645], ["M9", 19.29, 109.645], ["M9", 19.29, 114.645],
-  ["M9", 26.433, 104.645], ["M9", 26.433, 109.645], ["M9", 26.433, 114.645],
-  ["M9", 12.147, 154.645], ["M9", 12.147, 159.645], ["M9", 12.147, 164.645],
-  ["M9", 19.29, 154.645], ["M9", 19.29, 159.645], ["M9", 19.29, 164.645],
-  ["M9", 26.433, 154.645], ["M9", 26.433, 159.645], ["M9", 26.433, 164.645],
-  ["M9", 62.147, 4.645], ["M9", 62.147, 9.645], ["M9", 62.147, 14.645],
-  ["M9", 69.29, 4.645], ["M9", 69.29, 9.645], ["M9", 69.29, 14.645],
-  ["M9", 76.433, 4.645], ["M9", 76.433, 9.645], ["M9", 76.433, 14.645],
-  ["M9", 62.147, 54.645], ["M9", 62.147, 59.645], ["M9", 62.147, 64.645],
-  ["M9", 69.29, 54.645], ["M9", 69.29, 59.645], ["M9", 69.29, 64.645],
-  ["M9", 76.433, 54.645], ["M9", 76.433, 59.645], ["M9", 76.433, 64.645],
-  ["M9", 62.147, 104.645], ["M9", 62.147, 109.645], ["M9", 62.147, 114.645],
-  ["M9", 69.29, 104.645], ["M9", 69.29, 109.645], ["M9", 69.29, 114.645],
-  ["M9", 76.433, 104.645], ["M9", 76.433, 109.645], ["M9", 76.433, 114.645],
-  ["M9", 62.147, 154.645], ["M9", 62.147, 159.645], ["M9", 62.147, 164.645],
-  ["M9", 69.29, 154.645], ["M9", 69.29, 159.645], ["M9", 69.29, 164.645],
-  ["M9", 76.433, 154.645], ["M9", 76.433, 159.645], ["M9", 76.433, 164.645],
-  ["M9", 112.147, 4.645], ["M9", 112.147, 9.645], ["M9", 112.147, 14.645],
-  ["M9", 119.29, 4.645], ["M9", 119.29, 9.645], ["M9", 119.29, 14.645],
-  ["M9", 126.433, 4.645], ["M9", 126.433, 9.645], ["M9", 126.433, 14.645],
-  ["M9", 112.147, 54.645], ["M9", 112.147, 59.645], ["M9", 112.147, 64.645],
-  ["M9", 119.29, 54.645], ["M9", 119.29, 59.645], ["M9", 119.29, 64.645],
-  ["M9", 126.433, 54.645], ["M9", 126.433, 59.645], ["M9", 126.433, 64.645],
-  ["M9", 112.147, 104.645], ["M9", 112.147, 109.645], ["M9", 112.147, 114.645],
-  ["M9", 119.29, 104.645], ["M9", 119.29, 109.645], ["M9", 119.29, 114.645],
-  ["M9", 126.433, 104.645], ["M9", 126.433, 109.645], ["M9", 126.433, 114.645],
-  ["M9", 112.147, 154.645], ["M9", 112.147, 159.645], ["M9", 112.147, 164.645],
-  ["M9", 119.29, 154.645], ["M9", 119.29, 159.645], ["M9", 119.29, 164.645],
-  ["M9", 126.433, 154.645], ["M9", 126.433, 159.645], ["M9", 126.433, 164.645],
-  ["M9", 162.147, 4.645], ["M9", 162.147, 9.645], ["M9", 162.147, 14.645],
-  ["M9", 169.29, 4.645], ["M9", 169.29, 9.645], ["M9", 169.29, 14.645],
-  ["M9", 176.433, 4.645], ["M9", 176.433, 9.645], ["M9", 176.433, 14.645],
-  ["M9", 162.147, 54.645], ["M9", 162.147, 59.645], ["M9", 162.147, 64.645],
-  ["M9", 169.29, 54.645], ["M9", 169.29, 59.645], ["M9", 169.29, 64.645],
-  ["M9", 176.433, 54.645], ["M9", 176.433, 59.645], ["M9", 176.433, 64.645],
-  ["M9", 162.147, 104.645], ["M9", 162.147, 109.645], ["M9", 162.147, 114.645],
-  ["M9", 169.29, 104.645], ["M9", 169.29, 109.645], ["M9", 169.29, 114.645],
-  ["M9", 176.433, 104.645], ["M9", 176.433, 109.645], ["M9", 176.433, 114.645],
-  ["M9", 162.147, 154.645], ["M9", 162.147, 159.645], ["M9", 162.147, 164.645],
-  ["M9", 169.29, 154.645], ["M9", 169.29, 159.645], ["M9", 169.29, 164.645],
-  ["M9", 176.433, 154.645], ["M9", 176.433, 159.645], ["M9", 176.433, 164.645],
-  ["M9", 212.147, 4.645], ["M9", 212.147, 9.645], ["M9", 212.147, 14.645],
-  ["M9", 219.29, 4.645], ["M9", 219.29, 9.645], ["M9", 219.29, 14.645],
-  ["M9", 226.433, 4.645], ["M9", 226.433, 9.645], ["M9", 226.433, 14.645],
-  ["M9", 212.147, 54.645], ["M9", 212.147, 59.645], ["M9", 212.147, 64.645],
-  ["M9", 219.29, 54.645], ["M9", 219.29, 59.645], ["M9", 219.29, 64.645],
-  ["M9", 226.433, 54.645], ["M9", 226.433, 59.645], ["M9", 226.433, 64.645],
-  ["M9", 212.147, 104.645], ["M9", 212.147, 109.645], ["M9", 212.147, 114.645],
-  ["M9", 219.29, 104.645], ["M9", 219.29, 109.645], ["M9", 219.29, 114.645],
-  ["M9", 226.433, 104.645], ["M9", 226.433, 109.645], ["M9", 226.433, 114.645],
-  ["M9", 212.147, 154.645], ["M9", 212.147, 159.645], ["M9", 212.147, 164.645],
-  ["M9", 219.29, 154.645], ["M9", 219.29, 159.645], ["M9", 219.29, 164.645],
-  ["M9", 226.433, 154.645], ["M9", 226.433, 159.645], ["M9", 226.433, 164.645],
-  ["M9", 262.147, 4.645], ["M9", 262.147, 9.645], ["M9", 262.147, 14.645],
-  ["M9", 269.29, 4.645], ["M9", 269.29, 9.645], ["M9", 269.29, 14.645],
-  ["M9", 276.433, 4.645], ["M9", 276.433, 9.645], ["M9", 276.433, 14.645],
-  ["M9", 262.147, 54.645], ["M9", 262.147, 59.645], ["M9", 262.147, 64.645],
-  ["M9", 269.29, 54.645], ["M9", 269.29, 59.645], ["M9", 269.29, 64.645],
-  ["M9", 276.433, 54.645], ["M9", 276.433, 59.645], ["M9", 276.433, 64.645],
-  ["M9", 262.147, 104.645], ["M9", 262.147, 109.645], ["M9", 262.147, 114.645],
-  ["M9", 269.29, 104.645], ["M9", 269.29, 109.645], ["M9", 269.29, 114.645],
-  ["M9", 276.433, 104.645], ["M9", 276.433, 109.645], ["M9", 276.433, 114.645],
-  ["M9", 262.147, 154.645], ["M9", 262.147, 159.645], ["M9", 262.147, 164.645],
-  ["M9", 269.29, 154.645], ["M9", 269.29, 159.645], ["M9", 269.29, 164.645],
-  ["M9", 276.433, 154.645], ["M9", 276.433, 159.645], ["M9", 276.433, 164.645],
-  ["M9", 312.147, 4.645], ["M9", 312.147, 9.645], ["M9", 312.147, 14.645],
-  ["M9", 319.29, 4.645], ["M9", 319.29, 9.645], ["M9", 319.29, 14.645],
-  ["M9", 326.433, 4.645], ["M9", 326.433, 9.645], ["M9", 326.433, 14.645],
-  ["M9", 312.147, 54.645], ["M9", 312.147, 59.645], ["M9", 312.147, 64.645],
-  ["M9", 319.29, 54.645], ["M9", 319.29, 59.645], ["M9", 319.29, 64.645],
-  ["M9", 326.433, 54.645], ["M9", 326.433, 59.645], ["M9", 326.433, 64.645],
-  ["M9", 312.147, 104.645], ["M9", 312.147, 109.645], ["M9", 312.147, 114.645],
-  ["M9", 319.29, 104.645], ["M9", 319.29, 109.645], ["M9", 319.29, 114.645],
-  ["M9", 326.433, 104.645], ["M9", 326.433, 109.645], ["M9", 326.433, 114.645],
-  ["M9", 312.147, 154.645], ["M9", 312.147, 159.645], ["M9", 312.147, 164.645],
-  ["M9", 319.29, 154.645], ["M9", 319.29, 159.645], ["M9", 319.29, 164.645],
-  ["M9", 326.433, 154.645], ["M9", 326.433, 159.645], ["M9", 326.433, 164.645],
+  ["M9", 10.36, 17.145], ["M9", 10.36, 22.145], ["M9", 10.36, 27.145],
+  ["M9", 17.504, 17.145], ["M9", 17.504, 22.145], ["M9", 17.504, 27.145],
+  ["M9", 24.648, 17.145], ["M9", 24.648, 22.145], ["M9", 24.648, 27.145],
+  ["M9", 10.36, 67.145], ["M9", 10.36, 72.145], ["M9", 10.36, 77.145],
+  ["M9", 17.504, 67.145], ["M9", 17.504, 72.145], ["M9", 17.504, 77.145],
+  ["M9", 24.648, 67.145], ["M9", 24.648, 72.145], ["M9", 24.648, 77.145],
+  ["M9", 10.36, 117.145], ["M9", 10.36, 122.145], ["M9", 10.36, 127.145],
+  ["M9", 17.504, 117.145], ["M9", 17.504, 122.145], ["M9", 17.504, 127.145],
+  ["M9", 24.648, 117.145], ["M9", 24.648, 122.145], ["M9", 24.648, 127.145],
+  ["M9", 60.36, 17.145], ["M9", 60.36, 22.145], ["M9", 60.36, 27.145],
+  ["M9", 67.504, 17.145], ["M9", 67.504, 22.145], ["M9", 67.504, 27.145],
+  ["M9", 74.648, 17.145], ["M9", 74.648, 22.145], ["M9", 74.648, 27.145],
+  ["M9", 60.36, 67.145], ["M9", 60.36, 72.145], ["M9", 60.36, 77.145],
+  ["M9", 67.504, 67.145], ["M9", 67.504, 72.145], ["M9", 67.504, 77.145],
+  ["M9", 74.648, 67.145], ["M9", 74.648, 72.145], ["M9", 74.648, 77.145],
+  ["M9", 60.36, 117.145], ["M9", 60.36, 122.145], ["M9", 60.36, 127.145],
+  ["M9", 67.504, 117.145], ["M9", 67.504, 122.145], ["M9", 67.504, 127.145],
+  ["M9", 74.648, 117.145], ["M9", 74.648, 122.145], ["M9", 74.648, 127.145],
+  ["M9", 110.36, 17.145], ["M9", 110.36, 22.145], ["M9", 110.36, 27.145],
+  ["M9", 117.504, 17.145], ["M9", 117.504, 22.145], ["M9", 117.504, 27.145],
+  ["M9", 124.648, 17.145], ["M9", 124.648, 22.145], ["M9", 124.648, 27.145],
+  ["M9", 110.36, 67.145], ["M9", 110.36, 72.145], ["M9", 110.36, 77.145],
+  ["M9", 117.504, 67.145], ["M9", 117.504, 72.145], ["M9", 117.504, 77.145],
+  ["M9", 124.648, 67.145], ["M9", 124.648, 72.145], ["M9", 124.648, 77.145],
+  ["M9", 110.36, 117.145], ["M9", 110.36, 122.145], ["M9", 110.36, 127.145],
+  ["M9", 117.504, 117.145], ["M9", 117.504, 122.145], ["M9", 117.504, 127.145],
+  ["M9", 124.648, 117.145], ["M9", 124.648, 122.145], ["M9", 124.648, 127.145],
+  ["M9", 160.36, 17.145], ["M9", 160.36, 22.145], ["M9", 160.36, 27.145],
+  ["M9", 167.504, 17.145], ["M9", 167.504, 22.145], ["M9", 167.504, 27.145],
+  ["M9", 174.648, 17.145], ["M9", 174.648, 22.145], ["M9", 174.648, 27.145],
+  ["M9", 160.36, 67.145], ["M9", 160.36, 72.145], ["M9", 160.36, 77.145],
+  ["M9", 167.504, 67.145], ["M9", 167.504, 72.145], ["M9", 167.504, 77.145],
+  ["M9", 174.648, 67.145], ["M9", 174.648, 72.145], ["M9", 174.648, 77.145],
+  ["M9", 160.36, 117.145], ["M9", 160.36, 122.145], ["M9", 160.36, 127.145],
+  ["M9", 167.504, 117.145], ["M9", 167.504, 122.145], ["M9", 167.504, 127.145],
+  ["M9", 174.648, 117.145], ["M9", 174.648, 122.145], ["M9", 174.648, 127.145],
+  ["M9", 210.36, 17.145], ["M9", 210.36, 22.145], ["M9", 210.36, 27.145],
+  ["M9", 217.504, 17.145], ["M9", 217.504, 22.145], ["M9", 217.504, 27.145],
+  ["M9", 224.648, 17.145], ["M9", 224.648, 22.145], ["M9", 224.648, 27.145],
+  ["M9", 210.36, 67.145], ["M9", 210.36, 72.145], ["M9", 210.36, 77.145],
+  ["M9", 217.504, 67.145], ["M9", 217.504, 72.145], ["M9", 217.504, 77.145],
+  ["M9", 224.648, 67.145], ["M9", 224.648, 72.145], ["M9", 224.648, 77.145],
+  ["M9", 210.36, 117.145], ["M9", 210.36, 122.145], ["M9", 210.36, 127.145],
+  ["M9", 217.504, 117.145], ["M9", 217.504, 122.145], ["M9", 217.504, 127.145],
+  ["M9", 224.648, 117.145], ["M9", 224.648, 122.145], ["M9", 224.648, 127.145],
+  ["M9", 260.36, 17.145], ["M9", 260.36, 22.145], ["M9", 260.36, 27.145],
+  ["M9", 267.504, 17.145], ["M9", 267.504, 22.145], ["M9", 267.504, 27.145],
+  ["M9", 274.648, 17.145], ["M9", 274.648, 22.145], ["M9", 274.648, 27.145],
+  ["M9", 260.36, 67.145], ["M9", 260.36, 72.145], ["M9", 260.36, 77.145],
+  ["M9", 267.504, 67.145], ["M9", 267.504, 72.145], ["M9", 267.504, 77.145],
+  ["M9", 274.648, 67.145], ["M9", 274.648, 72.145], ["M9", 274.648, 77.145],
+  ["M9", 260.36, 117.145], ["M9", 260.36, 122.145], ["M9", 260.36, 127.145],
+  ["M9", 267.504, 117.145], ["M9", 267.504, 122.145], ["M9", 267.504, 127.145],
+  ["M9", 274.648, 117.145], ["M9", 274.648, 122.145], ["M9", 274.648, 127.145],
+  ["M9", 310.36, 17.145], ["M9", 310.36, 22.145], ["M9", 310.36, 27.145],
+  ["M9", 317.504, 17.145], ["M9", 317.504, 22.145], ["M9", 317.504, 27.145],
+  ["M9", 324.648, 17.145], ["M9", 324.648, 22.145], ["M9", 324.648, 27.145],
+  ["M9", 310.36, 67.145], ["M9", 310.36, 72.145], ["M9", 310.36, 77.145],
+  ["M9", 317.504, 67.145], ["M9", 317.504, 72.145], ["M9", 317.504, 77.145],
+  ["M9", 324.648, 67.145], ["M9", 324.648, 72.145], ["M9", 324.648, 77.145],
+  ["M9", 310.36, 117.145], ["M9", 310.36, 122.145], ["M9", 310.36, 127.145],
+  ["M9", 317.504, 117.145], ["M9", 317.504, 122.145], ["M9", 317.504, 127.145],
+  ["M9", 324.648, 117.145], ["M9", 324.648, 122.145], ["M9", 324.648, 127.145],
 ]
 sources.VSS = [
-  ["M9", 37.147, 29.645], ["M9", 37.147, 34.645], ["M9", 37.147, 39.645],
-  ["M9", 44.29, 29.645], ["M9", 44.29, 34.645], ["M9", 44.29, 39.645],
-  ["M9", 51.433, 29.645], ["M9", 51.433, 34.645], ["M9", 51.433, 39.645],
-  ["M9", 37.147, 79.645], ["M9", 37.147, 84.645], ["M9", 37.147, 89.645],
-  ["M9", 44.29, 79.645], ["M9", 44.29, 84.645], ["M9", 44.29, 89.645],
-  ["M9", 51.433, 79.645], ["M9", 51.433, 84.645], ["M9", 51.433, 89.645],
-  ["M9", 37.147, 129.645], ["M9", 37.147, 134.645], ["M9", 37.147, 139.645],
-  ["M9", 44.29, 129.645], ["M9", 44.29, 134.645], ["M9", 44.29, 139.645],
-  ["M9", 51.433, 129.645], ["M9", 51.433, 134.645], ["M9", 51.433, 139.645],
-  ["M9", 87.147, 29.645], ["M9", 87.147, 34.645], ["M9", 87.147, 39.645],
-  ["M9", 94.29, 29.645], ["M9", 94.29, 34.645], ["M9", 94.29, 39.645],
-  ["M9", 101.433, 29.645], ["M9", 101.433, 34.645], ["M9", 101.433, 39.645],
-  ["M9", 87.147, 79.645], ["M9", 87.147, 84.645], ["M9", 87.147, 89.645],
-  ["M9", 94.29, 79.645], ["M9", 94.29, 84.645], ["M9", 94.29, 89.645],
-  ["M9", 101.433, 79.645], ["M9", 101.433, 84.645], ["M9", 101.433, 89.645],
-  ["M9", 87.147, 129.645], ["M9", 87.147, 134.645], ["M9", 87.147, 139.645],
-  ["M9", 94.29, 129.645], ["M9", 94.29, 134.645], ["M9", 94.29, 139.645],
-  ["M9", 101.433, 129.645], ["M9", 101.433, 134.645], ["M9", 101.433, 139.645],
-  ["M9", 137.147, 29.645], ["M9", 137.147, 34.645], ["M9", 137.147, 39.645],
-  ["M9", 144.29, 29.645], ["M9", 144.29, 34.645], ["M9", 144.29, 39.645],
-  ["M9", 151.433, 29.645], ["M9", 151.433, 34.645], ["M9", 151.433, 39.645],
-  ["M9", 137.147, 79.645], ["M9", 137.147, 84.645], ["M9", 137.147, 89.645],
-  ["M9", 144.29, 79.645], ["M9", 144.29, 84.645], ["M9", 144.29, 89.645],
-  ["M9", 151.433, 79.645], ["M9", 151.433, 84.645], ["M9", 151.433, 89.645],
-  ["M9", 137.147, 129.645], ["M9", 137.147, 134.645], ["M9", 137.147, 139.645],
-  ["M9", 144.29, 129.645], ["M9", 144.29, 134.645], ["M9", 144.29, 139.645],
-  ["M9", 151.433, 129.645], ["M9", 151.433, 134.645], ["M9", 151.433, 139.645],
-  ["M9", 187.147, 29.645], ["M9", 187.147, 34.645], ["M9", 187.147, 39.645],
-  ["M9", 194.29, 29.645], ["M9", 194.29, 34.645], ["M9", 194.29, 39.645],
-  ["M9", 201.433, 29.645], ["M9", 201.433, 34.645], ["M9", 201.433, 39.645],
-  ["M9", 187.147, 79.645], ["M9", 187.147, 84.645], ["M9", 187.147, 89.645],
-  ["M9", 194.29, 79.645], ["M9", 194.29, 84.645], ["M9", 194.29, 89.645],
-  ["M9", 201.433, 79.645], ["M9", 201.433, 84.645], ["M9", 201.433, 89.645],
-  ["M9", 187.147, 129.645], ["M9", 187.147, 134.645], ["M9", 187.147, 139.645],
-  ["M9", 194.29, 129.645], ["M9", 194.29, 134.645], ["M9", 194.29, 139.645],
-  ["M9", 201.433, 129.645], ["M9", 201.433, 134.645], ["M9", 201.433, 139.645],
-  ["M9", 237.147, 29.645], ["M9", 237.147, 34.645], ["M9", 237.147, 39.645],
-  ["M9", 244.29, 29.645], ["M9", 244.29, 34.645], ["M9", 244.29, 39.645],
-  ["M9", 251.433, 29.645], ["M9", 251.433, 34.645], ["M9", 251.433, 39.645],
-  ["M9", 237.147, 79.645], ["M9", 237.147, 84.645], ["M9", 237.147, 89.645],
-  ["M9", 244.29, 79.645], ["M9", 244.29, 84.645], ["M9", 244.29, 89.645],
-  ["M9", 251.433, 79.645], ["M9", 251.433, 84.645], ["M9", 251.433, 89.645],
-  ["M9", 237.147, 129.645], ["M9", 237.147, 134.645], ["M9", 237.147, 139.645],
-  ["M9", 244.29, 129.645], ["M9", 244.29, 134.645], ["M9", 244.29, 139.645],
-  ["M9", 251.433, 129.645], ["M9", 251.433, 134.645], ["M9", 251.433, 139.645],
-  ["M9", 287.147, 29.645], ["M9", 287.147, 34.645], ["M9", 287.147, 39.645],
-  ["M9", 294.29, 29.645], ["M9", 294.29, 34.645], ["M9", 294.29, 39.645],
-  ["M9", 301.433, 29.645], ["M9", 301.433, 34.645], ["M9", 301.433, 39.645],
-  ["M9", 287.147, 79.645], ["M9", 287.147, 84.645], ["M9", 287.147, 89.645],
-  ["M9", 294.29, 79.645], ["M9", 294.29, 84.645], ["M9", 294.29, 89.645],
-  ["M9", 301.433, 79.645], ["M9", 301.433, 84.645], ["M9", 301.433, 89.645],
-  ["M9", 287.147, 129.645], ["M9", 287.147, 134.645], ["M9", 287.147, 139.645],
-  ["M9", 294.29, 129.645], ["M9", 294.29, 134.645], ["M9", 294.29, 139.645],
-  ["M9", 301.433, 129.645], ["M9", 301.433, 134.645], ["M9", 301.433, 139.645],
+  ["M9", 13.932, 42.145], ["M9", 13.932, 47.145], ["M9", 13.932, 52.145],
+  ["M9", 21.076, 42.145], ["M9", 21.076, 47.145], ["M9", 21.076, 52.145],
+  ["M9", 28.22, 42.145], ["M9", 28.22, 47.145], ["M9", 28.22, 52.145],
+  ["M9", 13.932, 92.145], ["M9", 13.932, 97.145], ["M9", 13.932, 102.145],
+  ["M9", 21.076, 92.145], ["M9", 21.076, 97.145], ["M9", 21.076, 102.145],
+  ["M9", 28.22, 92.145], ["M9", 28.22, 97.145], ["M9", 28.22, 102.145],
+  ["M9", 13.932, 142.145], ["M9", 13.932, 147.145], ["M9", 13.932, 152.145],
+  ["M9", 21.076, 142.145], ["M9", 21.076, 147.145], ["M9", 21.076, 152.145],
+  ["M9", 28.22, 142.145], ["M9", 28.22, 147.145], ["M9", 28.22, 152.145],
+  ["M9", 63.932, 42.145], ["M9", 63.932, 47.145], ["M9", 63.932, 52.145],
+  ["M9", 71.076, 42.145], ["M9", 71.076, 47.145], ["M9", 71.076, 52.145],
+  ["M9", 78.22, 42.145], ["M9", 78.22, 47.145], ["M9", 78.22, 52.145],
+  ["M9", 63.932, 92.145], ["M9", 63.932, 97.145], ["M9", 63.932, 102.145],
+  ["M9", 71.076, 92.145], ["M9", 71.076, 97.145], ["M9", 71.076, 102.145],
+  ["M9", 78.22, 92.145], ["M9", 78.22, 97.145], ["M9", 78.22, 102.145],
+  ["M9", 63.932, 142.145], ["M9", 63.932, 147.145], ["M9", 63.932, 152.145],
+  ["M9", 71.076, 142.145], ["M9", 71.076, 147.145], ["M9", 71.076, 152.145],
+  ["M9", 78.22, 142.145], ["M9", 78.22, 147.145], ["M9", 78.22, 152.145],
+  ["M9", 113.932, 42.145], ["M9", 113.932, 47.145], ["M9", 113.932, 52.145],
+  ["M9", 121.076, 42.145], ["M9", 121.076, 47.145], ["M9", 121.076, 52.145],
+  ["M9", 128.22, 42.145], ["M9", 128.22, 47.145], ["M9", 128.22, 52.145],
+  ["M9", 113.932, 92.145], ["M9", 113.932, 97.145], ["M9", 113.932, 102.145],
+  ["M9", 121.076, 92.145], ["M9", 121.076, 97.145], ["M9", 121.076, 102.145],
+  ["M9", 128.22, 92.145], ["M9", 128.22, 97.145], ["M9", 128.22, 102.145],
+  ["M9", 113.932, 142.145], ["M9", 113.932, 147.145], ["M9", 113.932, 152.145],
+  ["M9", 121.076, 142.145], ["M9", 121.076, 147.145], ["M9", 121.076, 152.145],
+  ["M9", 128.22, 142.145], ["M9", 128.22, 147.145], ["M9", 128.22, 152.145],
+  ["M9", 163.932, 42.145], ["M9", 163.932, 47.145], ["M9", 163.932, 52.145],
+  ["M9", 171.076, 42.145], ["M9", 171.076, 47.145], ["M9", 171.076, 52.145],
+  ["M9", 178.22, 42.145], ["M9", 178.22, 47.145], ["M9", 178.22, 52.145],
+  ["M9", 163.932, 92.145], ["M9", 163.932, 97.145], ["M9", 163.932, 102.145],
+  ["M9", 171.076, 92.145], ["M9", 171.076, 97.145], ["M9", 171.076, 102.145],
+  ["M9", 178.22, 92.145], ["M9", 178.22, 97.145], ["M9", 178.22, 102.145],
+  ["M9", 163.932, 142.145], ["M9", 163.932, 147.145], ["M9", 163.932, 152.145],
+  ["M9", 171.076, 142.145], ["M9", 171.076, 147.145], ["M9", 171.076, 152.145],
+  ["M9", 178.22, 142.145], ["M9", 178.22, 147.145], ["M9", 178.22, 152.145],
+  ["M9", 213.932, 42.145], ["M9", 213.932, 47.145], ["M9", 213.932, 52.145],
+  ["M9", 221.076, 42.145], ["M9", 221.076, 47.145], ["M9", 221.076, 52.145],
+  ["M9", 228.22, 42.145], ["M9", 228.22, 47.145], ["M9", 228.22, 52.145],
+  ["M9", 213.932, 92.145], ["M9", 213.932, 97.145], ["M9", 213.932, 102.145],
+  ["M9", 221.076, 92.145], ["M9", 221.076, 97.145], ["M9", 221.076, 102.145],
+  ["M9", 228.22, 92.145], ["M9", 228.22, 97.145], ["M9", 228.22, 102.145],
+  ["M9", 213.932, 142.145], ["M9", 213.932, 147.145], ["M9", 213.932, 152.145],
+  ["M9", 221.076, 142.145], ["M9", 221.076, 147.145], ["M9", 221.076, 152.145],
+  ["M9", 228.22, 142.145], ["M9", 228.22, 147.145], ["M9", 228.22, 152.145],
+  ["M9", 263.932, 42.145], ["M9", 263.932, 47.145], ["M9", 263.932, 52.145],
+  ["M9", 271.076, 42.145], ["M9", 271.076, 47.145], ["M9", 271.076, 52.145],
+  ["M9", 278.22, 42.145], ["M9", 278.22, 47.145], ["M9", 278.22, 52.145],
+  ["M9", 263.932, 92.145], ["M9", 263.932, 97.145], ["M9", 263.932, 102.145],
+  ["M9", 271.076, 92.145], ["M9", 271.076, 97.145], ["M9", 271.076, 102.145],
+  ["M9", 278.22, 92.145], ["M9", 278.22, 97.145], ["M9", 278.22, 102.145],
+  ["M9", 263.932, 142.145], ["M9", 263.932, 147.145], ["M9", 263.932, 152.145],
+  ["M9", 271.076, 142.145], ["M9", 271.076, 147.145], ["M9", 271.076, 152.145],
+  ["M9", 278.22, 142.145], ["M9", 278.22, 147.145], ["M9", 278.22, 152.145],
+  ["M9", 313.932, 42.145], ["M9", 313.932, 47.145], ["M9", 313.932, 52.145],
+  ["M9", 321.076, 42.145], ["M9", 321.076, 47.145], ["M9", 321.076, 52.145],
+  ["M9", 328.22, 42.145], ["M9", 328.22, 47.145], ["M9", 328.22, 52.145],
+  ["M9", 313.932, 92.145], ["M9", 313.932, 97.145], ["M9", 313.932, 102.145],
+  ["M9", 321.076, 92.145], ["M9", 321.076, 97.145], ["M9", 321.076, 102.145],
+  ["M9", 328.22, 92.145], ["M9", 328.22, 97.145], ["M9", 328.22, 102.145],
+  ["M9", 313.932, 142.145], ["M9", 313.932, 147.145], ["M9", 313.932, 152.145],
+  ["M9", 321.076, 142.145], ["M9", 321.076, 147.145], ["M9", 321.076, 152.145],
+  ["M9", 328.22, 142.145], ["M9", 328.22, 147.145], ["M9", 328.22, 152.145],
 ]

@@ -11,14 +11,21 @@ set core_y [expr {[[$block getCoreArea] yMin] / double($dbu)}]
 set die_width [expr {[[$block getDieArea] dx] / double($dbu)}]
 set die_height [expr {[[$block getDieArea] dy] / double($dbu)}]
 
-# bumps: each rail on its own 50 um grid, VSS half a pitch off in both
-# directions, the pattern centred on the die and 8 um clear of its edges
+# bumps: each rail on its own 50 um grid, 16 um pads kept 8 um clear of the
+# die edges. VDD and VSS rows alternate 25 um apart, and a VSS bump sits one
+# mesh slot east of the VDD column, so both rails get the same count and the
+# pattern is centred on the die.
 set bump_pitch 50.0
-set columns [expr {int(($die_width - 16.0) / ($bump_pitch / 2))}]
-set rows [expr {int(($die_height - 16.0) / ($bump_pitch / 2))}]
-set vdd_x [expr {round(($die_width - $columns * $bump_pitch / 2) / 2.0 * 1000) / 1000.0}]
-set vdd_y [expr {round(($die_height - $rows * $bump_pitch / 2) / 2.0 * 1000) / 1000.0}]
-utl::info FLW 910 "VDD bumps at ($vdd_x + 50i, $vdd_y + 50j), VSS 25 um further in x and y"
+set slot [expr {$bump_pitch / 14}]
+set bump_margin 16.0
+set columns [expr {int(($die_width - 2 * $bump_margin - $slot) / $bump_pitch) + 1}]
+set rows [expr {int(($die_height - 2 * $bump_margin - $bump_pitch / 2) / $bump_pitch) + 1}]
+set span_x [expr {($columns - 1) * $bump_pitch + $slot}]
+set span_y [expr {($rows - 1) * $bump_pitch + $bump_pitch / 2}]
+set vdd_x [expr {round(($die_width - $span_x) / 2.0 * 1000) / 1000.0}]
+set vdd_y [expr {round(($die_height - $span_y) / 2.0 * 1000) / 1000.0}]
+utl::info FLW 910 "$columns x $rows bumps a rail, VDD at ($vdd_x + 50i, $vdd_y + 50j),\
+  VSS [format %.3f $slot] um east and 25 um north of each"
 
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
@@ -76,16 +83,16 @@ add_pdn_stripe -grid core -layer M5 -width $tie_width -spacing $tie_spacing \
 
 # M8 and M9 mesh: straps every 25/7 um, alternating VDD and VSS, so that every
 # bump centre lies on a strap of its own rail. The three straps of a rail under
-# each row or column of its bumps are widened from 1.2 to 1.6 um. pdngen drops
-# a strap closer than about 2 um to one of the other net, which sets the widths.
-set slot [expr {$bump_pitch / 14}]
-foreach {layer origin base} [list M9 $vdd_x $core_x M8 $vdd_y $core_y] {
+# each row or column of its bumps are widened from 1.2 um. pdngen drops a strap
+# closer than about 2 um to one of the other net, so the M9 straps, where both
+# rails widen side by side, stop at 1.5 um.
+foreach {layer origin base wide width} [list M9 $vdd_x $core_x {12 0 2 13 1 3} 1.5 M8 $vdd_y $core_y {12 0 2 5 7 9} 1.6] {
   for {set k 0} {$k < 14} {incr k} {
     set net [expr {$k % 2 == 0 ? "VDD" : "VSS"}]
-    set width [expr {$k in {12 0 2 5 7 9} ? 1.6 : 1.2}]
     set offset [expr {fmod($origin + $k * $slot - $base + 10 * $bump_pitch, $bump_pitch)}]
     set offset [expr {round($offset * 250) / 250.0}]
-    add_pdn_stripe -grid core -layer $layer -nets $net -width $width -pitch $bump_pitch -offset $offset
+    add_pdn_stripe -grid core -layer $layer -nets $net -width [expr {$k in $wide ? $width : 1.2}] \
+      -pitch $bump_pitch -offset $offset
   }
 }
 
@@ -97,10 +104,12 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 7
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# macros: four pairs of M5 straps over each, joined to its M4 supply pins and
-# stacked to M8
+# macros: M5 straps over each, joined to its M4 supply pins and stacked to M8.
+# The stacks under a bump carry most of its current into the macro row, so
+# the straps stand every 0.695 um, VDD and VSS alternating, to give more
+# stacks where a larger one would break the M6 width limit.
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram_256x64} \
   -halo [list $halo $halo $halo $halo]
-add_pdn_stripe -grid macros -layer M5 -width 0.504 -spacing 1.586 -pitch 4.18 -offset 1.0
+add_pdn_stripe -grid macros -layer M5 -width 0.504 -spacing 0.191 -pitch 1.39 -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch 0.078 -max_rows 7
