@@ -61,14 +61,16 @@ Signals use M2 to M7. The supply mesh is on M8 (horizontal) and M9
 (vertical), and the chip connects to the M9 straps only. The static IR-drop
 analysis assumes that the chip feeds the block from micro-bumps of 16 um on
 a 50 um grid for each rail, with each bump taken as feed points on the M9
-straps of its rail under the pad:
+straps of its rail under the pad. Rows of VDD and VSS bumps alternate 25 um
+apart, so bumps of the two rails stand 25.3 um apart centre to centre, and
+every pad is at least 8 um inside the block's edges:
 
-=====  ================================  ================
-Rail   Bump centres (um, block origin)   Bumps over block
-=====  ================================  ================
-VDD    (19.29 + 50i, 9.645 + 50j)        28
-VSS    (44.29 + 50i, 34.645 + 50j)       18
-=====  ================================  ================
+=====  ================================  ======  ======  =====
+Rail   Bump centres (um, block origin)   i       j       Bumps
+=====  ================================  ======  ======  =====
+VDD    (17.504 + 50i, 22.145 + 50j)      0 to 6  0 to 2  21
+VSS    (21.075 + 50i, 47.145 + 50j)      0 to 6  0 to 2  21
+=====  ================================  ======  ======  =====
 
 The chip must
 provide this bump pattern over the block, or an equivalent feed, for the

@@ -565,38 +565,64 @@ Supply grid
 The drop limit is 2% of the 0.70 V typical supply, 14 mV on each rail. It
 is shared as 9.0 mV for the M8 and M9 mesh and the bumps, 2.1 mV for the via
 stacks, and 2.9 mV for the rails and ties. The first plan gave the mesh
-7.0 mV and the rails and ties 4.9 mV. It was moved after the share analysis
-below, because the bump pattern is fixed by the package and the rails and
-ties needed only 2.0 mV.
+7.0 mV and the rails and ties 4.9 mV. It was moved after the first share
+analysis, in which the rails and ties needed only 2.0 mV after the clock
+tree.
 
-* Bumps: each rail is fed from its own 50 um grid of 16 um pads, VDD at
-  ``(19.29 + 50i, 9.645 + 50j)`` and VSS at ``(44.29 + 50i, 34.645 + 50j)``
-  um, 28 VDD and 18 VSS bumps over the die. Each bump is taken as nine feed
-  points on the three M9 straps of its rail under the pad.
+* Bumps: each rail is fed from its own 50 um grid of 16 um pads, kept 8 um
+  clear of the die edges, so that every bump centre is at least 16 um from
+  an edge. Rows of the two rails alternate 25 um apart, with VDD at
+  ``(17.504 + 50i, 22.145 + 50j)`` and VSS at ``(21.075 + 50i, 47.145 +
+  50j)`` um for i from 0 to 6 and j from 0 to 2, 21 bumps of each rail. The
+  338.58 x 169.29 um die leaves 306.58 x 137.29 um for bump centres. Seven
+  columns take 300 um and three rows of one rail with the other rail's rows
+  between them take 125 um, so neither rail can gain a column or a row. A
+  VSS bump stands one mesh slot (25/7 um) east of the VDD column, so that it
+  falls on a VSS strap, and the pattern is centred on the die. The outermost
+  bumps of both rails are then 17.5 or 21.1 um from the west and east edges,
+  and 22.1 or 47.1 um from the south and north edges (VDD nearest the south
+  edge, VSS nearest the north). Each bump is taken as nine feed points on
+  the three M9 straps of its rail under the pad.
 * Mesh: M8 (horizontal) and M9 (vertical) straps every 25/7 um, VDD and VSS
-  alternating, so that each rail has a pitch of 50/7 um and every bump line
-  falls on a strap of its rail. The three straps under each row or column of
-  bumps are widened from 1.2 to 1.6 um. Each rail then has 9.6 um of metal
-  in every 50 um, and a spreading estimate gives about 6 mV at 10 mA a bump.
+  alternating, so that each rail has a pitch of 50/7 um and every bump
+  centre falls on a strap of its rail in both layers. The three straps of a
+  rail under each row or column of its bumps are widened from 1.2 um, to
+  1.6 um on M8 and to 1.5 um on M9. On M9 the straps of both rails widen
+  side by side, and pdngen drops a strap that comes closer than about 2 um
+  to one of the other net. Each rail has 9.6 um of M8 and 9.3 um of M9 in
+  every 50 um.
 * Via stacks: arrays from M5 to M8 at a cut pitch of 0.078 um and from M8
-  to M9 at 0.114 um, about 0.15 mV each. The M5 to M8 arrays have at most
-  seven rows of cuts, because the M6 pad of a stack under a full M8 strap
-  would be wider than the 640 nm that the kit allows on M6.
+  to M9 at 0.114 um. The M5 to M8 arrays have at most seven rows of cuts,
+  because the M6 pad of a stack under a full M8 strap would be wider than
+  the 640 nm that the kit allows on M6. Most of a bump's current enters the
+  macro row through the few stacks nearest its feed points, so the via
+  share is met with more stacks over the macros rather than larger ones.
 * Ties: M5 pairs 0.216 um wide at a pitch of 4.07 um in the band (the pair
-  pitch of the macro row divided into 12), one pair up the middle of every
-  channel, and four pairs of 0.504 um M5 straps over each macro, joined to
-  its M4 supply pins and stacked to M8.
+  pitch of the macro row divided into 12), and one pair up the middle of
+  every channel. Over each macro, M5 straps 0.504 um wide stand every
+  0.695 um, VDD and VSS alternating, and are joined to its M4 supply pins
+  and stacked to M8. They cover about 70% of M5 over the macro row.
 
-The project's share analysis (``make ir-shares``) on the database after
-clock-tree synthesis, at the typical corner with every net at 0.5 toggles a
-cycle and the macros at 6 and 3 mW, read a worst drop of 3.6 mV (0.51%) on
-VDD and 8.3 mV (1.19%) on VSS. The VSS mesh and bumps took 7.95 mV, more
-than the first plan's 7.0, while the rails and ties took 2.0 mV. The VSS
-share is set by the bump pattern, whose outermost VSS bumps are 44 um from
-the west and east edges against 19 um for VDD, and not by the strap widths.
-The budget was therefore split anew as above. Sign-off's own analysis on
-the routed layout, with the bumps as feed points and the workload's power,
-read 9.18 mV (1.31%) in the run "First full sign-off".
+The project's share analysis (``make ir-shares``) runs at the typical
+corner, with every net at 0.5 toggles a cycle and the macros at 6 and 3 mW.
+In the run "Bump pattern and macro straps" it read, in mV:
+
+===============  ======  ======  ======  ==========  ==========
+Share            Budget  VDD,    VSS,    VDD, after  VSS, after
+                         placed  placed  the tree    the tree
+===============  ======  ======  ======  ==========  ==========
+Mesh and bumps   9.0     3.40    6.11    3.39        6.10
+Via stacks       2.1     1.23    1.93    1.22        1.92
+Rails and ties   2.9     10.65   6.50    1.91        1.98
+Total            14.0    14.18   9.03    4.33        6.51
+===============  ======  ======  ======  ==========  ==========
+
+The placed database has no clock tree, so the averager's scale clock gate
+(``u_scale_gate``) still drives its whole gated net, and the rails and ties
+share, and on VDD the total, are over their budgets at that gate alone.
+After the tree every share holds. The VSS shares are the larger because the
+macro row, which draws most of the current, lies under two rows of VDD
+bumps and one of VSS.
 
 Clock trees
 ~~~~~~~~~~~

@@ -160,3 +160,13 @@ figure.
      - 0
      - 90,528
      - 10,767 (sign-off)
+   * - Bump pattern and macro straps
+     - RTL 38e277b, flow of 68d6fb6
+     - clock tree, own IR shares
+     - +0.2
+     - 0
+     - +2.8 (fast)
+     - -
+     - -
+     - 89,126
+     - 10,965
