@@ -170,3 +170,13 @@ figure.
      - -
      - 70,322
      - 8,679
+   * - Bump pattern and macro straps
+     - RTL 38e277b, flow of 68d6fb6
+     - clock tree, own IR shares
+     - +0.2
+     - 0
+     - +2.8 (fast)
+     - -
+     - -
+     - 89,126
+     - 10,965
