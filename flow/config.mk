@@ -55,14 +55,18 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/supply_connect.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/scripts/repair_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/place_report.tcl
 
-# clock tree: BUFx12 in the flops' Vt. Repair runs in the post-tree hook,
-# after the SRAM taps and the axi_clk delay, from constraints read against
-# the built tree. The snapshot keeps the tree as built, before the hook.
+# clock tree: BUFx12 in SLVT, which cut the mean register arrival at the slow
+# corner from 524 to 473 ps against LVT. Repair runs in the post-tree hook,
+# after the branch padding, the SRAM taps and the axi_clk delay, from
+# constraints read against the built tree. The snapshot keeps the tree as
+# built, before the hook.
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/pre_cts.tcl
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
-# Levels are balanced across the clock gates, whose branches came out about
-# 30 ps ahead of the free ones at the slow corner.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
+# The tree builder feeds the clock gates from a tree of their own. Clusters of
+# at most two gates within 40 um keep its wires short (the default of four
+# within 168 um put about 390 um of wire on each gate).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+                  -macro_clustering_size 2 -macro_clustering_max_diameter 40 \
                   -buf_list $(CTS_BUF_LIST)
 export CTS_SNAPSHOTS = 1
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -30,3 +30,44 @@ foreach corner {slow fast} {
       [lindex $leaves 0] [lindex $leaves end] [expr {[lindex $leaves end] - [lindex $leaves 0]}]]
   }
 }
+
+# registers on port paths against the mean of their own clock, as the port
+# budgets count them; scan_en and scan_mode reach every flop and are left out
+set port_arrivals {}
+foreach clock {core_clk axi_clk} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  dict for {pin corners} $pins {
+    dict set port_arrivals [sta::get_full_name [$pin instance]] [list $clock $corners $means]
+  }
+}
+set data_inputs {}
+foreach port [all_inputs] {
+  if {[get_name $port] ni {clk s_axi_aclk scan_en scan_mode}} {
+    lappend data_inputs $port
+  }
+}
+set port_registers {}
+foreach pin [concat [get_fanout -from $data_inputs -endpoints_only -flat] \
+    [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+  set inst [$pin instance]
+  if {$inst ne "NULL"} {
+    dict set port_registers [sta::get_full_name $inst] 1
+  }
+}
+foreach corner {slow fast} {
+  set worst 0.0
+  set worst_name ""
+  set count 0
+  foreach inst [dict keys $port_registers] {
+    if {![dict exists $port_arrivals $inst]} continue
+    lassign [dict get $port_arrivals $inst] clock corners means
+    set offset [sta::time_sta_ui [expr {[dict get $corners $corner] - [dict get $means $corner]}]]
+    incr count
+    if {abs($offset) > abs($worst)} {
+      set worst $offset
+      set worst_name $inst
+    }
+  }
+  utl::info FLW 969 [format "%s: %d port registers, the furthest %.1f ps from its clock's mean (%s)" \
+    $corner $count $worst $worst_name]
+}

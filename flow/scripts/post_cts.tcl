@@ -7,6 +7,7 @@ read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
 set here [file dirname [info script]]
+source [file join $here clock_branch_balance.tcl]
 source [file join $here sram_clock_taps.tcl]
 source [file join $here clock_balance.tcl]
 

@@ -12,3 +12,14 @@ foreach inst [find_macros] {
   $iterm disconnect
 }
 utl::info FLW 950 "[llength $::sram_clock_pins] SRAM clock pins held out of the tree"
+
+# Synthesis maps every clock gate to ICGx1 in RVT, which drives the root of a
+# gated tree of up to 922 registers. The gates are swapped for ICGx4 in SLVT,
+# and legalized with the tree, to bring the gated branches nearer the free
+# tree.
+set clock_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster $clock_gate_master
+  }
+}
