@@ -75,8 +75,10 @@ export CTS_SNAPSHOTS = 1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
-# detailed routing gives back some setup, so a small margin is enough here
-export SETUP_SLACK_MARGIN = 10
+# Stepping B reroutes the layout with no cell to spare, and its rerouting
+# moves slack by several ps, so the base keeps 25 ps after the tree and at
+# global route (the second layout ended with +0.5 ps at SS from 10).
+export SETUP_SLACK_MARGIN = 25
 
 # The stock metric reports take minutes a stage at this size. The hooks
 # print the tree and slack figures instead.
