@@ -55,17 +55,19 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/supply_connect.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/scripts/repair_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/place_report.tcl
 
-# clock tree: BUFx12 in SLVT, which cut the mean register arrival at the slow
-# corner from 524 to 473 ps against LVT. Repair runs in the post-tree hook,
-# after the branch padding, the SRAM taps and the axi_clk delay, from
+# clock tree: BUFx24 in SLVT, in clusters of up to 30 registers within 60 um.
+# Against BUFx12 in LVT with the stock clusters, this took the latest register
+# leaf at the slow corner from 591 to 439 ps. Repair runs in the post-tree
+# hook, after the branch padding, the SRAM taps and the axi_clk delay, from
 # constraints read against the built tree. The snapshot keeps the tree as
 # built, before the hook.
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/pre_cts.tcl
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
+export CTS_BUF_LIST = BUFx24_ASAP7_75t_SL
 # The tree builder feeds the clock gates from a tree of their own. Clusters of
 # at most two gates within 40 um keep its wires short (the default of four
 # within 168 um put about 390 um of wire on each gate).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+                  -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
                   -macro_clustering_size 2 -macro_clustering_max_diameter 40 \
                   -buf_list $(CTS_BUF_LIST)
 export CTS_SNAPSHOTS = 1
