@@ -1,10 +1,9 @@
 # The tree builder pads its trees with delay buffers from its own estimate of
-# the gated branches. The padding is taken out, and the branches (each trunk
-# tap, each clock gate, and the free register tree where there is no trunk)
-# are padded again from their mean register arrivals at the slow corner, up
-# to the latest one. A branch is padded at its entry, which also delays the
-# branches below it, so each entry gets what the earliest branch below it
-# still lacks.
+# the gated branches. The padding is taken out, and the branches (each clock
+# gate, and the free register tree) are padded again from their mean
+# register arrivals at the slow corner, up to the latest one. A branch is
+# padded at its entry, which also delays the gated branches below it, so
+# each entry gets what the earliest branch below it still lacks.
 source [file join [file dirname [info script]] clock_arrivals.tcl]
 
 set block [ord::get_db_block]
@@ -22,7 +21,7 @@ if {[llength $padding]} {
 }
 estimate_parasitics -placement
 
-# a branch starts at a clock gate or a trunk tap; above those is the free tree
+# a branch starts at a clock gate; above the gates is the free tree
 proc clock_branch {net} {
   if {[info exists ::clock_branch_of($net)]} {
     return $::clock_branch_of($net)
@@ -32,7 +31,7 @@ proc clock_branch {net} {
   if {$driver ne "NULL"} {
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
-    if {[string match ICG* $master] || [string match clock_tap_* [$inst getName]]} {
+    if {[string match ICG* $master]} {
       set branch [$inst getName]
     } elseif {[string match BUF* $master]} {
       set branch [clock_branch [[$inst findITerm A] getNet]]
@@ -43,11 +42,7 @@ proc clock_branch {net} {
 }
 
 proc clock_branch_entry_iterm {branch} {
-  set inst [[ord::get_db_block] findInst $branch]
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    return [$inst findITerm CLK]
-  }
-  return [$inst findITerm A]
+  return [[[ord::get_db_block] findInst $branch] findITerm CLK]
 }
 
 proc clock_branch_means {} {
@@ -116,9 +111,6 @@ proc pad_clock_entry {branch stages cell name} {
 }
 
 proc pad_clock_branches {means latest step cell prefix rounding} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-
   # parent of each branch, and the least that each subtree lacks
   set parent {}
   set lack {}

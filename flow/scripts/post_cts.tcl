@@ -6,9 +6,11 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
+# The SRAM taps go in ahead of the branch padding, which then counts their
+# loads on the tree nets that they hang from.
 set here [file dirname [info script]]
-source [file join $here clock_branch_balance.tcl]
 source [file join $here sram_clock_taps.tcl]
+source [file join $here clock_branch_balance.tcl]
 source [file join $here clock_balance.tcl]
 
 # setup and hold at both corners
