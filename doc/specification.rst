@@ -620,12 +620,23 @@ and the two at the east end up to 43 ps behind it. Repair after the tree
 added 3,042 hold buffers, 1,920 of them on scan shift paths and 74 at SRAM
 pins, against the 2,000 that the plan allowed for hold.
 
-The tree builder balances levels across the clock gates. The averager's
-scale copies are clocked behind its scale gate, with the products that they
-feed, because on the free register tree they were clocked 96 ps later than
-the products' gated branch. On the final layout the core tree's latency is
-531 ps at the slow corner and its skew 129 ps, and the registers at the
-ports lie within 44.6 ps of the mean arrival.
+The core tree is built from BUFx24 in SLVT, with up to 30 registers in a
+cluster within 60 um, and the clock gates are ICGx4 in SLVT, clustered two
+at a time within 40 um. The tree builder balances the gated branches
+against the free register tree only by its own estimate, so its delay
+buffers are removed after the tree. Each branch (every clock gate, and the
+free register tree) is then padded with BUFx4 stages up to the latest
+branch, from the mean register arrival of each branch at the slow corner.
+The averager's scale copies are clocked behind its scale gate, with the
+products that they feed, because on the free register tree they were
+clocked 96 ps later than the products' gated branch.
+
+At the end of the tree step in the run "Clock tree design", the register
+leaves of ``core_clk`` lie between 378 and 430 ps at the slow corner (spread
+52.8 ps), and the registers at the ports within 25.2 ps of the mean
+arrival. The final layout of the run "Final sign-off" still has the
+previous tree, with a latency of 531 ps at the slow corner, a skew of
+129 ps, and port registers within 44.6 ps of the mean arrival.
 
 Scan
 ~~~~

@@ -160,3 +160,13 @@ figure.
      - 0
      - 90,528
      - 10,767 (sign-off)
+   * - Clock tree design
+     - RTL b27b15f, placement of bcae12a, tree of b70d6f3
+     - clock tree, setup and hold repair
+     - +10.4
+     - 0
+     - +14.3 (SS), +9.5 (FF)
+     - -
+     - -
+     - 88,686
+     - 11,003
