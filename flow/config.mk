@@ -56,10 +56,11 @@ export POST_RESIZE_TCL = $(FLOW_DIR)/scripts/repair_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/place_report.tcl
 
 # clock tree: BUFx24 in SLVT, in clusters of up to 30 registers within 60 um.
-# Against BUFx12 in LVT with the stock clusters, this took the latest register
-# leaf at the slow corner from 591 to 439 ps. Repair runs in the post-tree
-# hook, after the branch padding, the SRAM taps and the axi_clk delay, from
-# constraints read against the built tree. The snapshot keeps the tree as
+# Against BUFx12 in LVT with the stock clusters, and with the branch padding
+# of the post-tree hook, this took the latest register leaf at the slow
+# corner from 591 to 430 ps. Repair runs in the post-tree hook, after the
+# SRAM taps, the branch padding and the axi_clk delay, from constraints read
+# against the built tree. The snapshot keeps the tree as
 # built, before the hook.
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/pre_cts.tcl
 export CTS_BUF_LIST = BUFx24_ASAP7_75t_SL
