@@ -180,3 +180,13 @@ figure.
      - -
      - 89,126
      - 10,965
+   * - Clock tree design
+     - RTL b27b15f, placement of bcae12a, tree of b70d6f3
+     - clock tree, setup and hold repair
+     - +10.4
+     - 0
+     - +14.3 (SS), +9.5 (FF)
+     - -
+     - -
+     - 88,686
+     - 11,003
