@@ -86,6 +86,24 @@ at -23.1 ps at the fast corner (``RSZ-0064``), which left the rest to the
 global-route repair and the hold ECO. The 68 padding buffers and the ICGx4
 gates are counted in the cell area.
 
+Global route
+------------
+
+One global route (``make global-route``, 14 minutes on 4 threads) ended
+with no overflow, setup at +8.4 ps and hold at +16.9 ps (SS) and +9.9 ps
+(FF), after 201 repair buffers and 97 hold buffers. On the routed clock
+wires the tree opened up again::
+
+    [INFO FLW-0968] slow: core_clk register leaves from 384.3 to 460.6 ps, spread 76.3 ps
+    [INFO FLW-0969] slow: 289 port registers, the furthest -34.4 ps from its clock's mean (u_replay.u_playback.entry[35]$_DFFE_PP_)
+
+The padding is sized on the placement estimate of the clock wires (M5), and
+the global routes differ from it by up to 30 ps a branch. With the stock
+tree the spread was 114.0 ps at the same stage. Neither the spread nor the
+port registers meet their aims there, so the padding has to be measured
+again on the global routes (or sized with margin) before sign-off can pass
+the port skew.
+
 Tried and dropped
 -----------------
 

@@ -170,3 +170,13 @@ figure.
      - -
      - 88,686
      - 11,003
+   * - Clock tree design, global route
+     - RTL b27b15f, placement of bcae12a, tree of b70d6f3
+     - global route and repair
+     - +8.4
+     - 0
+     - +16.9 (SS), +9.9 (FF)
+     - 0
+     - -
+     - -
+     - -
