@@ -98,7 +98,7 @@ wires the tree opened up again::
     [INFO FLW-0969] slow: 289 port registers, the furthest -34.4 ps from its clock's mean (u_replay.u_playback.entry[35]$_DFFE_PP_)
 
 The padding is sized on the placement estimate of the clock wires (M5), and
-the global routes differ from it by up to 30 ps a branch. With the stock
+the global routes differ from it. With the stock
 tree the spread was 114.0 ps at the same stage. Neither the spread nor the
 port registers meet their aims there, so the padding has to be measured
 again on the global routes (or sized with margin) before sign-off can pass
