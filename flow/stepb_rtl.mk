@@ -1,0 +1,37 @@
+# Stepping B's RTL and bench are the repository's sources patched in copies
+# under build/stepb, so that rtl/, tb/, model/ and tests/ keep rebuilding the
+# base. The copy phase_clear holds the first patch, and saturation_flag both,
+# which is stepping B.
+STEPB_ROOT = build/stepb
+STEPB_SOURCES = rtl tb model tests
+STEPB_CONFIG = signoff/stockerau_avg_b_rtl.toml
+STEP1 = $(STEPB_ROOT)/phase_clear
+STEP2 = $(STEPB_ROOT)/saturation_flag
+
+.PHONY: stepb-rtl stepb-bench stepb-function
+
+# Each copy gets a design description that names its own files. The first
+# copy is no stepping of its own, so it has no bench and serves only the
+# checks of the first metal step against its RTL.
+stepb-rtl:
+	rm -rf $(STEP1) $(STEP2)
+	mkdir -p $(STEP1) $(STEP2)
+
+	cp -r $(STEPB_SOURCES) $(STEP1)/
+	patch -d $(STEP1) -p1 --batch --fuzz=0 -i $(CURDIR)/eco/phase_clear.patch
+	jq --arg root $(STEP1) \
+	  '.files |= map($$root + "/" + .) | .model = $$root + "/" + .model | .bench = null' \
+	  design.json > $(STEP1)/design.json
+
+	cp -r $(STEPB_SOURCES) $(STEP2)/
+	patch -d $(STEP2) -p1 --batch --fuzz=0 -i $(CURDIR)/eco/phase_clear.patch
+	patch -d $(STEP2) -p1 --batch --fuzz=0 -i $(CURDIR)/eco/saturation_flag.patch
+	jq --arg root $(STEP2) \
+	  '.files |= map($$root + "/" + .) | .model = $$root + "/" + .model | .bench.files |= map($$root + "/" + .) | .bench.defines = {"STEPPING": 1} | .bench.plusargs += ["+test=stepping_b +seed=12"]' \
+	  design.json > $(STEP2)/design.json
+
+stepb-bench: stepb-rtl
+	signoff run $(STEPB_CONFIG) --only lock,design,bench --out $(CURDIR)/build/signoff/stepb_bench -j 2
+
+stepb-function: stepb-rtl
+	signoff run $(STEPB_CONFIG) --only lock,design,bench,coverage,mutants --out $(CURDIR)/build/signoff/stepb_function -j 2
