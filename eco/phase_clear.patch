@@ -14,11 +14,12 @@ The phase_ref flop keeps its load in the next stage, because the log records
 the plain context bit. One to two spare gates, and a spare buffer only if
 the clear's fanout needs one.
 
-Bench: the define STEPPING (0 for A, 1 for B) selects the model's phase rule
-and the stepping that the ID must report. The run stepping_b sends positions
-of N = 2, 1, 16, 1, 1, 3 and 2 at exactly 1,040 cycles, with a phase
-reference inside the 16, and checks every log entry's phase against the
-stepping-B chain.
+Bench: the define STEPPING (0 for A, 1 for B) gives the stepping that the
+ID must report, and FIRST_REPEAT_CLEAR (default STEPPING) the model's phase
+rule. The copy with this patch alone runs with STEPPING 0 and
+FIRST_REPEAT_CLEAR 1. The run stepping_b sends positions of N = 2, 1, 16, 1,
+1, 3 and 2 at exactly 1,040 cycles, with a phase reference inside the 16, and
+checks every log entry's phase against the stepping-B chain and the model.
 
 diff --git a/rtl/phase_turnaround.sv b/rtl/phase_turnaround.sv
 index 3873a6e..6d618a7 100644
@@ -37,23 +38,29 @@ index 3873a6e..6d618a7 100644
    always_ff @(posedge stage_clk[LOG_STAGE])
      if (rst || phase_clear)
 diff --git a/tb/tb_stockerau_avg.sv b/tb/tb_stockerau_avg.sv
-index 8d2b0a2..8e247b4 100644
+index 8d2b0a2..cc93bbd 100644
 --- a/tb/tb_stockerau_avg.sv
 +++ b/tb/tb_stockerau_avg.sv
-@@ -21,6 +21,12 @@ module tb_stockerau_avg;
+@@ -21,6 +21,18 @@ module tb_stockerau_avg;
    localparam int INCOH_SAT = 2;
    localparam int QUEUE_OVERFLOW = 3;
  
-+  // stepping under test, 0 for A and 1 for B
++  // Stepping under test, 0 for A and 1 for B, and its phase rule. The copy
++  // with only the first stepping-B patch clears the phase at first repeats
++  // but still reads stepping A.
 +`ifndef STEPPING
 +  `define STEPPING 0
 +`endif
++`ifndef FIRST_REPEAT_CLEAR
++  `define FIRST_REPEAT_CLEAR `STEPPING
++`endif
 +  localparam int STEPPING = `STEPPING;
++  localparam int FIRST_REPEAT_CLEAR = `FIRST_REPEAT_CLEAR;
 +
    // minimum reset lengths
    localparam int CORE_RESET_CYCLES = 8;
    localparam int AXI_RESET_CYCLES = 4;
-@@ -379,7 +385,7 @@ module tb_stockerau_avg;
+@@ -379,7 +391,7 @@ module tb_stockerau_avg;
    // register view, updated at each write response
  
    int          lanes = 2;
@@ -62,16 +69,16 @@ index 8d2b0a2..8e247b4 100644
    bit          reg_enable = 0;
    bit [10:0]   reg_window_first = 0;
    bit [10:0]   reg_window_last = 2047;
-@@ -587,7 +593,7 @@ module tb_stockerau_avg;
+@@ -587,7 +599,7 @@ module tb_stockerau_avg;
    ascan_record pending [$];
    ascan_record current_ascan = null;
    ascan_record newest = null;
 -  avg_model    model = new(2, 0);
-+  avg_model    model = new(2, STEPPING);
++  avg_model    model = new(2, FIRST_REPEAT_CLEAR);
    bit          have_last_start = 0;
    longint      last_start = 0;
    longint      last_merge = -100000;
-@@ -1717,15 +1723,12 @@ module tb_stockerau_avg;
+@@ -1717,17 +1729,13 @@ module tb_stockerau_avg;
      logic [31:0] id;
      read_register(ADDR_ID, id);
      lanes = int'(id[1:0]);
@@ -87,9 +94,11 @@ index 8d2b0a2..8e247b4 100644
 +    if (int'(id[11:8]) != stepping)
 +      fail($sformatf("ID reports stepping %0d, expected %0d", id[11:8], stepping));
      model.lanes = lanes;
-     model.stepping = stepping;
+-    model.stepping = stepping;
      void'(read_matches(ADDR_ID, id, cycle));
-@@ -2782,6 +2785,57 @@ module tb_stockerau_avg;
+     check_state();
+   endtask
+@@ -2782,6 +2790,57 @@ module tb_stockerau_avg;
      finish_run(minimum);
    endtask
  
@@ -147,7 +156,7 @@ index 8d2b0a2..8e247b4 100644
    initial begin
      string test;
      int seed;
-@@ -2805,6 +2859,7 @@ module tb_stockerau_avg;
+@@ -2805,6 +2864,7 @@ module tb_stockerau_avg;
        "resets": run_resets();
        "spacing": run_spacing();
        "random": run_random();

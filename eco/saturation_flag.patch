@@ -134,10 +134,10 @@ index 0000000..f8abfb9
 +
 +endmodule
 diff --git a/tb/tb_stockerau_avg.sv b/tb/tb_stockerau_avg.sv
-index 8e247b4..62b9e6a 100644
+index cc93bbd..a44ab58 100644
 --- a/tb/tb_stockerau_avg.sv
 +++ b/tb/tb_stockerau_avg.sv
-@@ -41,6 +41,10 @@ module tb_stockerau_avg;
+@@ -47,6 +47,10 @@ module tb_stockerau_avg;
    // a replay cut short by the next start loses this many beats of its spacing
    localparam int CUT_LOSS = 9;
  
@@ -148,7 +148,7 @@ index 8e247b4..62b9e6a 100644
    // tolerances where no exact cycle is specified
    localparam int LOG_SETTLE = 80;
    localparam int AXI_TIMEOUT = 300;
-@@ -2833,7 +2837,129 @@ module tb_stockerau_avg;
+@@ -2838,7 +2842,129 @@ module tb_stockerau_avg;
      if (cleared < 4)
        fail($sformatf("bench: only %0d first repeats had a phase to clear", cleared));
      check_log(0, log_count);

@@ -10,9 +10,9 @@ STEP2 = $(STEPB_ROOT)/saturation_flag
 
 .PHONY: stepb-rtl stepb-bench stepb-function
 
-# Each copy gets a design description that names its own files. The first
-# copy is no stepping of its own, so it has no bench and serves only the
-# checks of the first metal step against its RTL.
+# Each copy gets a design description that names its own files, and the
+# bench's stepping run. The first copy still reports stepping A, with B's
+# phase rule.
 stepb-rtl:
 	rm -rf $(STEP1) $(STEP2)
 	mkdir -p $(STEP1) $(STEP2)
@@ -20,7 +20,7 @@ stepb-rtl:
 	cp -r $(STEPB_SOURCES) $(STEP1)/
 	patch -d $(STEP1) -p1 --batch --fuzz=0 -i $(CURDIR)/eco/phase_clear.patch
 	jq --arg root $(STEP1) \
-	  '.files |= map($$root + "/" + .) | .model = $$root + "/" + .model | .bench = null' \
+	  '.files |= map($$root + "/" + .) | .model = $$root + "/" + .model | .bench.files |= map($$root + "/" + .) | .bench.defines = {"STEPPING": 0, "FIRST_REPEAT_CLEAR": 1} | .bench.plusargs += ["+test=stepping_b +seed=12"]' \
 	  design.json > $(STEP1)/design.json
 
 	cp -r $(STEPB_SOURCES) $(STEP2)/
@@ -31,6 +31,7 @@ stepb-rtl:
 	  design.json > $(STEP2)/design.json
 
 stepb-bench: stepb-rtl
+	signoff run $(STEPB_CONFIG) -D step=phase_clear --only lock,design,bench --out $(CURDIR)/build/signoff/stepb_phase_clear_bench -j 2
 	signoff run $(STEPB_CONFIG) --only lock,design,bench --out $(CURDIR)/build/signoff/stepb_bench -j 2
 
 stepb-function: stepb-rtl
