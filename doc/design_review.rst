@@ -26,7 +26,10 @@ Later findings on the plan are added as further rows.
        until cycle 1,030, carried through the turnaround pipeline and taken
        by the rotator and averager at the replay start.
      - ``test=spacing`` (1,040 to 1,043 across position changes and an
-       enable write), ``test=workload``, stepping B run
+       enable write), ``test=workload``, and on stepping B's patched RTL
+       ``test=stepping_b`` (a1, a2, b1 at exactly 1,040 cycles, then
+       N = 16 and single repeats, each position's phase chain checked in
+       the log) with ``test=spacing`` (``make stepb-bench``)
    * - R2
      - Floor word 0 is fetched when a burst ends; a floor write to bins 0 to
        7 during a long gap leaves the next A-scan with the old floors.

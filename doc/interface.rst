@@ -65,8 +65,9 @@ registers and in the floor table alike.
 =========  ===========  ======  ===========  =================================================
 Address    Name         Access  Reset        Fields
 =========  ===========  ======  ===========  =================================================
-0x0000     ID           RO      0xA5C7_0002  [31:16] block code 0xA5C7, [11:8] stepping
-                                             (0 for A, 1 for B), [1:0] ``LANES``
+0x0000     ID           RO      0xA5C7_0001  [31:16] block code 0xA5C7, [11:8] stepping
+                                             (0 for A, 1 for B), [1:0] ``LANES``.
+                                             Stepping B reads 0xA5C7_0101
 0x0004     CTRL         RW      0            [0] ENABLE, [1] PHASE_RESET
 0x0008     STATUS       RW1C    0            [0] FRAMING, [1] REPEAT_OVERFLOW,
                                              [2] INCOH_SAT (stepping B; reads 0 in A),
@@ -93,6 +94,16 @@ last-repeat mark. The 16th repeat still closes the position.
 
 STATUS: each bit is set by its event and cleared by writing 1 to it. An event
 in the same cycle as the clearing write leaves the bit set.
+
+STATUS.INCOH_SAT (stepping B) is set when the incoherent sum of either bin of
+a replayed beat saturates as it is written (``S + T >= 2^22``, see the
+specification's Averaging section). The sums of replay beat ``j`` are written
+in cycle 1,082 + ``j`` of their A-scan, counted from its first beat on the
+input port. A register write acts in the first ``clk`` cycle after the
+``s_axi_aclk`` edge that accepts it, so a clearing write accepted on the edge
+that ends cycle 1,081 + ``j`` meets the event of beat ``j``, and the bit stays
+set. The core reset clears the bit, also against an event in the same cycle.
+An AXI reset alone leaves it as it is.
 
 Log entry
 ~~~~~~~~~
@@ -161,6 +172,13 @@ Floor write to other bins during a burst           Applies to the running A-scan
 Log read of the entry being written                Returns the old or the new entry. Reading an
                                                    entry as two words is not atomic.
 Read and write at the same time                    The write is served first.
+INCOH_SAT event and its clearing write in one      The bit stays set (stepping B).
+cycle
+Core reset and INCOH_SAT                           Cleared, also against an event in the same
+                                                   cycle. A replay that the reset cuts sets it
+                                                   no more.
+AXI reset and INCOH_SAT                            Kept. A clearing write that the reset cuts
+                                                   may or may not clear it.
 Core reset alone                                   Ready signals fall before the core enters reset.
                                                    An access not yet acknowledged completes with
                                                    SLVERR. A floor write that the core had begun

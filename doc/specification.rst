@@ -144,6 +144,10 @@ and after a write of 1 to CTRL.PHASE_RESET. Such an A-scan also takes
 buffer holds no valid previous A-scan for it. The clear takes priority over
 the add.
 
+In stepping B ``phase_clear`` is ``phase_ref OR first_repeat``, so that every
+position is referred to its own first A-scan. A first repeat that is not a
+phase reference still takes its step, which is logged, but its phase is 0.
+
 Cosine and sine
 ~~~~~~~~~~~~~~~
 
@@ -406,22 +410,51 @@ not add to the minimum length. The core leaves reset on the third ``clk`` edge
 after ``rst_n`` rises and accepts input beats from the fourth. A core reset
 also clears STATUS.
 
-Stepping B provisions
----------------------
+Stepping B
+----------
 
-Stepping B changes two things by metal only, each with at most 30 spare gates:
+Stepping B is the base layout with two changes made in metal on spare cells,
+each with at most 30 spare gates, and its ID register reads stepping 1:
 
 1. The running phase is cleared at each position's first repeat, so that each
-   average is referenced to its own first A-scan. ``phase_clear`` becomes
-   ``phase_ref OR first_repeat``. The turnaround's context holds
-   ``first_repeat`` in the phase-add cycle and writes it into each log entry,
-   so the net exists in the base.
-2. STATUS.INCOH_SAT, a sticky flag set when an incoherent sum saturates on a
-   write, readable and cleared by writing 1. In the base the bit reads 0. The
-   averager's saturation select and write valid exist as nets in the base.
+   average is referred to its own first A-scan. ``phase_clear`` becomes
+   ``phase_ref OR first_repeat`` (see Running phase). The turnaround's
+   context holds ``first_repeat`` in the phase-add cycle and writes it into
+   each log entry, so the net exists in the base.
+2. STATUS.INCOH_SAT is a sticky flag, set when an incoherent sum saturates as
+   it is written, read over AXI4-Lite and cleared by writing 1. In the base
+   the bit reads 0. The averager's saturation selects and write valid exist
+   as nets in the base. When the flag is set, and what a clear or a reset in
+   the same cycle does, is given in the interface document.
 
 The ID register's stepping field is driven from tie cells, so that the metal
 change can re-tie it.
+
+The RTL and bench changes are two patches, which ``make stepb-rtl`` applies
+in order to copies of ``rtl/``, ``tb/``, ``model/`` and ``tests/`` under
+``build/stepb``, so that the repository still builds the base. The copy
+``phase_clear`` holds the first patch and ``saturation_flag`` both, which is
+stepping B. The ID field goes with the second patch. Each patch begins with
+what it needs at gate level:
+
+======================  ==============================================  ============
+Change                  Logic                                           Spare gates
+======================  ==============================================  ============
+Phase clear             OR2 of the ``phase_ref`` and ``first_repeat``   1 to 2
+                        flops of the phase-add stage, taking over the
+                        loads of ``phase_clear`` (the phase register's
+                        clear and its gate enable)
+Saturation flag         one spare scan flop. Set, keep and core reset   6, and up
+                        (AOI22, NOR2, two NAND2, INV) and the           to 6 for
+                        read-back term (AO22)                           the address
+                                                                        decode
+Stepping field          ``stepping[0]`` moved to a spare tie-high       0
+======================  ==============================================  ============
+
+The bench takes the stepping as the define ``STEPPING`` (0 for A, 1 for B).
+Stepping B's sign-off configuration for these checks is
+``signoff/stockerau_avg_b_rtl.toml``, and its results are in the
+verification document.
 
 Units
 -----

@@ -117,6 +117,8 @@ and the four-state simulation. It takes about 20 minutes.
 | `make four-state` | four-state simulation in Icarus: no control output unknown after reset |
 | `make ir-shares` | static drop by share of the budget on the final database |
 | `make spare-map` | the spare cells of the final database, by name, master and place |
+| `make stepb-rtl` | stepping B's RTL and bench: copies of the sources with the patches in `eco/` applied, under `build/stepb` |
+| `make stepb-bench`, `stepb-function` | the testbench, and also coverage and mutants, on stepping B's RTL through sign-off |
 | `make ci` | all that CI runs |
 
 Tools needed, all installed on the build machine: the sign-off command
