@@ -22,7 +22,7 @@ FIRST_REPEAT_CLEAR 1. The run stepping_b sends positions of N = 2, 1, 16, 1,
 checks every log entry's phase against the stepping-B chain and the model.
 
 diff --git a/rtl/phase_turnaround.sv b/rtl/phase_turnaround.sv
-index 3873a6e..6d618a7 100644
+index 3873a6e..4098098 100644
 --- a/rtl/phase_turnaround.sv
 +++ b/rtl/phase_turnaround.sv
 @@ -247,7 +247,10 @@ module phase_turnaround
@@ -30,9 +30,9 @@ index 3873a6e..6d618a7 100644
    logic [15:0] running_phase;
  
 -  assign phase_clear = g_log_context[ADD_STAGE].phase_ref;
-+  // Stepping B refers every position to its own first A-scan. Both flags are
-+  // valid-qualified pulses of the phase-add cycle, so the clear still opens
-+  // the phase register's gate for exactly one cycle.
++  // The first repeat clears too, so that each position is referred to its
++  // own first A-scan. Both flags are pulses qualified by the stage valid, so
++  // the clear opens the phase register's gate for its own A-scan only.
 +  assign phase_clear = g_log_context[ADD_STAGE].phase_ref | g_context[ADD_STAGE].first_repeat;
  
    always_ff @(posedge stage_clk[LOG_STAGE])
