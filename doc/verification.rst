@@ -69,6 +69,64 @@ floor request address captured in every cycle     The register file holds the ad
                                                   before that.
 ================================================  ===================================================
 
+Stepping B
+----------
+
+Stepping B's RTL and bench are the base's with the two patches of ``eco/``
+applied to copies (``make stepb-rtl``, Stockerau-AVG specification, Stepping
+B). The bench takes the stepping as the define ``STEPPING``, which the ID
+must report and which turns on the INCOH_SAT model, and the phase rule as
+``FIRST_REPEAT_CLEAR``, which follows ``STEPPING`` unless set. Both copies
+run the eleven runs above and one more:
+
+================  ===============================================================
+Run               Contents
+================  ===============================================================
+``stepping_b``    Positions of N = 2, 1 (R1's case), 16, 1, 1, 3 and 2 at exactly
+                  1,040 cycles, with a phase reference inside the 16. Every log
+                  entry is read back: a first repeat has phase 0, any other
+                  A-scan the phase before it plus its step. With the second
+                  patch, INCOH_SAT is then set by single saturating beats, read,
+                  and cleared by writes from two cycles before to two after each
+                  event, and must read 1 exactly when the clear came no later
+                  than the event. An AXI reset in a saturating replay, after it
+                  and across a clearing write keeps the flag, and a core reset
+                  alone and both resets together clear it in a saturating
+                  replay. Each reset has its minimum length.
+================  ===============================================================
+
+The copy ``saturation_flag`` (stepping B) runs with ``STEPPING = 1``, and
+the copy ``phase_clear`` with ``STEPPING = 0`` and ``FIRST_REPEAT_CLEAR =
+1``. Every other run checks the flag and the phase rule through the model.
+Sign-off's function checks on stepping B (``make stepb-function``, patches
+of 846b6cf) gave:
+
+==============================  ================================================
+Check                           Result
+==============================  ================================================
+bench, ``saturation_flag``      12 of 12 runs pass (also in ``make stepb-bench``)
+bench, ``phase_clear``          12 of 12 runs pass (``make stepb-bench``)
+coverage                        lines 99.9% (872 of 873), branches 99.0% (309
+                                of 312)
+mutants                         29 of 30 caught (96.7%), control 17 of 20 (85%)
+==============================  ================================================
+
+The four survivors are those of the base, listed below. None of the draw
+fell in the stepping-B logic, which the failing cases below cover instead.
+
+The new checks were seen to fail on the RTL built by hand in the build
+folder:
+
+* With the clear given priority over the set, ``stepping_b`` fails on
+  exactly the two writes that met their events (clears 0 cycles after the
+  event), and nowhere else.
+* The stepping-B bench with ``STEPPING = 0`` on the base RTL, where the model
+  follows the base phase rule and the outputs agree, fails the phase chain
+  at the six first repeats that are not phase references (R1's b1
+  among them), and every flag check.
+* The same bench with ``STEPPING = 1`` on the base RTL fails the ID in every
+  run and the outputs in ``stepping_b`` and ``fullscale``.
+
 Known weaknesses
 ----------------
 
@@ -79,4 +137,8 @@ Known weaknesses
 * The sums of a position with a framing error are undefined and not
   checked. Where the specification defines a cut-short A-scan's phase step,
   it is checked.
-* Stepping B is modelled but not run, since its RTL is not built yet.
+* The stepping-B flag test meets each event with its clearing write through
+  two cycle relations of the interface document (the write of beat ``j`` in
+  cycle 1,082 + ``j``, and a register write acting one ``clk`` cycle after
+  its accepting edge). A design that moved both by the same amount would
+  still pass.

@@ -78,8 +78,9 @@ Open:
   report as its reason.
 * The ECO routes the whole layout again (41 minutes), because routing only
   the changed nets stopped with pins that had no access point.
-* Hand-off views (LEF, Liberty) have no make target yet, and stepping B is
-  not built.
+* Hand-off views (LEF, Liberty) have no make target yet, and stepping B's
+  layout is not built. Its RTL and bench are, as patches on copies of the
+  sources (`make stepb-function`).
 * Four mutants survive the bench; `doc/verification.rst` gives the reason
   for each, and none is proved.
 
