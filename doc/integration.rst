@@ -242,4 +242,4 @@ change of stepping B re-ties. With ``LANES = 1``, the built configuration,
 the register reads 0xA5C7_0001 in stepping A and 0xA5C7_0101 in stepping B.
 Software can use the field to tell the two apart, because stepping B clears
 the running phase at each position's first repeat and adds
-STATUS.INCOH_SAT (specification, Stepping B provisions).
+STATUS.INCOH_SAT (specification, Stepping B).
