@@ -98,16 +98,16 @@ Run               Contents
 The copy ``saturation_flag`` (stepping B) runs with ``STEPPING = 1``, and
 the copy ``phase_clear`` with ``STEPPING = 0`` and ``FIRST_REPEAT_CLEAR =
 1``. Every other run checks the flag and the phase rule through the model.
-Sign-off's function checks on stepping B (``make stepb-function``, patches
-of 846b6cf) gave:
+Sign-off's function checks on stepping B (``make stepb-function`` and
+``make stepb-bench`` at 540c7e6) gave:
 
 ==============================  ================================================
 Check                           Result
 ==============================  ================================================
-bench, ``saturation_flag``      12 of 12 runs pass (also in ``make stepb-bench``)
-bench, ``phase_clear``          12 of 12 runs pass (``make stepb-bench``)
-coverage                        lines 99.9% (872 of 873), branches 99.0% (309
-                                of 312)
+bench, ``saturation_flag``      12 of 12 runs pass
+bench, ``phase_clear``          12 of 12 runs pass
+coverage                        lines 99.9% (915 of 916), branches 99.1% (317
+                                of 320)
 mutants                         29 of 30 caught (96.7%), control 17 of 20 (85%)
 ==============================  ================================================
 
