@@ -97,6 +97,22 @@ early:
 four-state:
 	scripts/four_state_sim.sh
 
+# The proofs behind the mutants that no port shows. Each file also holds
+# tasks that must fail (a mutant applied, or a reset shorter than its
+# minimum), and sby fails on any result other than the expected one,
+# including a time-out.
+FORMAL_WORK = $(CURDIR)/build/formal
+FORMAL_JOBS ?= 3
+FORMAL_PROOFS = formal-turnaround formal-input formal-register-window
+
+.PHONY: formal $(FORMAL_PROOFS)
+
+formal: $(FORMAL_PROOFS)
+
+formal-turnaround formal-input formal-register-window: formal-%:
+	mkdir -p $(FORMAL_WORK)
+	cd formal && sby -f -j $(FORMAL_JOBS) --prefix $(FORMAL_WORK)/$(subst -,_,$*) $(subst -,_,$*).sby
+
 # the test command: function checks beside the flow, then the placed checks
 ci:
 	$(MAKE) --no-print-directory --output-sync=target -j 2 function flow-ci
