@@ -105,13 +105,17 @@ FORMAL_WORK = $(CURDIR)/build/formal
 FORMAL_JOBS ?= 3
 FORMAL_PROOFS = formal-turnaround formal-input formal-register-window
 
-.PHONY: formal $(FORMAL_PROOFS)
+.PHONY: formal $(FORMAL_PROOFS) turnaround
 
 formal: $(FORMAL_PROOFS)
 
 formal-turnaround formal-input formal-register-window: formal-%:
 	mkdir -p $(FORMAL_WORK)
 	cd formal && sby -f -j $(FORMAL_JOBS) --prefix $(FORMAL_WORK)/$(subst -,_,$*) $(subst -,_,$*).sby
+
+# the bench on the RTL with the turnaround monitor bound in
+turnaround:
+	scripts/turnaround_sim.sh
 
 # the test command: function checks beside the flow, then the placed checks
 ci:
