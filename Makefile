@@ -97,10 +97,9 @@ early:
 four-state:
 	scripts/four_state_sim.sh
 
-# The proofs behind the mutants that no port shows. Each file also holds
-# tasks that must fail (a mutant applied, or a reset shorter than its
-# minimum), and sby fails on any result other than the expected one,
-# including a time-out.
+# The proofs behind the mutants that no port shows. Some tasks must fail
+# (a mutant applied, or a reset shorter than its minimum), and sby fails on
+# any result other than the expected one, including a time-out.
 FORMAL_WORK = $(CURDIR)/build/formal
 FORMAL_JOBS ?= 3
 FORMAL_PROOFS = formal-turnaround formal-input formal-register-window

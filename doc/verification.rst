@@ -45,29 +45,104 @@ Run              Contents
 ``random``       A mixed soak of the above.
 ===============  ===============================================================
 
-The eleven runs take about 3.3 s together on the RTL. Sign-off's coverage
-check passes (90% of lines and branches), and its mutant check passes its
-bars.
+The eleven runs take about 3.3 s together on the RTL. In the final
+sign-off run, and again in a run of the function checks alone
+(``--only lock,design,bench,coverage,mutants``) after the proofs below were
+added, the bench covers 99.9% of the lines and 99.0% of the branches, and
+catches 29 of the 30 mutants drawn over all modules and 17 of the 20 in
+control logic.
+
+Turnaround
+----------
+
+The phase turnaround is measured on the RTL by ``make turnaround``
+(``scripts/turnaround_sim.sh``). It builds the bench with the monitor
+``tb/turnaround_monitor.sv`` bound in and runs each of the eleven runs. For
+every A-scan the monitor counts the cycles from the cycle in which the
+correlation sum is due at the turnaround to the first rotated bin at the
+rotator's output. Where the last product entered the sum in the cycle
+before, which holds for every A-scan without a gap, it also counts from the
+first cycle in which the sum holds the last bin. A run fails when either
+count exceeds 48. The monitor reads signals inside the design, so it is
+not part of the sign-off bench.
+
+Every A-scan of every run takes exactly 48 cycles. The workload run reports::
+
+    test=workload,seed=1 turnaround: 48 to 48 cycles from the last bin in the sum (10 A-scans), 48 to 48 from the sum due (10)
+
+With the limit set to 47 every run fails.
+
+Proofs
+------
+
+Units whose mutants no port shows are proved in ``formal/`` with
+SymbiYosys (``make formal``, about 2 minutes). Every proof uses ``abc
+pdr`` with ``aigsmt z3`` and fails on any result other than the expected
+one, including a time-out after 20 minutes. The clocks are modelled as
+built: ``s_axi_aclk`` rises with every second ``clk`` edge, and the clock
+gates are the project's model of the kit's gate.
+
+=====================================  ===================================  =========================================
+Proof, unit                            Property                             Seen to fail
+=====================================  ===================================  =========================================
+``turnaround.sby``,                    Every stage clock pulses only when   Tasks ``gate5`` and ``gate20`` hold the
+``phase_turnaround``                   an A-scan enters its stage or in     gate enables of stages 5 and 20 high and
+                                       reset. The log read registers load   must fail (step 3). With five A-scans due
+                                       only for a read. A log read is       in a row allowed and the bound cut to 6
+                                       answered once, 3 to 7 cycles after   cycles, the answer property failed at
+                                       its request, while at most four      step 59.
+                                       A-scans are due in consecutive
+                                       cycles.
+``input.sby``, ``avg_input``           At most four A-scans are due in      On a copy with the due offset cut to 6
+                                       consecutive cycles.                  cycles, a bound of three failed at step
+                                                                            13 and four held.
+``register_window.sby``,               Survivor 95's dropped flag gives     Task ``short_reset`` cuts the AXI reset
+``reset_control``, ``axi_regs`` and    the same acknowledge as the RTL's,   to one ``s_axi_aclk`` cycle and must fail
+``noise_mask``                         and survivor 109's address the same  (step 50). Checked alone, the first
+                                       macro address and word select, in    property fails at two cycles and holds
+                                       every cycle in which each is read.   at three, the second fails at one and
+                                                                            holds at two.
+=====================================  ===================================  =========================================
+
+The register window proof starts once each domain has come out of its
+first reset, holds ``rst_n`` low for at least 8 ``clk`` cycles and
+``s_axi_aresetn`` for at least 4 ``s_axi_aclk`` cycles, and leaves the
+AXI4-Lite master free. Log reads are answered as the turnaround proof
+shows, and floor reads by the real ``noise_mask``. Because the first
+property fails with an AXI reset of two cycles, the specified minimum of
+four keeps one cycle of margin. A miter of two copies of the window, one
+with the mutant, did not finish within 20 minutes, so the proof compares
+the mutated term with the RTL's at every use instead. Where they agree,
+every other register of the two designs agrees.
+
+Each proof covers its own units. The traffic between the other units is
+checked by the bench.
 
 Surviving mutants
 -----------------
 
-Four mutants of sign-off's draw survive. None of them changes a port under
-the specification, by the reasoning below. None is proved.
+Sign-off's draw leaves four mutants that no run of the bench catches. The
+bench sees the ports only, and the mutant runs simulate a flattened
+netlist, so the proofs above cannot count for sign-off, and sign-off still
+lists all four.
 
-================================================  ===================================================
-Mutant                                            Reason it is not seen at the ports
-================================================  ===================================================
-turnaround clock gate of one stage held open      The stage's result is taken only in its fixed
-(gate enable, or its stage valid, stuck at 1)     cycle, so an open gate reloads don't-care data.
-                                                  Power only.
-register file's dropped-request flag              Every access has a fixed length (4 to 12 cycles),
-(``busy & answer``)                               and an AXI reset of minimum length keeps the next
-                                                  request away until the late acknowledge is gone.
-floor request address captured in every cycle     The register file holds the address until the
-                                                  acknowledge, and no new request reaches the core
-                                                  before that.
-================================================  ===================================================
+==================================================  ====================================================
+Mutant (sign-off's number)                          Covered by, and what remains
+==================================================  ====================================================
+Turnaround gate of stage 20 held open, enable at    Caught by ``turnaround.sby`` (task ``gate20``).
+``ENA`` stuck at 1 (9)                              The open gate reloads values that no later stage
+                                                    takes, so no port shows it. That rests on reasoning
+                                                    and is not proved.
+Turnaround gate of stage 5 held open,               Caught by ``turnaround.sby`` (task ``gate5``). Not
+``stage_input_valid[5]`` stuck at 1 in the gate     seen at the ports for the same reason, not proved.
+enable (103)
+Register file's dropped-request flag, ``~answer``   Proved unseen at the ports by
+inverted in ``busy & ~answer`` (95)                 ``register_window.sby``, with the resets at their
+                                                    minimum lengths.
+Floor request address taken in every cycle,         Proved unseen at the ports by
+``fl_req`` stuck at 1 as its load condition (109)   ``register_window.sby``, with the resets at their
+                                                    minimum lengths.
+==================================================  ====================================================
 
 Known weaknesses
 ----------------
@@ -80,3 +155,7 @@ Known weaknesses
   checked. Where the specification defines a cut-short A-scan's phase step,
   it is checked.
 * Stepping B is modelled but not run, since its RTL is not built yet.
+* The clock gates of the estimator and the averager have no proof like the
+  turnaround's, and their power-only mutants would survive as well.
+* The turnaround measurement and the proofs run outside sign-off
+  (``make turnaround``, ``make formal``) and are not part of CI.

@@ -22,7 +22,7 @@ are estimates.
 | Clocks at port registers | 5% of the period | port skew 44.6 ps; tree latency 531 ps, skew 129 ps, clock-pin slew 30 ps | final sign-off (ECO layout), af6543e |
 | A-scan interval, sustained | <= 1,040 cycles | 1,040 | bench workload, b27b15f |
 | First averaged bin after the final repeat's first bin | <= 1,100 cycles, constant | 1,086 in every run, spread 0 | bench, b27b15f |
-| Phase turnaround | <= 48 cycles | 48 (cycle 1,030 to 1,078) | specification schedule |
+| Phase turnaround | <= 48 cycles | 48 in every A-scan of every bench run, from the sum holding the last bin to the first rotated bin | turnaround monitor on the bench (`make turnaround`), 5af6c51 |
 | Outline | 2:1, long side west to east | die 338.58 x 169.29 um, core 334.26 x 164.97 um | second layout, af6543e |
 | Utilization incl. spares and macros | 54% | 54.47% (cells 11,074 um2 with taps, macros 18,960 um2, core 55,143 um2) | own floorplan check on the ECO layout, af6543e |
 | Spare cells | 2 to 3% of cell area | 99 groups, 1,881 gates and flops with 594 tie cells, 261.3 um2: 2.60% of the cell area at creation, 2.43% of the final 11,074 um2 | own floorplan check on the ECO layout, af6543e |
@@ -32,7 +32,7 @@ are estimates.
 | Static IR drop | <= 2% per rail | 9.94 mV, 1.42% (sign-off, bump feed points, workload power 139.8 mW); own share analysis at 0.5 toggles a cycle: VDD 0.78%, VSS 1.68%, VSS shares over their own budgets | final sign-off and own IR shares (ECO layout), af6543e |
 | Signal and supply layers | M1 to M7, M8 and M9 | routing on M2 to M7 (390,818 um), supply mesh on M8 and M9 | final sign-off (ECO layout), af6543e |
 | DRC, LVS | clean | DRC: 0 markers in judged rules on the 116 of 578 windows that the deck ran on (94,448 in the 19 rules that stock blocks also break, not judged); LVS passes | final sign-off (ECO layout), af6543e |
-| Bench, coverage, mutants, gate-level bench | pass | pass; lines 99.9%, branches 99.0%, mutants 96.7% (control 85.0%), 4 survivors; bench passes on the synthesized and final netlists | final sign-off (ECO layout), af6543e |
+| Bench, coverage, mutants, gate-level bench | pass | pass; lines 99.9%, branches 99.0%, mutants 96.7% (control 85.0%), 4 survivors, all covered by own proofs (`make formal`); bench passes on the synthesized and final netlists | final sign-off (ECO layout), af6543e |
 
 The latency constant is D = 1,086 cycles: the first averaged beat of a
 position leaves 1,086 cycles after the final repeat's first beat is on the
@@ -80,8 +80,10 @@ Open:
   the changed nets stopped with pins that had no access point.
 * Hand-off views (LEF, Liberty) have no make target yet, and stepping B is
   not built.
-* Four mutants survive the bench; `doc/verification.rst` gives the reason
-  for each, and none is proved.
+* Four mutants survive the bench, as sign-off counts them. The two
+  turnaround clock-gate mutants are caught by an own proof, and the other
+  two are proved not to reach a port (`make formal`, see
+  `doc/verification.rst`).
 
 The project's own checks ran on the ECO layout (`make own-checks`): the
 floorplan and scan check passes 18 of 18 items, the scan shift simulation
@@ -115,6 +117,8 @@ and the four-state simulation. It takes about 20 minutes.
 | `make check-floorplan-placed`, `check-floorplan` | the floorplan and scan targets on the placed or final database |
 | `make scan-shift-sim` | a shift through every chain of the final netlist |
 | `make four-state` | four-state simulation in Icarus: no control output unknown after reset |
+| `make formal` | the proofs in `formal/` (turnaround clock gates and log reads, input due spacing, register window) |
+| `make turnaround` | the bench on the RTL with the turnaround monitor bound in |
 | `make ir-shares` | static drop by share of the budget on the final database |
 | `make spare-map` | the spare cells of the final database, by name, master and place |
 | `make ci` | all that CI runs |
@@ -122,8 +126,8 @@ and the four-state simulation. It takes about 20 minutes.
 Tools needed, all installed on the build machine: the sign-off command
 `signoff` (the project's sign-off; only SIGNOFF PASS is signed off),
 OpenROAD-flow-scripts with OpenROAD and Yosys (with its slang front end),
-Verilator 5, Icarus Verilog and KLayout. `build/` holds every result and is
-not committed.
+SymbiYosys with ABC and Z3, Verilator 5, Icarus Verilog and KLayout.
+`build/` holds every result and is not committed.
 
 ## Spare cells
 
@@ -144,10 +148,11 @@ in the table above.
 | --- | --- |
 | `rtl/` | SystemVerilog RTL, one module per file, top `stockerau_avg` |
 | `model/` | bit-exact reference model (SystemVerilog package) |
-| `tb/` | top-level testbench and the simulation models of the SRAM macros |
+| `tb/` | top-level testbench, the simulation models of the SRAM macros and the turnaround monitor |
+| `formal/` | SymbiYosys proofs of the turnaround, the input stage and the register window |
 | `tests/cases/` | test inputs written for this project |
 | `flow/` | ORFS configuration, constraints by mode and the flow's Tcl hooks, the ECO |
-| `scripts/` | the project's own checks (floorplan and scan targets, scan shift simulation, four-state simulation, IR shares) |
+| `scripts/` | the project's own checks (floorplan and scan targets, scan shift simulation, four-state simulation, turnaround simulation, IR shares) |
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
 | `doc/` | specification, interface, integration notes, design review and verification |
 | `runs/` | table of runs, records of the runs that decided something, layout pictures, the spare-cell map |
