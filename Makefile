@@ -99,6 +99,25 @@ early:
 four-state:
 	scripts/four_state_sim.sh
 
+# The proofs behind the mutants that no port shows. Some tasks must fail
+# (a mutant applied, or a reset shorter than its minimum), and sby fails on
+# any result other than the expected one, including a time-out.
+FORMAL_WORK = $(CURDIR)/build/formal
+FORMAL_JOBS ?= 3
+FORMAL_PROOFS = formal-turnaround formal-input formal-register-window
+
+.PHONY: formal $(FORMAL_PROOFS) turnaround
+
+formal: $(FORMAL_PROOFS)
+
+formal-turnaround formal-input formal-register-window: formal-%:
+	mkdir -p $(FORMAL_WORK)
+	cd formal && sby -f -j $(FORMAL_JOBS) --prefix $(FORMAL_WORK)/$(subst -,_,$*) $(subst -,_,$*).sby
+
+# the bench on the RTL with the turnaround monitor bound in
+turnaround:
+	scripts/turnaround_sim.sh
+
 # the test command: function checks beside the flow, then the placed checks
 ci:
 	$(MAKE) --no-print-directory --output-sync=target -j 2 function flow-ci
