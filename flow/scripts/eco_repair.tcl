@@ -1,5 +1,5 @@
-# Hold repair by ECO on the routed database, with the parasitics extracted
-# from the final layout. Only new and resized cells move.
+# Setup and hold repair by ECO on the routed database, with the parasitics
+# extracted from the final layout. Only new and resized hold cells move.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_SOURCE)/6_final.odb
@@ -24,6 +24,43 @@ report_worst_slack -min -digits 1
 # repair with the routed wires in place
 set block [ord::get_db_block]
 set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# Setup by threshold voltage: the data cells of paths that miss the margin
+# at the slow corner take the SLVT master of the same size. It has the same
+# footprint and pins, so their wires stay. Clock tree cells keep theirs.
+set setup_margin 15.0
+set swapped 0
+for {set round 0} {$round < 6} {incr round} {
+  set before $swapped
+  foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 400 \
+                      -endpoint_path_count 1 -slack_max $setup_margin] {
+    foreach pin [[$path_end path] pins] {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst eq "NULL"} continue
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $master -> base]} continue
+      set clock 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+          set clock 1
+        }
+      }
+      set faster [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+      if {$clock || $faster eq "NULL"} continue
+      $inst swapMaster $faster
+      incr swapped
+    }
+  }
+  report_worst_slack -max -digits 1
+  if {$swapped == $before} break
+}
+utl::info FLW 973 "setup ECO: $swapped cells swapped to SLVT"
+
+# the swapped cells count as unchanged below: they keep their place and wires
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
