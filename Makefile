@@ -121,13 +121,13 @@ turnaround:
 # the test command: function checks beside the flow, then the placed checks
 ci:
 	$(MAKE) --no-print-directory --output-sync=target -j 2 function flow-ci
-	$(MAKE) --no-print-directory early check-floorplan-placed four-state
-	@echo "ci: 5 passed, 0 failed"
+	$(MAKE) --no-print-directory early check-floorplan-placed four-state formal turnaround
+	@echo "ci: 7 passed, 0 failed"
 
 # The whole sign-off: the layout from a clean build, the command, then the
 # project's own checks. Every check runs even after a failure, and the target
 # fails if any of them failed.
-OWN_CHECKS = check-floorplan scan-shift-sim four-state ir-shares spare-map
+OWN_CHECKS = check-floorplan scan-shift-sim four-state ir-shares spare-map formal turnaround
 
 signoff: layout
 	status=0; \
