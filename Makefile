@@ -77,6 +77,7 @@ flow-ci:
 
 include flow/dft.mk
 include flow/ir.mk
+include flow/stepb.mk
 
 # sign-off, each partial run in a folder of its own
 SIGNOFF_CONFIG = signoff/stockerau_avg.toml

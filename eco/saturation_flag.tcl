@@ -1,0 +1,78 @@
+set ::eco_change saturation_flag
+set block [ord::get_db_block]
+
+# Registers are found by name. The decode terms have no register, so they
+# go by the net names of the frozen synthesis, each checked for a driver.
+set saturated_0_n [register_output {u_averager.incoh_saturated[0]$_DFF_P_}]
+set saturated_1_n [register_output {u_averager.incoh_saturated[1]$_DFF_P_}]
+set write_valid_n [register_output {u_averager.acc_write_valid$_SDFF_PP0_}]
+set wdata_2 [inverted_net [register_output {u_regs.u_slave.request_wdata[2]$_DFFE_PP_}]]
+set addr_2_n [register_output {u_regs.u_slave.request_addr[2]$_DFFE_PP_}]
+set start [existing_net _059443_]
+set addr_status_window [existing_net _059408_]
+set write_status [existing_net _066246_]
+set core_reset [existing_net _059217_]
+set read_bit [$block findInst [odb_name {u_regs.u_file.acknowledge_rdata[2]$_DFFE_PP_}]]
+set read_bit_next [[$read_bit findITerm D] getNet]
+
+# set term at the averager: set_n = !(acc_write_valid & |incoh_saturated)
+set set_n [eco_net eco_incoh_sat_set_n]
+set gate [spare_take spare_g038_mux2_0]
+eco_connect $gate A1 $saturated_0_n
+eco_connect $gate A2 $saturated_1_n
+eco_connect $gate B1 $write_valid_n
+eco_connect $gate B2 $write_valid_n
+eco_connect $gate Y $set_n
+
+# sticky flag in a spare flop, which holds it inverted
+set flag [spare_take spare_g000_flop_0]
+set flag_n [[$flag findITerm QN] getNet]
+set hold_n [eco_net eco_incoh_sat_hold_n]
+set gate [spare_take spare_g000_mux2_0]
+eco_connect $gate A1 $wdata_2
+eco_connect $gate A2 $write_status
+eco_connect $gate B1 $flag_n
+eco_connect $gate B2 $flag_n
+eco_connect $gate Y $hold_n
+
+# next = !reset & (set | flag & !clear); B2 stays on its tie-high cell
+set next [eco_net eco_incoh_sat_next]
+set gate [spare_take spare_g000_aoi22_0]
+eco_connect $gate A1 $set_n
+eco_connect $gate A2 $hold_n
+eco_connect $gate B1 $core_reset
+eco_connect $gate Y $next
+eco_connect $flag D $next
+
+# STATUS read-back: the reserved bit reads 0 in the base, so the flag is
+# ORed into the read data register's next value when STATUS is read
+set read_select_n [eco_net eco_incoh_sat_read_select_n]
+set gate [spare_take spare_g000_nand2_0]
+eco_connect $gate A $start
+eco_connect $gate B $addr_status_window
+eco_connect $gate Y $read_select_n
+
+set read_flag [eco_net eco_incoh_sat_read]
+set gate [spare_take spare_g000_nor2_0]
+eco_connect $gate A $flag_n
+eco_connect $gate B $read_select_n
+eco_connect $gate Y $read_flag
+
+set read_next [eco_net eco_incoh_sat_read_next]
+set gate [spare_take spare_g000_mux2_1]
+eco_connect $gate A1 $read_flag
+eco_connect $gate A2 $addr_2_n
+eco_connect $gate B1 $read_bit_next
+eco_connect $gate B2 $read_bit_next
+eco_connect $gate Y $read_next
+eco_connect $read_bit D $read_next
+
+# ID stepping field 1: bit 0 moves from its tie-low cell to a tie-high cell
+set tie [$block findInst u_regs.u_file.u_stepping.u_tie_0]
+set stepping_0 [[$tie findITerm L] getNet]
+set high [existing_net spare_g000_high_0]
+foreach iterm [$stepping_0 getITerms] {
+  if {![$iterm isOutputSignal]} {
+    eco_connect [$iterm getInst] [[$iterm getMTerm] getName] $high
+  }
+}
