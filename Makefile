@@ -79,6 +79,7 @@ include flow/dft.mk
 include flow/ir.mk
 include flow/views.mk
 include flow/stepb_rtl.mk
+include flow/stepb.mk
 
 # sign-off, each partial run in a folder of its own
 SIGNOFF_CONFIG = signoff/stockerau_avg.toml
