@@ -30,47 +30,67 @@ foreach inst [$block getInsts] {
 
 # Setup by threshold voltage: the data cells of paths that miss the margin
 # at the slow corner take the SLVT master of the same size. It has the same
-# footprint and pins, so their wires stay. Clock tree cells keep theirs.
-set setup_margin 15.0
-set swapped 0
-for {set round 0} {$round < 6} {incr round} {
-  set before $swapped
-  foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 400 \
-                      -endpoint_path_count 1 -slack_max $setup_margin] {
-    foreach pin [[$path_end path] pins] {
-      set inst [sta::sta_to_db_inst [$pin instance]]
-      if {$inst eq "NULL"} continue
-      set master [[$inst getMaster] getName]
-      if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $master -> base]} continue
-      set clock 0
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-          set clock 1
+# footprint and pins, so their wires stay. Clock tree cells and cells that
+# this session added keep theirs.
+proc swap_to_slvt {masters margin} {
+  set swapped 0
+  for {set round 0} {$round < 6} {incr round} {
+    set before $swapped
+    foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 400 \
+                        -endpoint_path_count 1 -slack_max $margin] {
+      foreach pin [[$path_end path] pins] {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {$inst eq "NULL" || ![dict exists $masters [$inst getName]]} continue
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $master -> base]} continue
+        set clock 0
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            set clock 1
+          }
         }
+        set faster [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+        if {$clock || $faster eq "NULL"} continue
+        $inst swapMaster $faster
+        incr swapped
       }
-      set faster [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
-      if {$clock || $faster eq "NULL"} continue
-      $inst swapMaster $faster
-      incr swapped
     }
+    if {$swapped == $before} break
   }
   report_worst_slack -max -digits 1
-  if {$swapped == $before} break
+  return $swapped
 }
-utl::info FLW 973 "setup ECO: $swapped cells swapped to SLVT"
 
 # the swapped cells count as unchanged below: they keep their place and wires
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
+proc update_masters {masters_name} {
+  upvar 1 $masters_name masters
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $masters [$inst getName]]} {
+      dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+  }
 }
-# Hold only: setup repair crashes in a session whose parasitics come from
-# a SPEF file, so setup must be met before detailed routing. The margin is
-# twice the flow's, since sign-off read hold at FF 6 ps below this session
-# after the second layout's ECO.
-repair_timing -hold -hold_margin 20 -verbose
+
+set swapped [swap_to_slvt $masters 15.0]
+update_masters masters
+
+# Hold by buffers: setup repair crashes in a session whose parasitics come
+# from a SPEF file. Sign-off read hold at FF 6 ps below this session after
+# the second layout's ECO, hence a 12 ps margin; at 20 ps the repair of the
+# closure layout added 5,437 buffers and took setup from +19.9 to +4.0 ps.
+repair_timing -hold -hold_margin 12 -verbose
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# The buffers lengthen some paths that are also short of setup, and those
+# paths' own cells are swapped again. Hold is then repaired once more.
+incr swapped [swap_to_slvt $masters 15.0]
+update_masters masters
+repair_timing -hold -hold_margin 12
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+utl::info FLW 973 "setup ECO: $swapped cells swapped to SLVT"
 
 # cells that kept their master are held in place while the new and resized
 # ones are legalized
