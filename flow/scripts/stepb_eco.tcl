@@ -35,12 +35,10 @@ utl::info FLW 981 "[dict size $::eco_nets] nets routed again"
 # Every other signal and clock net is held while the touched ones are
 # routed: it is made special and loses the guides of the base's routing,
 # which the detailed router would follow, and its wires and vias are copied
-# into special wires, against which the router keeps every spacing rule.
-# Obstructions in their place missed corner spacing on M2 and M4. On the
-# whole layout the detailed router took 30 minutes an iteration on 3
-# threads and reworked untouched nets.
-proc hold_wire {net wire} {
-  set special [odb::dbSWire_create $net ROUTED]
+# as obstructions. On the whole layout the detailed router
+# took 30 minutes an iteration on 3 threads and reworked untouched nets.
+proc wire_obstructions {block wire} {
+  set created {}
   set paths [odb::dbWirePathItr]
   set path [odb::dbWirePath]
   set item [odb::dbWirePathShape]
@@ -54,13 +52,19 @@ proc hold_wire {net wire} {
           set via [$shape getVia]
         }
         set point [$item cget -point]
-        odb::dbSBox_create $special $via [$point getX] [$point getY] NONE
+        set x [$point getX]
+        set y [$point getY]
+        foreach box [$via getBoxes] {
+          lappend created [odb::dbObstruction_create $block [$box getTechLayer] \
+            [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+        }
       } else {
-        odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        lappend created [odb::dbObstruction_create $block [$shape getTechLayer] \
+          [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
       }
     }
   }
-  return $special
+  return $created
 }
 
 proc wire_code {wire} {
@@ -75,7 +79,7 @@ proc wire_code {wire} {
 }
 
 set held [dict create]
-set specials {}
+set obstructions {}
 foreach net [$block getNets] {
   if {[$net getSigType] ni {SIGNAL CLOCK} || [$net isSpecial] || [dict exists $::eco_nets [$net getName]]} {
     continue
@@ -88,10 +92,10 @@ foreach net [$block getNets] {
   $net setSpecial
   $net clearGuides
   if {$wire ne "NULL"} {
-    lappend specials [hold_wire $net $wire]
+    lappend obstructions {*}[wire_obstructions $block $wire]
   }
 }
-utl::info FLW 982 "[dict size $held] nets held as special nets"
+utl::info FLW 982 "[dict size $held] nets held by [llength $obstructions] obstructions"
 
 global_route -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt
 
@@ -118,15 +122,12 @@ detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 -no_pin_
 
 # The router writes the held nets back from its own copy, so each gets the
 # wires that were kept aside for it before.
-foreach special $specials {
-  odb::dbSWire_destroy $special
+foreach obstruction $obstructions {
+  odb::dbObstruction_destroy $obstruction
 }
 set rewritten 0
 dict for {net code} $held {
   $net clearSpecial
-  if {[llength [$net getSWires]] > 0} {
-    error "eco: [$net getName] kept a special wire"
-  }
   set wire [$net getWire]
   if {[wire_code $wire] ne $code} {
     incr rewritten
