@@ -160,3 +160,13 @@ figure.
      - 0
      - 90,528
      - 10,767 (sign-off)
+   * - Stepping B
+     - RTL b27b15f with the stepping-B patches, ECO of 9899312
+     - metal-only ECO of both changes, GDS, sign-off (routing: 2 corner spacings)
+     - +0.5
+     - 0
+     - +20.9 (SS), +3.9 (FF)
+     - -
+     - 0 (deck), 2 (router rules)
+     - 90,528
+     - 10,767 (sign-off)
