@@ -1,6 +1,6 @@
 IR_WORK ?= $(CURDIR)/build/ir/shares
 IR_ODB ?= $(firstword $(wildcard $(ECO_RESULTS)/6_final.odb) $(FLOW_RESULTS)/3_place.odb)
-IR_CONFIG ?= $(CURDIR)/signoff/stockerau_avg.toml
+IR_CONFIG ?= $(CURDIR)/signoff/stockerau_avg.common.toml
 IR_ACTIVITY ?=
 IR_SCOPE ?=
 IR_TOGGLE ?=
