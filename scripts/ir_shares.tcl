@@ -1,6 +1,6 @@
 set project [file normalize [file dirname [info script]]/..]
 set platform $::env(FLOW_HOME)/platforms/asap7
-set config [expr {[info exists ::env(IR_CONFIG)] ? $::env(IR_CONFIG) : "$project/signoff/stockerau_avg.toml"}]
+set config [expr {[info exists ::env(IR_CONFIG)] ? $::env(IR_CONFIG) : "$project/signoff/stockerau_avg.common.toml"}]
 
 # typical corner
 foreach vt {LVT RVT SLVT} {
