@@ -210,3 +210,23 @@ figure.
      - 0 (deck), 2 (router rules)
      - 90,528
      - 10,767 (sign-off)
+   * - Closure layout, global route
+     - 4284a80 (RTL 41e083e)
+     - global route and repair
+     - -2.1
+     - -3.3
+     - +17.6 (SS), +9.0 (FF)
+     - 0
+     - -
+     - -
+     - -
+   * - Closure sign-off
+     - 4284a80
+     - detailed route, ECO (916 hold buffers, 14 SLVT swaps), GDS, sign-off
+     - +20.8
+     - 0
+     - +12.2 (SS), +6.7 (FF)
+     - 0
+     - 0 (deck and router)
+     - 82,787
+     - 11,003 (sign-off)

@@ -9,88 +9,96 @@ built flat in ASAP7 at 1.0 GHz with 14 SRAM macros.
 
 ![routed layout](runs/layout_routed.png)
 
+## Revisions
+
+| Revision | Verdict | Worst setup, hold (ps) | Spare gates used | Base-layer XOR | Run, commit |
+| --- | --- | --- | --- | --- | --- |
+| Base (stepping A) | SIGNOFF FAIL: `electrical` (clock-pin slew on one net) and the stale `rtl` pending row; 26 checks pass | +20.8 (func SS), +5.7 (TT) | none | reference | closure sign-off, 4284a80 |
+| Stepping B | not signed off on the closure base | - | - | - | stepping B on the closure base (in progress) |
+
 ## Targets and results
 
 Figures are from the runs named (records in `runs/`), on the RTL and flow of
 the commit given. SRAM figures rest on the typical-only fakeram views and
-are estimates.
+are estimates. "Closure sign-off" is `signoff run
+signoff/stockerau_avg.toml` in full on the layout of the closure rebuild
+(record "Closure layout"), whose RTL, flow and ECO are those of 4284a80.
 
 | Target (specification) | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Core clock, setup at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, slack >= 0 | +0.5 ps (func SS); TT +230.2 ps, FF +269.9 ps; shift +4.75 ns | final sign-off (ECO layout), af6543e |
-| Hold at SS, TT and FF, both modes | >= 0 | +20.9 ps SS, +13.7 ps TT, +3.8 ps FF (-24.6 ps before the hold ECO) | final sign-off (ECO layout), af6543e |
-| Clocks at port registers | 5% of the period | port skew 44.6 ps; tree latency 531 ps, skew 129 ps, clock-pin slew 30 ps | final sign-off (ECO layout), af6543e |
-| A-scan interval, sustained | <= 1,040 cycles | 1,040 | bench workload, b27b15f |
-| First averaged bin after the final repeat's first bin | <= 1,100 cycles, constant | 1,086 in every run, spread 0 | bench, b27b15f |
+| Core clock, setup at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, slack >= 0 | +20.8 ps (func SS); TT +241.5 ps, FF +291.2 ps; shift +4.85 ns at every corner | closure sign-off, 4284a80 |
+| Hold at SS, TT and FF, both modes | >= 0 | +12.2 ps SS, +5.7 ps TT, +6.7 ps FF in both modes (-12.0 ps before the ECO, in the flow's extracted timing) | closure sign-off, 4284a80 |
+| Clocks at port registers | 5% of the period (50 ps) | port skew 34.0 ps; tree latency 416 ps, skew 67 ps, clock-pin slew 54 ps | closure sign-off, 4284a80 |
+| Clock-pin input slew | 320 ps (cell limit) | 339 ps at SS and 365 ps at FF on loads of one clock net: fails | closure sign-off, 4284a80 |
+| A-scan interval, sustained | <= 1,040 cycles | 1,040 | closure sign-off (bench), 4284a80 |
+| First averaged bin after the final repeat's first bin | <= 1,100 cycles, constant | 1,086 in every run, spread 0 | closure sign-off (bench), 4284a80 |
 | Phase turnaround | <= 48 cycles | 48 in every A-scan of every bench run, from the sum holding the last bin to the first rotated bin | turnaround monitor on the bench (`make turnaround`), 5af6c51 |
-| Outline | 2:1, long side west to east | die 338.58 x 169.29 um, core 334.26 x 164.97 um | second layout, af6543e |
-| Utilization incl. spares and macros | 54% | 54.47% (cells 11,074 um2 with taps, macros 18,960 um2, core 55,143 um2) | own floorplan check on the ECO layout, af6543e |
-| Spare cells | 2 to 3% of cell area | 99 groups, 1,881 gates and flops with 594 tie cells, 261.3 um2: 2.60% of the cell area at creation, 2.43% of the final 11,074 um2 | own floorplan check on the ECO layout, af6543e |
-| Scan | 10 balanced chains | 10 chains of 847 or 848 flops | second layout, af6543e |
-| Standard cells | about 50,000 | 90,528 placed, taps included (planned size corrected in the specification); 71,004 synthesized | ECO layout, af6543e |
-| SLVT share | <= 32% of cells | 10.8% of 80,026 cells, taps and fillers aside (own floorplan check, 18 of 18 items pass) | own floorplan check on the ECO layout, af6543e |
-| Static IR drop | <= 2% per rail | 9.94 mV, 1.42% (sign-off, bump feed points, workload power 139.8 mW); own share analysis at 0.5 toggles a cycle: VDD 0.78%, VSS 1.68%, VSS shares over their own budgets | final sign-off and own IR shares (ECO layout), af6543e |
-| Signal and supply layers | M1 to M7, M8 and M9 | routing on M2 to M7 (390,818 um), supply mesh on M8 and M9 | final sign-off (ECO layout), af6543e |
-| DRC, LVS | clean | DRC: 0 markers in judged rules on the 116 of 578 windows that the deck ran on (94,448 in the 19 rules that stock blocks also break, not judged); LVS passes | final sign-off (ECO layout), af6543e |
-| Bench, coverage, mutants, gate-level bench | pass | pass; lines 99.9%, branches 99.0%, mutants 96.7% (control 85.0%), 4 survivors, all covered by own proofs (`make formal`); bench passes on the synthesized and final netlists | final sign-off (ECO layout), af6543e |
+| Outline | 2:1, long side west to east, die area 56,800 to 57,320 um2 | die 338.58 x 169.29 um (57,318 um2), core 334.26 x 164.97 um | closure sign-off, 4284a80 |
+| Utilization incl. spares and macros | 54% | 54.89% (cells 11,310 um2 with taps, macros 18,960 um2, core 55,143 um2) | own floorplan check on the closure layout, 4284a80 |
+| Spare cells | 2 to 3% of cell area | 99 groups, 2.35% of the final cell area (258.6 um2) | own floorplan check on the closure layout, 4284a80 |
+| Scan | 10 balanced chains | 10 chains of 840 or 841 flops, 8,408 scan flops | own floorplan check on the closure layout, 4284a80 |
+| Standard cells | about 50,000 | 82,787 placed, taps included (planned size corrected in the specification); 70,308 synthesized | closure sign-off, 4284a80 |
+| SLVT share | <= 32% of cells | 12.8% of 82,787 cells, taps and fill aside | own floorplan check on the closure layout, 4284a80 |
+| Static IR drop | <= 2% per rail | 7.46 mV, 1.07% (sign-off, bump feed points, workload power 141.0 mW); own share analysis at 0.5 toggles a cycle: VDD 6.89 mV (0.98%), VSS 7.38 mV (1.06%), with the rails-and-ties share over its own budget on both rails | closure sign-off and own IR shares, 4284a80 |
+| Signal and supply layers | M1 to M7, M8 and M9 | routing on M2 to M7 (385,604 um), supply mesh on M8 and M9 | closure sign-off, 4284a80 |
+| DRC, LVS | clean | DRC: 0 markers in judged rules on the windows that the deck ran on (115,359 in the rules that stock blocks also break, not judged); LVS passes; router violations 0 | closure sign-off, 4284a80 |
+| RTL against the final netlist | every register proved | 8,216 registers proved (the check still fails only because its pending row is stale) | closure sign-off, 4284a80 |
+| Bench, coverage, mutants, gate-level bench | pass | pass; lines 99.9%, branches 99.1%, mutants 96.7% (control 85.0%), 4 survivors, all covered by own proofs (`make formal`); bench passes on the synthesized and final netlists | closure sign-off, 4284a80 |
 
 The latency constant is D = 1,086 cycles: the first averaged beat of a
 position leaves 1,086 cycles after the final repeat's first beat is on the
-input port, for every bin and position.
+input port, for every bin and position. A scan controller counts it from
+the cycle in which it presents that beat with `in_valid` high.
 
 ## Status
 
-The design is not signed off. The RTL is frozen (b27b15f). The design has
-been taken to GDS twice and signed off in full, in both modes and at every
-corner, and the second layout has had its hold ECO (records in `runs/`,
-the last three being "Sign-off of the second layout", "Hold ECO" and
-"Final sign-off").
+The design is not signed off. The RTL is frozen; its last change (41e083e
+and the commits before it, record "RTL proof on the synthesized netlist")
+took out every register that synthesis merged or held constant, with the
+`rtl` check's report as the reason. The base was rebuilt from synthesis
+with the new bump pattern, the designed clock trees, a 25 ps setup margin
+and an ECO that swaps slow cells to SLVT and repairs hold with a 12 ps
+margin (record "Closure layout"). The closure sign-off ends
 
-The last run, on the ECO layout, ends
+    SIGNOFF FAIL stockerau_avg (not signed off): 26 passed; failed: rtl, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-    SIGNOFF OPEN stockerau_avg (not signed off): 27 passed; open: rtl; not applicable: frozen, antenna, rebuilt, levels, faults, record
-
-Setup and hold are met in both modes at SS, TT and FF, and DRC, LVS,
-routing, the supply grid, IR drop, clocks, crossings, constraints,
-equivalence, the bench on the RTL and both netlists, coverage and mutants
-pass. The only failing check is `rtl`, which stands in the pending list.
-Its figures are recorded in `runs/signoff.csv`.
+Setup and hold are met in both modes at SS, TT and FF with the margins
+that stepping B needs (+20.8 ps setup at SS, +6.7 ps hold at FF). The
+`rtl` check now proves every register; it fails only on the pending row
+that this run made stale, which is removed. Its figures are recorded in
+`runs/signoff.csv`.
 
 Open:
 
-* `rtl`: 306 of 8,519 registers of the final netlist are not proved
-  against the RTL (16 differ, 290 unmatched), where synthesis removed or
-  merged registers of the rotation CORDIC's constant start and renamed the averager's scale copies, the estimator's lane sums
-  and the previous-A-scan reader's data. Equivalence with the synthesized
-  netlist and the bench on both netlists pass. The cause is not traced in
-  full. It stands in `signoff/pending`.
-* `ir-shares` (own check): on the ECO layout the VSS mesh and bumps take
-  11.14 mV of their 9.0, the via stacks 3.60 of 2.1 (the seven-row stacks
-  have fewer cuts) and the rails and ties 3.34 of 2.9, at a uniform 0.5
-  toggles a cycle. The VSS total, 11.76 mV (1.68%), and sign-off's drop on
-  the workload (1.42%) are within the 2% limit. It stands in
-  `signoff/pending`.
-* Setup at SS has 0.5 ps of margin and hold at FF 3.8 ps, and the port skew
-  (44.6 ps) has 5.4 ps to the 5% limit.
-* The rotation CORDIC's first two iterations hold registers whose values are
-  fixed by its constant start vector; rewriting them as direction bits would
-  remove them, but needs an RTL change after the freeze with the rtl check's
-  report as its reason.
-* The ECO routes the whole layout again (41 minutes), because routing only
-  the changed nets stopped with pins that had no access point.
-* Stepping B's layout is not built. Its RTL and bench are, as patches on
-  copies of the sources (`make stepb-function`).
+* `electrical`: the clock net `clknet_1_0_0_clk` (a BUFx24 driving 19 leaf
+  buffers and two SRAM taps over about 80 by 80 um) gives its farthest
+  loads 339 ps of input slew at SS and 365 ps at FF, against the cells'
+  320 ps. The ECO now moves the slow loads of such a net to a copy of its
+  driver placed among them; that layout is being built and has no sign-off
+  yet.
+* `ir-shares` (own check): the rails-and-ties share is over its 2.9 mV on
+  both rails (VDD 4.48 mV at two abutting BUFx24 clock buffers, VSS
+  2.94 mV). Both totals and sign-off's drop are within the 2% limit. The
+  clock buffers need room of their own at the tree step.
+* The clock tree missed its aims after routing: register leaves spread
+  86 ps at global route (aim 60), insertion 453 ps at SS (aim 400), port
+  registers 38 ps from the mean (aim 30). Sign-off's port skew is 34.0 ps
+  against the 50 ps limit.
+* `make signoff` was not run end to end from a clean checkout for these
+  figures: the closure layout was built stage by stage with the same make
+  targets, and its stage times add up to about 3 hours 45 minutes for the
+  base and its sign-off.
+* Stepping B has not been built and signed off on the closure base yet.
 * Four mutants survive the bench, as sign-off counts them. The two
   turnaround clock-gate mutants are caught by an own proof, and the other
   two are proved not to reach a port (`make formal`, see
   `doc/verification.rst`).
 
-The project's own checks ran on the ECO layout (`make own-checks`): the
-floorplan and scan check passes 18 of 18 items, the scan shift simulation
-shifts all ten chains of the final netlist (1,048 cycles), the four-state
-simulation passes, and the IR share check fails as listed above. The SDC
-sets no clock slew limit, so there is no own clock-slew check; sign-off's
-clock check reads 30 ps of clock-pin slew. The design is flat, so there is
+The project's own checks ran on the closure layout (`make own-checks`):
+the floorplan and scan check passes 18 of 18 items, the scan shift
+simulation shifts all ten chains of the final netlist (1,041 cycles), the
+four-state simulation, the proofs and the turnaround measurement pass, and
+the IR share check fails as listed above. The design is flat, so there is
 no hierarchy to time flat.
 
 ## Building and testing
@@ -102,13 +110,14 @@ The test command, which CI runs, is
 It runs sign-off's lock, design, bench, coverage and mutant checks, the flow
 through global placement with its constraint and supply checks, sign-off's
 early check on the placed database, the project's floorplan and scan check,
-and the four-state simulation. It takes about 20 minutes.
+the four-state simulation, the proofs and the turnaround measurement. It
+took 20 minutes in a fresh clone with an empty HOME.
 
 | Target | What it does |
 | --- | --- |
 | `make bench` | the testbench runs on the RTL, through sign-off |
 | `make synth`, `floorplan`, `place`, `cts`, `global-route`, `route`, `finish` | the flow, one stage at a time |
-| `make eco` | hold repair on the routed database with its extracted parasitics, then the final report and the GDS |
+| `make eco` | on the routed database with its extracted parasitics: clock nets over the slew limit split, slow paths swapped to SLVT, hold repaired; then the layout routed again if a cell changed, the final report and the GDS |
 | `make layout` | placement to the GDS after the ECO |
 | `make signoff` | the layout from a clean build, `signoff run` in full, then the own checks (hours, outside CI) |
 | `make own-checks` | the own checks on the final layout |
@@ -124,6 +133,9 @@ and the four-state simulation. It takes about 20 minutes.
 | `make views` | the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC by mode) of each stepping in `build/views/` |
 | `make stepb-rtl` | stepping B's RTL and bench: copies of the sources with the patches in `eco/` applied, under `build/stepb` |
 | `make stepb-bench`, `stepb-function` | the testbench, and also coverage and mutants, on stepping B's RTL through sign-off |
+| `make stepb1`, `stepb` | stepping B's metal-only changes on the base's final database, one and both, with their routes, reports and GDS |
+| `make xor` | every layer below M1 of each stepping-B GDS against the base's |
+| `make stepb-signoff` | sign-off of change 1 alone (logic) and of stepping B in full, the XOR and the spare-gate count |
 | `make ci` | all that CI runs |
 
 Tools needed, all installed on the build machine: the sign-off command
