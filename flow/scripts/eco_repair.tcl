@@ -1,5 +1,5 @@
-# Setup and hold repair by ECO on the routed database, with the parasitics
-# extracted from the final layout. Only new and resized hold cells move.
+# Clock slew, setup and hold repair by ECO on the routed database, with the
+# parasitics extracted from the final layout. Only new and resized cells move.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_SOURCE)/6_final.odb
@@ -26,6 +26,58 @@ set block [ord::get_db_block]
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# Clock nets over the cells' 320 ps input slew limit at the slow corner get
+# a copy of their driver, fed from the driver's own input and placed among
+# the slow loads, which it then drives. Those loads keep about the same
+# insertion delay on a shorter net.
+set slew_limit 320.0
+set clock_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    lappend clock_nets $net
+  }
+}
+set cloned 0
+foreach net $clock_nets {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set driver_inst [$driver getInst]
+  if {![string match BUF* [[$driver_inst getMaster] getName]]} continue
+  set worst 0.0
+  set slow {}
+  foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+    if {[get_property $pin direction] ne "input"} continue
+    set slew [get_property $pin slew_max]
+    set worst [expr {max($worst, $slew)}]
+    if {$slew > 0.9 * $slew_limit} {
+      lappend slow [sta::sta_to_db_pin $pin]
+    }
+  }
+  if {$worst <= 0.97 * $slew_limit || [llength $slow] < 2} continue
+  set x 0
+  set y 0
+  foreach iterm $slow {
+    lassign [$iterm getAvgXY] - ix iy
+    incr x $ix
+    incr y $iy
+  }
+  set name clock_split_$cloned
+  set clone [odb::dbInst_create $block [$driver_inst getMaster] $name]
+  set branch [odb::dbNet_create $block ${name}_net]
+  $branch setSigType CLOCK
+  [$clone findITerm A] connect [[$driver_inst findITerm A] getNet]
+  [$clone findITerm Y] connect $branch
+  foreach iterm $slow {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  $clone setLocation [expr {$x / [llength $slow]}] [expr {$y / [llength $slow]}]
+  $clone setPlacementStatus PLACED
+  utl::info FLW 974 [format "%s: %d of its loads up to %.1f ps of slew moved to %s" \
+    [$net getName] [llength $slow] $worst $name]
+  incr cloned
 }
 
 # Setup by threshold voltage: the data cells of paths that miss the margin
