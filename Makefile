@@ -125,15 +125,17 @@ ci:
 	$(MAKE) --no-print-directory early check-floorplan-placed four-state formal turnaround
 	@echo "ci: 7 passed, 0 failed"
 
-# The whole sign-off: the layout from a clean build, the command, then the
-# project's own checks. Every check runs even after a failure, and the target
-# fails if any of them failed.
+# The whole sign-off: the base from a clean build, the command, the
+# project's own checks, then stepping B on the base with its own sign-off,
+# the XOR and the spare count. Every check runs even after a failure, and
+# the target fails if any of them failed.
 OWN_CHECKS = check-floorplan scan-shift-sim four-state ir-shares spare-map formal turnaround
 
 signoff: layout
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full -j $(NUM_CORES) || status=1; \
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory stepb-rtl stepb-signoff || status=1; \
 	exit $$status
 
 own-checks:
