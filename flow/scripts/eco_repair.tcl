@@ -28,58 +28,6 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# Clock nets over the cells' 320 ps input slew limit at the slow corner get
-# a copy of their driver, fed from the driver's own input and placed among
-# the slow loads, which it then drives. Those loads keep about the same
-# insertion delay on a shorter net.
-set slew_limit 320.0
-set clock_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK"} {
-    lappend clock_nets $net
-  }
-}
-set cloned 0
-foreach net $clock_nets {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} continue
-  set driver_inst [$driver getInst]
-  if {![string match BUF* [[$driver_inst getMaster] getName]]} continue
-  set worst 0.0
-  set slow {}
-  foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
-    if {[get_property $pin direction] ne "input"} continue
-    set slew [get_property $pin slew_max]
-    set worst [expr {max($worst, $slew)}]
-    if {$slew > 0.9 * $slew_limit} {
-      lappend slow [sta::sta_to_db_pin $pin]
-    }
-  }
-  if {$worst <= 0.97 * $slew_limit || [llength $slow] < 2} continue
-  set x 0
-  set y 0
-  foreach iterm $slow {
-    lassign [$iterm getAvgXY] - ix iy
-    incr x $ix
-    incr y $iy
-  }
-  set name clock_split_$cloned
-  set clone [odb::dbInst_create $block [$driver_inst getMaster] $name]
-  set branch [odb::dbNet_create $block ${name}_net]
-  $branch setSigType CLOCK
-  [$clone findITerm A] connect [[$driver_inst findITerm A] getNet]
-  [$clone findITerm Y] connect $branch
-  foreach iterm $slow {
-    $iterm disconnect
-    $iterm connect $branch
-  }
-  $clone setLocation [expr {$x / [llength $slow]}] [expr {$y / [llength $slow]}]
-  $clone setPlacementStatus PLACED
-  utl::info FLW 974 [format "%s: %d of its loads up to %.1f ps of slew moved to %s" \
-    [$net getName] [llength $slow] $worst $name]
-  incr cloned
-}
-
 # Setup by threshold voltage: the data cells of paths that miss the margin
 # at the slow corner take the SLVT master of the same size. It has the same
 # footprint and pins, so their wires stay. Clock tree cells and cells that
@@ -143,6 +91,68 @@ repair_timing -hold -hold_margin 12
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 utl::info FLW 973 "setup ECO: $swapped cells swapped to SLVT"
+
+# Clock nets over the cells' 320 ps input slew limit at the slow corner get
+# a copy of their driver, fed from the driver's own input and placed among
+# the slow loads, which it then drives. Those loads keep about the same
+# insertion delay on a shorter net. This comes last: after an edit outside
+# the resizer, its repairs stop on mixed parasitics (EST-0104), and a
+# buffer in series, which the resizer could insert, made the hold repair
+# work from placement estimates of the whole clock net.
+set slew_limit 320.0
+set clock_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    lappend clock_nets $net
+  }
+}
+set splits {}
+foreach net $clock_nets {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set driver_inst [$driver getInst]
+  if {![string match BUF* [[$driver_inst getMaster] getName]]} continue
+  set worst 0.0
+  set slow {}
+  foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+    if {[get_property $pin direction] ne "input"} continue
+    set slew [get_property $pin slew_max]
+    set worst [expr {max($worst, $slew)}]
+    if {$slew > 0.9 * $slew_limit} {
+      lappend slow [sta::sta_to_db_pin $pin]
+    }
+  }
+  if {$worst > 0.97 * $slew_limit && [llength $slow] >= 2} {
+    lappend splits [list $net $driver_inst $slow $worst]
+  }
+}
+
+set cloned 0
+foreach split $splits {
+  lassign $split net driver_inst slow worst
+  set x 0
+  set y 0
+  foreach iterm $slow {
+    lassign [$iterm getAvgXY] - ix iy
+    incr x $ix
+    incr y $iy
+  }
+  set name clock_split_$cloned
+  set clone [odb::dbInst_create $block [$driver_inst getMaster] $name]
+  set branch [odb::dbNet_create $block ${name}_net]
+  $branch setSigType CLOCK
+  [$clone findITerm A] connect [[$driver_inst findITerm A] getNet]
+  [$clone findITerm Y] connect $branch
+  foreach iterm $slow {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  $clone setLocation [expr {$x / [llength $slow]}] [expr {$y / [llength $slow]}]
+  $clone setPlacementStatus PLACED
+  utl::info FLW 974 [format "%s: %d of its loads up to %.1f ps of slew moved to %s" \
+    [$net getName] [llength $slow] $worst $name]
+  incr cloned
+}
 
 # cells that kept their master are held in place while the new and resized
 # ones are legalized
