@@ -1,17 +1,94 @@
 set ::eco_change saturation_flag
 set block [ord::get_db_block]
 
-# Registers are found by name. The decode terms have no register, so they
-# go by the net names of the frozen synthesis, each checked for a driver.
+# Registers are found by name.
 set saturated_0_n [register_output {u_averager.incoh_saturated[0]$_DFF_P_}]
 set saturated_1_n [register_output {u_averager.incoh_saturated[1]$_DFF_P_}]
 set write_valid_n [register_output {u_averager.acc_write_valid$_SDFF_PP0_}]
 set wdata_2 [inverted_net [register_output {u_regs.u_slave.request_wdata[2]$_DFFE_PP_}]]
 set addr_2_n [register_output {u_regs.u_slave.request_addr[2]$_DFFE_PP_}]
-set start [existing_net _059443_]
-set addr_status_window [existing_net _059408_]
-set write_status [existing_net _066246_]
-set core_reset [existing_net _059217_]
+
+# The decode terms and the core reset have no register of their own, and
+# synthesis renames their nets. Each is found by the registers in its
+# fan-in, which keep their RTL names.
+set flag_pins {}
+set flag_cone {}
+foreach name {framing repeat_overflow queue_overflow} {
+  set inst [[ord::get_db_block] findInst [odb_name "u_regs.u_file.$name\$_SDFF_PP0_"]]
+  if {$inst eq "NULL"} {
+    error "eco: no register u_regs.u_file.$name"
+  }
+  lappend flag_pins [list [$inst getName] D]
+  set cone [fanin_nets [[$inst findITerm D] getNet] 3]
+  if {[llength $flag_pins] == 1} {
+    set flag_cone $cone
+  } else {
+    set flag_cone [lmap net $flag_cone {expr {$net in $cone ? $net : [continue]}}]
+  }
+}
+
+# write_status: the AND of the write decode that all three status flags share
+set found {}
+foreach net $flag_cone {
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || ![string match AND* [[$driver getMaster] getName]]} {
+    continue
+  }
+  set registers [fanin_registers $net 16]
+  if {{u_regs.u_slave.request_wstrb[0]} in $registers && {u_regs.u_slave.request_addr[2]} in $registers &&
+      {u_regs.u_file.busy} in $registers} {
+    lappend found $net
+  }
+}
+if {[llength $found] != 1} {
+  error "eco: [llength $found] candidates for the STATUS write decode"
+}
+set write_status [lindex $found 0]
+
+# start and the address decode without bit 2 are inputs of that AND, so
+# both are true when STATUS is written
+set address_bits {}
+for {set k 3} {$k <= 13} {incr k} {
+  lappend address_bits "u_regs.u_slave.request_addr\[$k\]"
+}
+set start {}
+set addr_status_window {}
+foreach iterm [[net_driver $write_status] getITerms] {
+  if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+    continue
+  }
+  set registers [fanin_registers [$iterm getNet] 16]
+  if {$registers eq {u_regs.u_file.acknowledge u_regs.u_file.busy u_regs.u_slave.request}} {
+    lappend start [$iterm getNet]
+  } elseif {$registers eq [lsort $address_bits]} {
+    lappend addr_status_window [$iterm getNet]
+  }
+}
+if {[llength $start] != 1 || [llength $addr_status_window] != 1} {
+  error "eco: the STATUS write decode has [llength $start] start and [llength $addr_status_window] address terms"
+}
+
+# core reset: the inverting gate on core_delay[4] that reaches the status
+# flags, which gives the true reset outside scan mode
+set found {}
+foreach iterm [buffered_loads [register_output {u_reset.core_delay[4]$_DFF_P_}]] {
+  set inst [$iterm getInst]
+  if {![regexp {^(INV|NAND|NOR|AOI|OAI)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  foreach load [buffered_loads $net] {
+    if {[reaches $load $flag_pins 2]} {
+      lappend found $net
+      break
+    }
+  }
+}
+if {[llength $found] != 1} {
+  error "eco: [llength $found] candidates for the core reset"
+}
+set core_reset [lindex $found 0]
+
 set read_bit [$block findInst [odb_name {u_regs.u_file.acknowledge_rdata[2]$_DFFE_PP_}]]
 set read_bit_next [[$read_bit findITerm D] getNet]
 

@@ -151,3 +151,40 @@ proc reaches {iterm targets depth} {
   }
   return 0
 }
+
+# nets in the fan-in of a net, itself included, through at most depth gates
+proc fanin_nets {net depth} {
+  set nets [list $net]
+  set driver [net_driver $net]
+  if {$depth == 0 || $driver eq "NULL" || [regexp {^(SDF|DFF)} [[$driver getMaster] getName]]} {
+    return $nets
+  }
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend nets {*}[fanin_nets [$iterm getNet] [expr {$depth - 1}]]
+    }
+  }
+  return [lsort -unique $nets]
+}
+
+# registers in the fan-in of a net by their RTL names, through at most depth
+# gates; a deeper cone adds "?"
+proc fanin_registers {net depth} {
+  set driver [net_driver $net]
+  if {$driver eq "NULL"} {
+    return {}
+  }
+  if {[regexp {^(SDF|DFF)} [[$driver getMaster] getName]]} {
+    return [list [regsub {\$.*$} [string map {\\ {}} [$driver getName]] {}]]
+  }
+  if {$depth == 0} {
+    return ?
+  }
+  set registers {}
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend registers {*}[fanin_registers [$iterm getNet] [expr {$depth - 1}]]
+    }
+  }
+  return [lsort -unique $registers]
+}
