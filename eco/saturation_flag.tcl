@@ -94,7 +94,7 @@ set read_bit_next [[$read_bit findITerm D] getNet]
 
 # set term at the averager: set_n = !(acc_write_valid & |incoh_saturated)
 set set_n [eco_net eco_incoh_sat_set_n]
-set gate [spare_take spare_g038_mux2_0]
+set gate [spare_take spare_g018_mux2_0]
 eco_connect $gate A1 $saturated_0_n
 eco_connect $gate A2 $saturated_1_n
 eco_connect $gate B1 $write_valid_n
