@@ -37,8 +37,8 @@ utl::info FLW 981 "[dict size $::eco_nets] nets routed again"
 # which the detailed router would follow, and its wires and vias are copied
 # as obstructions. On the whole layout the detailed router
 # took 30 minutes an iteration on 3 threads and reworked untouched nets.
-proc wire_obstructions {block wire} {
-  set created {}
+proc wire_boxes {wire} {
+  set boxes {}
   set paths [odb::dbWirePathItr]
   set path [odb::dbWirePath]
   set item [odb::dbWirePathShape]
@@ -55,16 +55,15 @@ proc wire_obstructions {block wire} {
         set x [$point getX]
         set y [$point getY]
         foreach box [$via getBoxes] {
-          lappend created [odb::dbObstruction_create $block [$box getTechLayer] \
-            [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+          lappend boxes [list [$box getTechLayer] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
         }
       } else {
-        lappend created [odb::dbObstruction_create $block [$shape getTechLayer] \
-          [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        lappend boxes [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
       }
     }
   }
-  return $created
+  return $boxes
 }
 
 proc wire_code {wire} {
@@ -78,24 +77,74 @@ proc wire_code {wire} {
   return $code
 }
 
-set held [dict create]
-set obstructions {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {SIGNAL CLOCK} || [$net isSpecial] || [dict exists $::eco_nets [$net getName]]} {
-    continue
+# The router keeps no corner spacing to an obstruction (two markers in the
+# first stepping B), so each held box is lengthened along its layer's
+# direction by that layer's corner spacing.
+set ::corner_spacing [dict create M2 0.02 M3 0.02 M4 0.04 M5 0.04 M6 0.04 M7 0.04]
+proc hold_nets {block routed} {
+  set units [$block getDbUnitsPerMicron]
+  set held [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK} || [$net isSpecial] || [dict exists $routed [$net getName]]} {
+      continue
+    }
+    set wire [$net getWire]
+    set obstructions {}
+    if {$wire ne "NULL"} {
+      [odb::dbWire_create $net 1] append $wire
+      foreach box [wire_boxes $wire] {
+        lassign $box layer x0 y0 x1 y1
+        if {[dict exists $::corner_spacing [$layer getName]]} {
+          set extension [expr {round([dict get $::corner_spacing [$layer getName]] * $units)}]
+          if {[$layer getDirection] eq "HORIZONTAL"} {
+            incr x0 -$extension
+            incr x1 $extension
+          } else {
+            incr y0 -$extension
+            incr y1 $extension
+          }
+        }
+        lappend obstructions [odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1]
+      }
+    }
+    dict set held $net [list [wire_code $wire] $obstructions]
+    $net setSpecial
+    $net clearGuides
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    [odb::dbWire_create $net 1] append $wire
-  }
-  dict set held $net [wire_code $wire]
-  $net setSpecial
-  $net clearGuides
-  if {$wire ne "NULL"} {
-    lappend obstructions {*}[wire_obstructions $block $wire]
-  }
+  return $held
 }
-utl::info FLW 982 "[dict size $held] nets held by [llength $obstructions] obstructions"
+
+# The router writes the held nets back from its own copy, so each gets the
+# wires that were kept aside for it before.
+proc release_nets {held} {
+  set rewritten 0
+  dict for {net entry} $held {
+    lassign $entry code obstructions
+    foreach obstruction $obstructions {
+      odb::dbObstruction_destroy $obstruction
+    }
+    $net clearSpecial
+    set wire [$net getWire]
+    if {[wire_code $wire] ne $code} {
+      incr rewritten
+    }
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    set kept [$net getGlobalWire]
+    if {$kept ne "NULL"} {
+      [odb::dbWire_create $net] append $kept
+      odb::dbWire_destroy $kept
+    }
+    if {[wire_code [$net getWire]] ne $code} {
+      error "eco: the wires of [$net getName] could not be restored"
+    }
+  }
+  return $rewritten
+}
+
+set held [hold_nets $block $::eco_nets]
+utl::info FLW 982 "[dict size $held] nets held"
 
 global_route -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt
 
@@ -119,32 +168,8 @@ append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 # The pin access points of the base's routing are kept. The router's own
 # analysis skips the held nets' pins and then crashes writing them back.
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 -no_pin_access {*}$arguments
+utl::info FLW 983 "[release_nets $held] held nets written back by the router, all restored"
 
-# The router writes the held nets back from its own copy, so each gets the
-# wires that were kept aside for it before.
-foreach obstruction $obstructions {
-  odb::dbObstruction_destroy $obstruction
-}
-set rewritten 0
-dict for {net code} $held {
-  $net clearSpecial
-  set wire [$net getWire]
-  if {[wire_code $wire] ne $code} {
-    incr rewritten
-  }
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  set kept [$net getGlobalWire]
-  if {$kept ne "NULL"} {
-    [odb::dbWire_create $net] append $kept
-    odb::dbWire_destroy $kept
-  }
-  if {[wire_code [$net getWire]] ne $code} {
-    error "eco: the wires of [$net getName] could not be restored"
-  }
-}
-utl::info FLW 983 "$rewritten held nets written back by the router, all restored"
 if {![design_is_routed]} {
   error "eco: the design has unrouted nets"
 }
