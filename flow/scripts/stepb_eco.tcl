@@ -143,6 +143,15 @@ proc release_nets {held} {
   return $rewritten
 }
 
+# Spare outputs had no load in the base and so have no access points, and
+# the router's own pin access crashes once nets are held. Access points are
+# therefore computed here for every pin, while all nets are still ordinary.
+set access {}
+append_env_var access dbProcessNode -db_process_node 1
+append_env_var access VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var access VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+pin_access {*}$access
+
 set held [hold_nets $block $::eco_nets]
 utl::info FLW 982 "[dict size $held] nets held"
 
