@@ -210,3 +210,13 @@ figure.
      - 0 (deck), 2 (router rules)
      - 90,528
      - 10,767 (sign-off)
+   * - Stepping B on the new base, change 1
+     - RTL 063d0ce with the phase-clear patch, ECO of 61efe40
+     - metal-only ECO of change 1, GDS, logic sign-off (change 2 stopped in routing)
+     - -
+     - -
+     - -
+     - -
+     - 0 (router)
+     - -
+     - -
