@@ -110,9 +110,7 @@ about 175 um from the averager to the register file, had reached 30.8 GB
 whole route before. It was stopped there, since the machine's other runs
 needed the memory. A run of change 2 with plain obstructions was then
 queued behind the routing lock, which another run held, and was withdrawn
-at the deadline. Change 2 therefore needs a cheaper way to keep the corner
-spacing, for example lengthening only the held boxes that lie within a few
-tracks of the changed nets' global routes.
+at the deadline. The lengthening is also not enough for change 1 (see the sign-off below).
 
 Base layers
 -----------
@@ -145,9 +143,18 @@ rtl                     306 of 8,519 registers  pass
 
 ``rtl`` passes because the new RTL keeps its register names, and its
 pending row of stepping B was removed. Sign-off's routing check on change 1 alone
-(``--only routing``, output in ``build/signoff/stepb1_routing``) had not
-finished at the time of this record, so the fix of the corner spacings is
-not yet judged.
+(``--only routing``, output in ``build/signoff/stepb1_routing``) still
+finds corner spacings, three on M2 against one on M2 for change 1 before::
+
+    fail rules/Corner_Spacing/M2: 3 in .../violations.txt: _061342_ and eco_phase_clear_n at 28.320 81.135 um,
+      eco_phase_clear_n and net16128 at 28.734 76.239 um, spare_g004_low_1 and spare_g004_low_3 at 30.051 86.535 um
+
+Lengthening the held boxes along their layer's direction is therefore not
+enough. The markers were not examined further. Two of them lie between the
+new wire and held wires, and one between two tie nets of group g004, at
+least one of which was routed again. Corners across the layer's direction
+(jogs and via pads) are not covered by the lengthening, which is the first
+thing to check.
 
 The full sign-off of stepping B (``signoff run signoff/stockerau_avg_b.toml
 --record``) was not run, since change 2 has no layout. So there are no

@@ -117,7 +117,7 @@ figure.
      - -
      - -
      - -
-     - 0 (router)
+     - 0 (router), 3 corner spacings (routing check)
      - 89,049
      - 10,856
    * - First full sign-off
@@ -137,7 +137,7 @@ figure.
      - 0
      - -23.5
      - 0
-     - 0 (router)
+     - 0 (router), 3 corner spacings (routing check)
      - 89,821
      - 11,022
    * - Sign-off of the second layout
@@ -217,6 +217,6 @@ figure.
      - -
      - -
      - -
-     - 0 (router)
+     - 0 (router), 3 corner spacings (routing check)
      - -
      - -
