@@ -117,7 +117,7 @@ figure.
      - -
      - -
      - -
-     - 0 (router)
+     - 0 (router), 3 corner spacings (routing check)
      - 89,049
      - 10,856
    * - First full sign-off
@@ -137,7 +137,7 @@ figure.
      - 0
      - -23.5
      - 0
-     - 0 (router)
+     - 0 (router), 3 corner spacings (routing check)
      - 89,821
      - 11,022
    * - Sign-off of the second layout
@@ -230,3 +230,13 @@ figure.
      - 0 (deck and router)
      - 82,787
      - 11,003 (sign-off)
+   * - Stepping B on the new base, change 1
+     - RTL 063d0ce with the phase-clear patch, ECO of 61efe40
+     - metal-only ECO of change 1, GDS, logic sign-off (change 2 stopped in routing)
+     - -
+     - -
+     - -
+     - -
+     - 0 (router), 3 corner spacings (routing check)
+     - -
+     - -
