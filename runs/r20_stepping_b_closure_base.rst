@@ -1,5 +1,5 @@
-Stepping B on the new base
-==========================
+Stepping B on the closure base
+==============================
 
 Stepping B was built again on the final database of the new base (RTL
 without merged registers, new bump pattern, designed clock tree and new

@@ -230,7 +230,7 @@ figure.
      - 0 (deck and router)
      - 82,787
      - 11,003 (sign-off)
-   * - Stepping B on the new base, change 1
+   * - Stepping B on the closure base, change 1
      - RTL 063d0ce with the phase-clear patch, ECO of 61efe40
      - metal-only ECO of change 1, GDS, logic sign-off (change 2 stopped in routing)
      - -

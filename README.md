@@ -14,7 +14,7 @@ built flat in ASAP7 at 1.0 GHz with 14 SRAM macros.
 | Revision | Verdict | Worst setup, hold (ps) | Spare gates used | Base-layer XOR | Run, commit |
 | --- | --- | --- | --- | --- | --- |
 | Base (stepping A) | SIGNOFF FAIL: `electrical` (clock-pin slew on one net) and the stale `rtl` pending row; 26 checks pass | +20.8 (func SS), +5.7 (TT) | none | reference | closure sign-off, 4284a80 |
-| Stepping B | not signed off on the closure base | - | - | - | stepping B on the closure base (in progress) |
+| Stepping B | not signed off: on the closure base change 1 is built (1 spare gate) and passes its logic checks, and change 2 (7 spare gates) has no routed layout | - | 1 and 7 | empty for change 1 (17 layers) | record "Stepping B on the closure base", 32d5bf4 |
 
 ## Targets and results
 
@@ -146,16 +146,21 @@ SymbiYosys with ABC and Z3, Verilator 5, Icarus Verilog and KLayout.
 
 ## Spare cells
 
-The spare cells are placed after global placement, in 99 groups of 19
-gates and flops with their tie cells: three NAND2, three NOR2, three
-inverters, two each of AOI22, OAI22, AO22 and BUFx2, and two scan flops.
-The groups are spread over the logic band, three of them at the running
-phase register and three at the STATUS register, for the two stepping-B
-changes. Their inputs are tied, and the spare flops are clocked and on the
-scan chains. `make spare-map` writes the map (name, master and place of
-every spare cell) from the final database to `build/dft/spare_cells.csv`;
-the copy in `runs/spare_cells.csv` was written by it from the layout named
-in the table above.
+The spare cells are placed after global placement, in groups of 19 gates
+and flops with their tie cells: three NAND2, three NOR2, three inverters,
+two each of AOI22, OAI22, MUX2 and BUFx2, and two scan flops. Their inputs
+are tied, and the spare flops are clocked and on the scan chains. Groups
+g000 to g002 stand at the STATUS register and g003 to g005 at the running
+phase register, for the two stepping-B changes. `make spare-map` writes
+the map (name, master and place of every spare cell) from the final
+database to `build/dft/spare_cells.csv`, and `runs/spare_cells.csv` is its
+copy from the closure layout (2,450 cells: 1,862 gates and flops and 588
+tie cells, in 98 groups).
+
+| Region of the core (group centres) | West (x < 113 um) | Middle | East (x > 225 um) |
+| --- | --- | --- | --- |
+| North (y > 100 um) | 28 | 22 | 25 |
+| South, above the macro row | 10 | 6 | 7 |
 
 ## Repository
 
