@@ -537,8 +537,8 @@ RTL gave 77,853 cells with ``LANES = 2`` and 68,216 with ``LANES = 1``
 planned 50,000 placed cells and is the top's default. The planned size of
 about 50,000 cells is corrected here to the measured one: after scan, spare
 cells, taps, placement repair, the clock trees and hold repair, the final
-layout holds 90,528 cells, taps included and fillers and macros left out
-(run "Final sign-off"). The units are larger than planned mainly because
+layout holds 82,787 cells, taps included and fillers and macros left out
+(run "Closure sign-off"). The units are larger than planned mainly because
 every multiplier, the two 16-iteration CORDICs and the correlation lane are
 pipelined for 1.0 GHz at the slow corner, and because ASAP7 full adders map
 to three cells each.
@@ -695,9 +695,10 @@ clocked 96 ps later than the products' gated branch.
 At the end of the tree step in the run "Clock tree design", the register
 leaves of ``core_clk`` lie between 378 and 430 ps at the slow corner (spread
 52.8 ps), and the registers at the ports within 25.2 ps of the mean
-arrival. The final layout of the run "Final sign-off" still has the
-previous tree, with a latency of 531 ps at the slow corner, a skew of
-129 ps, and port registers within 44.6 ps of the mean arrival.
+arrival. On the routed wires of the closure layout (run "Closure
+sign-off") the tree has a latency of 416 ps at the slow corner, a skew of
+67 ps, and port registers within 34.0 ps of the mean arrival, against 531
+ps, 129 ps and 44.6 ps with the stock tree of the second layout.
 
 Scan
 ~~~~
@@ -708,9 +709,8 @@ come first, and the 90 ``axi_clk`` flops stand at the end of chain 2 behind
 a lockup latch. The ASAP7 scan flop has only an inverted output, so each
 chain inverts once per flop: ``scan_out`` is ``scan_in`` delayed by the
 chain's length, inverted when the length is odd. The project's own checks
-on the final layout (run "Final sign-off") counted 8,476 scan flops in
-chains of 848 flops (chains 0, 1 and 3 to 6) and 847 flops (chains 2, 7, 8
-and 9).
+on the closure layout (run "Closure sign-off") counted 8,408 scan flops in
+chains of 841 flops (chains 0 to 8) and 840 flops (chain 9).
 Spare cells are 2.6% of the cell area when they are created after global
 placement: NAND2, NOR2, inverters, AOI22, OAI22, AO22 (the kit has no
 MUX2), buffers and scan flops, in groups spread over the band with three
