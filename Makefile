@@ -46,21 +46,28 @@ finish:
 layout: place
 	$(MAKE) --no-print-directory cts route finish eco
 
-# the last setup and hold misses, repaired on the routed database with the
-# parasitics extracted from it, then the final report and the GDS again
+# The last misses, repaired on the routed database with the parasitics
+# extracted from it, then the final report and the GDS again. The first
+# pass also splits clock nets over the slew limit, which moves the clock of
+# the loads that it splits off, so a second pass repairs what that moved.
 ECO_VARIANT = eco
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/stockerau_avg/$(ECO_VARIANT)
-ORFS_ECO = $(ORFS_COMMON) FLOW_VARIANT=$(ECO_VARIANT)
+ECO_FIRST_RESULTS = $(FLOW_WORK)/results/asap7/stockerau_avg/eco_pass1
 
-.PHONY: eco
+.PHONY: eco eco-pass
 eco:
-	mkdir -p $(ECO_RESULTS)
-	$(ORFS_ECO) ECO_SOURCE=$(FLOW_RESULTS) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl \
-	  RUN_LOG_NAME_STEM=6_eco_repair run
-	$(ORFS_ECO) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route run
-	$(ORFS_ECO) do-6_report do-gds
+	$(MAKE) --no-print-directory eco-pass ECO_PASS=eco_pass1 ECO_FROM=$(FLOW_RESULTS)
+	$(MAKE) --no-print-directory eco-pass ECO_PASS=$(ECO_VARIANT) ECO_FROM=$(ECO_FIRST_RESULTS)
 	PLACED_ODB=$(ECO_RESULTS)/6_final.odb PLACED_IMAGE=$(CURDIR)/runs/layout_routed.png IMAGE_RESOLUTION=0.25 \
 	  IMAGE_LAYERS="M2 M3 M4 M5 M6 M7" QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit flow/scripts/place_image.tcl
+
+eco-pass:
+	mkdir -p $(FLOW_WORK)/results/asap7/stockerau_avg/$(ECO_PASS)
+	$(ORFS_COMMON) FLOW_VARIANT=$(ECO_PASS) ECO_SOURCE=$(ECO_FROM) \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=6_eco_repair run
+	$(ORFS_COMMON) FLOW_VARIANT=$(ECO_PASS) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl \
+	  RUN_LOG_NAME_STEM=6_eco_route run
+	$(ORFS_COMMON) FLOW_VARIANT=$(ECO_PASS) do-6_report do-gds
 
 # through global placement, then unconstrained endpoints, illegal macros and
 # unconnected supplies in each mode, and any constraint that matches nothing
