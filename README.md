@@ -171,8 +171,9 @@ tie cells, in 98 groups).
 | `tb/` | top-level testbench, the simulation models of the SRAM macros and the turnaround monitor |
 | `formal/` | SymbiYosys proofs of the turnaround, the input stage and the register window |
 | `tests/cases/` | test inputs written for this project |
-| `flow/` | ORFS configuration, constraints by mode and the flow's Tcl hooks, the ECO |
-| `scripts/` | the project's own checks (floorplan and scan targets, scan shift simulation, four-state simulation, turnaround simulation, IR shares) |
-| `signoff/` | sign-off configuration, the specification's limits and the pending list |
+| `flow/` | ORFS configuration, constraints by mode and the flow's Tcl hooks, the ECO, the hand-off views and stepping B's make rules |
+| `eco/` | stepping B: the RTL and bench patches, and the metal-only change scripts on the base's routed database |
+| `scripts/` | the project's own checks (floorplan and scan targets, scan shift simulation, four-state simulation, turnaround simulation, IR shares, base-layer XOR) |
+| `signoff/` | sign-off configurations of the base and stepping B, their shared settings, the specification's limits and the pending list |
 | `doc/` | specification, interface, integration notes, design review and verification |
 | `runs/` | table of runs, records of the runs that decided something, layout pictures, the spare-cell map |
