@@ -135,3 +135,31 @@ Two BUFx24 clock buffers abut at the VDD point (``clkload4`` and
 input stage's registers at the VSS point. The BUFx24 trees of the clock
 design put more current on one rail segment than the BUFx12 trees did; the
 tree step needs placement padding around its largest buffers.
+
+Clock slew
+----------
+
+The first ECO pass now also splits clock nets whose loads read over the
+limit. On the routed base it moved 9 loads of ``clknet_1_0_0_clk`` (up to
+335.7 ps) to ``clock_split_0``, a copy of the net's BUFx24 fed from the
+same input and placed among them, after the hold repair (917 cells in
+all). Two other ways failed first: a copy made before the repair stopped
+the resizer with ``EST-0104`` (its estimates cannot mix with the extracted
+parasitics of an edited net), and a buffer in series from
+``insert_buffer`` made the hold repair work from placement estimates of the
+whole clock net (470 ps slews, 3,654 buffers), so neither was routed.
+
+Sign-off of that layout (run "Sign-off of the first ECO pass", stopped
+after the timing checks) cleared every slew, but the moved branches now
+came later than the rest of the tree, and hold missed on scan and
+functional paths into them::
+
+    fail pending/slew/*: nothing fails under the pending row stockerau_avg:electrical:slew/*: remove the row
+    fail hold/func/SS: -0.061581 ns (at least 0), u_turnaround.g_context[21].first_repeat$_DFF_P_/QN to u_input.ev_repeat_overflow$_SDFF_PP0_/SI; 81 of 18536 endpoints miss, by 1.936 ns in all
+    fail hold/func/FF: -0.054074 ns (at least 0), u_turnaround.g_context[22].handoff[3]$_DFF_P_/QN to u_input.next_repeat[3]$_SDFFE_PP0P_/SI; 410 of 18536 endpoints miss, by 5.176 ns in all
+
+The copy's input runs about 70 um from the net's driver, which the copy
+does not make up. ``make eco`` therefore runs a second pass on the first
+pass's routed database. It read the same -61.6 ps, added 1,156 hold
+buffers (hold +12.0 ps, setup +16.6 ps in the session), found no clock net
+to split, and routed the layout again.

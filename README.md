@@ -73,9 +73,11 @@ Open:
 * `electrical`: the clock net `clknet_1_0_0_clk` (a BUFx24 driving 19 leaf
   buffers and two SRAM taps over about 80 by 80 um) gives its farthest
   loads 339 ps of input slew at SS and 365 ps at FF, against the cells'
-  320 ps. The ECO now moves the slow loads of such a net to a copy of its
-  driver placed among them; that layout is being built and has no sign-off
-  yet.
+  320 ps. `make eco` now moves the slow loads of such a net to a copy of
+  its driver placed among them, and runs a second pass for the hold that
+  this moves. The first pass cleared every slew and missed hold by 61.6 ps
+  on the moved branches (record "Closure layout"); the second pass's
+  layout has no sign-off yet.
 * `ir-shares` (own check): the rails-and-ties share is over its 2.9 mV on
   both rails (VDD 4.48 mV at two abutting BUFx24 clock buffers, VSS
   2.94 mV). Both totals and sign-off's drop are within the 2% limit. The
