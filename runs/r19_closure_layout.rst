@@ -163,3 +163,31 @@ does not make up. ``make eco`` therefore runs a second pass on the first
 pass's routed database. It read the same -61.6 ps, added 1,156 hold
 buffers (hold +12.0 ps, setup +16.6 ps in the session), found no clock net
 to split, and routed the layout again.
+
+Sign-off of the second ECO pass
+-------------------------------
+
+The second pass's routing took 40 minutes (35.0 GB) and ended with no
+violation (387,514 um). ``signoff run signoff/stockerau_avg.toml --out
+build/signoff/full -j 5 --record`` on it (run "Closure sign-off, second ECO
+pass"), with the slew row taken out of the pending list::
+
+    FAIL  electrical   11 of 13 items passed, 411 s
+        fail slew/func/SS: 2 pins over; worst u_rotator.bin[0].real_high[2]$_DFF_P_/SE 0.3203 ns (at most 0.32), u_rotator.bin[0].real_middle[8]$_DFF_P_/SE 0.3203 ns (at most 0.32)
+    PASS  slack        36 of 36 items passed, 412 s
+
+=========================  ==========================  ==========================
+Slack (ps)                 func                        shift
+=========================  ==========================  ==========================
+Setup SS / TT / FF         +18.9 / +232.4 / +276.7     +4,877.2 / +4,882.8 /
+                                                       +4,878.1
+Hold SS / TT / FF          +17.8 / +12.7 / +3.3        +17.8 / +12.7 / +3.3
+=========================  ==========================  ==========================
+
+Every clock pin is now within its slew limit. Two scan-enable pins of the
+rotator's product registers read 0.27 ps over the 320 ps limit at SS, on a
+scan-enable net that the second pass's buffers rerouted. Hold at FF is
++3.3 ps, under the +5 ps that stepping B needs. A driver of that
+scan-enable net one size up, or in SLVT (the same footprint, no routing),
+and a third pass of hold repair at a 14 ps margin would close both; they
+were not run, for the session's time.

@@ -240,3 +240,23 @@ figure.
      - 0 (router), 3 corner spacings (routing check)
      - -
      - -
+   * - Sign-off of the first ECO pass (stopped after timing)
+     - 2332ec4 to dca7e82
+     - ECO with the clock-net split, GDS, sign-off to the timing checks
+     - +20.8
+     - 0
+     - -61.6 (SS)
+     - 0
+     - -
+     - -
+     - -
+   * - Closure sign-off, second ECO pass
+     - 9bb3ded
+     - second ECO pass (1,156 hold buffers), GDS, sign-off
+     - +18.9
+     - 0
+     - +17.8 (SS), +3.3 (FF)
+     - 0
+     - 0 (router)
+     - -
+     - -

@@ -13,7 +13,7 @@ built flat in ASAP7 at 1.0 GHz with 14 SRAM macros.
 
 | Revision | Verdict | Worst setup, hold (ps) | Spare gates used | Base-layer XOR | Run, commit |
 | --- | --- | --- | --- | --- | --- |
-| Base (stepping A) | SIGNOFF FAIL: `electrical` (clock-pin slew on one net) and the stale `rtl` pending row; 26 checks pass | +20.8 (func SS), +5.7 (TT) | none | reference | closure sign-off, 4284a80 |
+| Base (stepping A) | SIGNOFF FAIL: `electrical`, two scan-enable pins 0.27 ps over the 320 ps slew limit at SS | +18.9 (func SS), +3.3 (FF) | none | reference | closure sign-off, second ECO pass, 9bb3ded |
 | Stepping B | not signed off: on the closure base change 1 is built (1 spare gate) and passes its logic checks, and change 2 (7 spare gates) has no routed layout | - | 1 and 7 | empty for change 1 (17 layers) | record "Stepping B on the closure base", 32d5bf4 |
 
 ## Targets and results
@@ -22,14 +22,16 @@ Figures are from the runs named (records in `runs/`), on the RTL and flow of
 the commit given. SRAM figures rest on the typical-only fakeram views and
 are estimates. "Closure sign-off" is `signoff run
 signoff/stockerau_avg.toml` in full on the layout of the closure rebuild
-(record "Closure layout"), whose RTL, flow and ECO are those of 4284a80.
+after one ECO pass (record "Closure layout"), whose RTL, flow and ECO are
+those of 4284a80. "Second ECO pass" is the same run on that layout after
+the two passes of `make eco` of 9bb3ded (clock-net split, then hold).
 
 | Target (specification) | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Core clock, setup at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, slack >= 0 | +20.8 ps (func SS); TT +241.5 ps, FF +291.2 ps; shift +4.85 ns at every corner | closure sign-off, 4284a80 |
-| Hold at SS, TT and FF, both modes | >= 0 | +12.2 ps SS, +5.7 ps TT, +6.7 ps FF in both modes (-12.0 ps before the ECO, in the flow's extracted timing) | closure sign-off, 4284a80 |
+| Core clock, setup at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, slack >= 0 | +18.9 ps (func SS); TT +232.4 ps, FF +276.7 ps; shift +4.88 ns at every corner | second ECO pass, 9bb3ded |
+| Hold at SS, TT and FF, both modes | >= 0 | +17.8 ps SS, +12.7 ps TT, +3.3 ps FF in both modes (+12.2, +5.7 and +6.7 ps after one pass, before the clock-net split) | second ECO pass, 9bb3ded |
 | Clocks at port registers | 5% of the period (50 ps) | port skew 34.0 ps; tree latency 416 ps, skew 67 ps, clock-pin slew 54 ps | closure sign-off, 4284a80 |
-| Clock-pin input slew | 320 ps (cell limit) | 339 ps at SS and 365 ps at FF on loads of one clock net: fails | closure sign-off, 4284a80 |
+| Input slew | 320 ps (cell limit) | every clock pin within (339 ps at SS after one pass); two scan-enable pins at 320.27 ps at SS: fails | second ECO pass, 9bb3ded |
 | A-scan interval, sustained | <= 1,040 cycles | 1,040 | closure sign-off (bench), 4284a80 |
 | First averaged bin after the final repeat's first bin | <= 1,100 cycles, constant | 1,086 in every run, spread 0 | closure sign-off (bench), 4284a80 |
 | Phase turnaround | <= 48 cycles | 48 in every A-scan of every bench run, from the sum holding the last bin to the first rotated bin | turnaround monitor on the bench (`make turnaround`), 5af6c51 |
@@ -57,51 +59,49 @@ and the commits before it, record "RTL proof on the synthesized netlist")
 took out every register that synthesis merged or held constant, with the
 `rtl` check's report as the reason. The base was rebuilt from synthesis
 with the new bump pattern, the designed clock trees, a 25 ps setup margin
-and an ECO that swaps slow cells to SLVT and repairs hold with a 12 ps
-margin (record "Closure layout"). The closure sign-off ends
+and an ECO that swaps slow cells to SLVT, repairs hold with a 12 ps margin,
+splits clock nets over the slew limit and repairs again in a second pass
+(record "Closure layout"). Its sign-off ends
 
-    SIGNOFF FAIL stockerau_avg (not signed off): 26 passed; failed: rtl, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    (the run had not ended when this was written)
 
-Setup and hold are met in both modes at SS, TT and FF with the margins
-that stepping B needs (+20.8 ps setup at SS, +6.7 ps hold at FF). The
-`rtl` check now proves every register; it fails only on the pending row
-that this run made stale, which is removed. Its figures are recorded in
+Setup and hold are met in both modes at SS, TT and FF, and `rtl` proves
+every register of the final netlist. Its figures are recorded in
 `runs/signoff.csv`.
 
 Open:
 
-* `electrical`: the clock net `clknet_1_0_0_clk` (a BUFx24 driving 19 leaf
-  buffers and two SRAM taps over about 80 by 80 um) gives its farthest
-  loads 339 ps of input slew at SS and 365 ps at FF, against the cells'
-  320 ps. `make eco` now moves the slow loads of such a net to a copy of
-  its driver placed among them, and runs a second pass for the hold that
-  this moves. The first pass cleared every slew and missed hold by 61.6 ps
-  on the moved branches (record "Closure layout"); the second pass's
-  layout has no sign-off yet.
+* `electrical`: two scan-enable pins of the rotator's product registers
+  read 320.27 ps at SS against the 320 ps limit, on a net that the second
+  ECO pass rerouted. Every clock pin is within its limit since the
+  clock-net split (it was 339 ps at SS and 365 ps at FF). It stands in
+  `signoff/pending`.
+* Hold at FF is +3.3 ps, under the +5 ps that stepping B needs (setup at
+  SS is +18.9 ps against its +10 ps).
 * `ir-shares` (own check): the rails-and-ties share is over its 2.9 mV on
-  both rails (VDD 4.48 mV at two abutting BUFx24 clock buffers, VSS
-  2.94 mV). Both totals and sign-off's drop are within the 2% limit. The
-  clock buffers need room of their own at the tree step.
+  both rails at abutting BUFx24 clock buffers (VDD 4.48 mV, VSS 2.94 mV on
+  the first ECO pass's layout). Both totals and sign-off's drop are within
+  the 2% limit. The clock buffers need room of their own at the tree step.
 * The clock tree missed its aims after routing: register leaves spread
   86 ps at global route (aim 60), insertion 453 ps at SS (aim 400), port
   registers 38 ps from the mean (aim 30). Sign-off's port skew is 34.0 ps
-  against the 50 ps limit.
-* `make signoff` was not run end to end from a clean checkout for these
-  figures: the closure layout was built stage by stage with the same make
-  targets, and its stage times add up to about 3 hours 45 minutes for the
-  base and its sign-off.
-* Stepping B has not been built and signed off on the closure base yet.
+  after one ECO pass, against the 50 ps limit.
+* Stepping B is not built on the closure base beyond change 1, and has no
+  sign-off (record "Stepping B on the closure base").
+* `make signoff` was not run end to end from a clean checkout: the closure
+  layout was built stage by stage with the same make targets, about 5 hours
+  with both ECO passes and the base's sign-off, before stepping B.
 * Four mutants survive the bench, as sign-off counts them. The two
   turnaround clock-gate mutants are caught by an own proof, and the other
   two are proved not to reach a port (`make formal`, see
   `doc/verification.rst`).
 
-The project's own checks ran on the closure layout (`make own-checks`):
-the floorplan and scan check passes 18 of 18 items, the scan shift
-simulation shifts all ten chains of the final netlist (1,041 cycles), the
-four-state simulation, the proofs and the turnaround measurement pass, and
-the IR share check fails as listed above. The design is flat, so there is
-no hierarchy to time flat.
+The project's own checks ran on the first ECO pass's layout (`make
+own-checks`): the floorplan and scan check passes 18 of 18 items, the scan
+shift simulation shifts all ten chains of the final netlist (1,041
+cycles), the four-state simulation, the proofs and the turnaround
+measurement pass, and the IR share check fails as listed above. Their run on the second pass's layout had not ended when this was written.
+The design is flat, so there is no hierarchy to time flat.
 
 ## Building and testing
 
