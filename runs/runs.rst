@@ -243,7 +243,7 @@ figure.
    * - Sign-off of the first ECO pass (stopped after timing)
      - 2332ec4 to dca7e82
      - ECO with the clock-net split, GDS, sign-off to the timing checks
-     - +20.8
+     - met
      - 0
      - -61.6 (SS)
      - 0
