@@ -36,11 +36,11 @@ the two passes of `make eco` of 9bb3ded (clock-net split, then hold).
 | First averaged bin after the final repeat's first bin | <= 1,100 cycles, constant | 1,086 in every run, spread 0 | closure sign-off (bench), 4284a80 |
 | Phase turnaround | <= 48 cycles | 48 in every A-scan of every bench run, from the sum holding the last bin to the first rotated bin | turnaround monitor on the bench (`make turnaround`), 5af6c51 |
 | Outline | 2:1, long side west to east, die area 56,800 to 57,320 um2 | die 338.58 x 169.29 um (57,318 um2), core 334.26 x 164.97 um | closure sign-off, 4284a80 |
-| Utilization incl. spares and macros | 54% | 54.89% (cells 11,310 um2 with taps, macros 18,960 um2, core 55,143 um2) | own floorplan check on the closure layout, 4284a80 |
-| Spare cells | 2 to 3% of cell area | 99 groups, 2.35% of the final cell area (258.6 um2) | own floorplan check on the closure layout, 4284a80 |
-| Scan | 10 balanced chains | 10 chains of 840 or 841 flops, 8,408 scan flops | own floorplan check on the closure layout, 4284a80 |
+| Utilization incl. spares and macros | 54% (own check: at most 55%) | 55.05% (cells 11,394 um2 with taps, macros 18,960 um2, core 55,143 um2): fails the own ceiling by 0.05 points after the second pass's 1,156 hold buffers (54.89% after one pass) | own floorplan check, second ECO pass, 9bb3ded |
+| Spare cells | 2 to 3% of cell area | 98 groups, 2.33% of the final cell area (258.6 um2) | own floorplan check, second ECO pass, 9bb3ded |
+| Scan | 10 balanced chains | 10 chains of 840 or 841 flops, 8,408 scan flops; shift simulation of every chain passes (1,041 cycles) | own checks, second ECO pass, 9bb3ded |
 | Standard cells | about 50,000 | 82,787 placed, taps included (planned size corrected in the specification); 70,308 synthesized | closure sign-off, 4284a80 |
-| SLVT share | <= 32% of cells | 12.8% of 82,787 cells, taps and fill aside | own floorplan check on the closure layout, 4284a80 |
+| SLVT share | <= 32% of cells | 12.7% of 83,944 cells, taps and fill aside | own floorplan check, second ECO pass, 9bb3ded |
 | Static IR drop | <= 2% per rail | 7.46 mV, 1.07% (sign-off, bump feed points, workload power 141.0 mW); own share analysis at 0.5 toggles a cycle: VDD 6.89 mV (0.98%), VSS 7.38 mV (1.06%), with the rails-and-ties share over its own budget on both rails | closure sign-off and own IR shares, 4284a80 |
 | Signal and supply layers | M1 to M7, M8 and M9 | routing on M2 to M7 (385,604 um), supply mesh on M8 and M9 | closure sign-off, 4284a80 |
 | DRC, LVS | clean | DRC: 0 markers in judged rules on the windows that the deck ran on (115,359 in the rules that stock blocks also break, not judged); LVS passes; router violations 0 | closure sign-off, 4284a80 |
@@ -78,6 +78,8 @@ Open:
   `signoff/pending`.
 * Hold at FF is +3.3 ps, under the +5 ps that stepping B needs (setup at
   SS is +18.9 ps against its +10 ps).
+* Utilization is 55.05%, over the own check's 55% ceiling, since the
+  second ECO pass's hold buffers.
 * `ir-shares` (own check): the rails-and-ties share is over its 2.9 mV on
   both rails at abutting BUFx24 clock buffers (VDD 4.48 mV, VSS 2.94 mV on
   the first ECO pass's layout). Both totals and sign-off's drop are within
@@ -96,11 +98,14 @@ Open:
   two are proved not to reach a port (`make formal`, see
   `doc/verification.rst`).
 
-The project's own checks ran on the first ECO pass's layout (`make
-own-checks`): the floorplan and scan check passes 18 of 18 items, the scan
-shift simulation shifts all ten chains of the final netlist (1,041
-cycles), the four-state simulation, the proofs and the turnaround
-measurement pass, and the IR share check fails as listed above. Their run on the second pass's layout had not ended when this was written.
+The project's own checks ran on the second ECO pass's layout (`make
+own-checks`): the floorplan and scan check passes 17 of 18 items and fails
+utilization (55.05% against its 55% ceiling, after 1,156 hold buffers),
+the scan shift simulation shifts all ten chains of the final netlist
+(1,041 cycles), the four-state simulation, the proofs and the turnaround
+measurement pass, and the IR share check fails on rails and ties (VDD
+4.48 mV, VSS 2.95 mV against 2.9 mV; totals 6.97 mV, 1.00%, and 7.39 mV,
+1.06%).
 The design is flat, so there is no hierarchy to time flat.
 
 ## Building and testing
