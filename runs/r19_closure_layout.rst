@@ -179,7 +179,7 @@ pass"), with the slew row taken out of the pending list::
 =========================  ==========================  ==========================
 Slack (ps)                 func                        shift
 =========================  ==========================  ==========================
-Setup SS / TT / FF         +18.9 / +232.4 / +276.7     +4,877.2 / +4,882.8 /
+Setup SS / TT / FF         +18.8 / +232.4 / +276.7     +4,877.2 / +4,882.8 /
                                                        +4,878.1
 Hold SS / TT / FF          +17.8 / +12.7 / +3.3        +17.8 / +12.7 / +3.3
 =========================  ==========================  ==========================
@@ -191,3 +191,15 @@ scan-enable net that the second pass's buffers rerouted. Hold at FF is
 scan-enable net one size up, or in SLVT (the same footprint, no routing),
 and a third pass of hold repair at a 14 ps margin would close both; they
 were not run, for the session's time.
+
+The whole run ended::
+
+    SIGNOFF FAIL stockerau_avg (not signed off): 27 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+DRC has no marker in the judged rules (113,076 in the rules that stock
+blocks also break), and LVS, routing, IR (7.46 mV, 1.07%), rtl (8,216
+registers), equiv, gatesim, bench, coverage and mutants pass. Port skew is
+35.1 ps at SS in func. The own checks on this layout: floorplan and scan
+17 of 18 (utilization 55.05% over the own 55% ceiling), scan shift
+simulation, four-state simulation, proofs and turnaround pass, IR shares
+fail on rails and ties (VDD 4.48 mV, VSS 2.95 mV).

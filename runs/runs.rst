@@ -253,10 +253,10 @@ figure.
    * - Closure sign-off, second ECO pass
      - 9bb3ded
      - second ECO pass (1,156 hold buffers), GDS, sign-off
-     - +18.9
+     - +18.8
      - 0
      - +17.8 (SS), +3.3 (FF)
      - 0
-     - 0 (router)
-     - -
-     - -
+     - 0 (deck and router)
+     - 83,944
+     - 11,088 (sign-off)

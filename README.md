@@ -13,7 +13,7 @@ built flat in ASAP7 at 1.0 GHz with 14 SRAM macros.
 
 | Revision | Verdict | Worst setup, hold (ps) | Spare gates used | Base-layer XOR | Run, commit |
 | --- | --- | --- | --- | --- | --- |
-| Base (stepping A) | SIGNOFF FAIL: `electrical`, two scan-enable pins 0.27 ps over the 320 ps slew limit at SS | +18.9 (func SS), +3.3 (FF) | none | reference | closure sign-off, second ECO pass, 9bb3ded |
+| Base (stepping A) | SIGNOFF FAIL (27 passed; failed: `electrical`, two scan-enable pins 0.27 ps over the 320 ps slew limit at SS) | +18.8 (func SS), +3.3 (FF) | none | reference | closure sign-off, second ECO pass, 9bb3ded |
 | Stepping B | not signed off: on the closure base change 1 is built (1 spare gate) and passes its logic checks, and change 2 (7 spare gates) has no routed layout | - | 1 and 7 | empty for change 1 (17 layers) | record "Stepping B on the closure base", 32d5bf4 |
 
 ## Targets and results
@@ -28,24 +28,24 @@ the two passes of `make eco` of 9bb3ded (clock-net split, then hold).
 
 | Target (specification) | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Core clock, setup at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, slack >= 0 | +18.9 ps (func SS); TT +232.4 ps, FF +276.7 ps; shift +4.88 ns at every corner | second ECO pass, 9bb3ded |
+| Core clock, setup at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, slack >= 0 | +18.8 ps (func SS); TT +232.4 ps, FF +276.7 ps; shift +4.88 ns at every corner | second ECO pass, 9bb3ded |
 | Hold at SS, TT and FF, both modes | >= 0 | +17.8 ps SS, +12.7 ps TT, +3.3 ps FF in both modes (+12.2, +5.7 and +6.7 ps after one pass, before the clock-net split) | second ECO pass, 9bb3ded |
-| Clocks at port registers | 5% of the period (50 ps) | port skew 34.0 ps; tree latency 416 ps, skew 67 ps, clock-pin slew 54 ps | closure sign-off, 4284a80 |
+| Clocks at port registers | 5% of the period (50 ps) in func | port skew 35.1 ps at SS in func (70.6 ps in shift, against 500 ps); tree latency 416 ps, skew 110 ps, clock-pin slew 53 ps | second ECO pass, 9bb3ded |
 | Input slew | 320 ps (cell limit) | every clock pin within (339 ps at SS after one pass); two scan-enable pins at 320.27 ps at SS: fails | second ECO pass, 9bb3ded |
-| A-scan interval, sustained | <= 1,040 cycles | 1,040 | closure sign-off (bench), 4284a80 |
-| First averaged bin after the final repeat's first bin | <= 1,100 cycles, constant | 1,086 in every run, spread 0 | closure sign-off (bench), 4284a80 |
+| A-scan interval, sustained | <= 1,040 cycles | 1,040 | second ECO pass (bench), 9bb3ded |
+| First averaged bin after the final repeat's first bin | <= 1,100 cycles, constant | 1,086 in every run, spread 0 | second ECO pass (bench), 9bb3ded |
 | Phase turnaround | <= 48 cycles | 48 in every A-scan of every bench run, from the sum holding the last bin to the first rotated bin | turnaround monitor on the bench (`make turnaround`), 5af6c51 |
-| Outline | 2:1, long side west to east, die area 56,800 to 57,320 um2 | die 338.58 x 169.29 um (57,318 um2), core 334.26 x 164.97 um | closure sign-off, 4284a80 |
+| Outline | 2:1, long side west to east, die area 56,800 to 57,320 um2 | die 338.58 x 169.29 um (57,318 um2), core 334.26 x 164.97 um | second ECO pass, 9bb3ded |
 | Utilization incl. spares and macros | 54% (own check: at most 55%) | 55.05% (cells 11,394 um2 with taps, macros 18,960 um2, core 55,143 um2): fails the own ceiling by 0.05 points after the second pass's 1,156 hold buffers (54.89% after one pass) | own floorplan check, second ECO pass, 9bb3ded |
 | Spare cells | 2 to 3% of cell area | 98 groups, 2.33% of the final cell area (258.6 um2) | own floorplan check, second ECO pass, 9bb3ded |
 | Scan | 10 balanced chains | 10 chains of 840 or 841 flops, 8,408 scan flops; shift simulation of every chain passes (1,041 cycles) | own checks, second ECO pass, 9bb3ded |
-| Standard cells | about 50,000 | 82,787 placed, taps included (planned size corrected in the specification); 70,308 synthesized | closure sign-off, 4284a80 |
+| Standard cells | about 50,000 | 83,944 placed, taps included (82,787 after one ECO pass; planned size corrected in the specification); 70,308 synthesized | second ECO pass, 9bb3ded |
 | SLVT share | <= 32% of cells | 12.7% of 83,944 cells, taps and fill aside | own floorplan check, second ECO pass, 9bb3ded |
-| Static IR drop | <= 2% per rail | 7.46 mV, 1.07% (sign-off, bump feed points, workload power 141.0 mW); own share analysis at 0.5 toggles a cycle: VDD 6.89 mV (0.98%), VSS 7.38 mV (1.06%), with the rails-and-ties share over its own budget on both rails | closure sign-off and own IR shares, 4284a80 |
-| Signal and supply layers | M1 to M7, M8 and M9 | routing on M2 to M7 (385,604 um), supply mesh on M8 and M9 | closure sign-off, 4284a80 |
-| DRC, LVS | clean | DRC: 0 markers in judged rules on the windows that the deck ran on (115,359 in the rules that stock blocks also break, not judged); LVS passes; router violations 0 | closure sign-off, 4284a80 |
-| RTL against the final netlist | every register proved | 8,216 registers proved (the check still fails only because its pending row is stale) | closure sign-off, 4284a80 |
-| Bench, coverage, mutants, gate-level bench | pass | pass; lines 99.9%, branches 99.1%, mutants 96.7% (control 85.0%), 4 survivors, all covered by own proofs (`make formal`); bench passes on the synthesized and final netlists | closure sign-off, 4284a80 |
+| Static IR drop | <= 2% per rail | 7.46 mV, 1.07% (sign-off, bump feed points, workload power 140.7 mW); own share analysis at 0.5 toggles a cycle: VDD 6.97 mV (1.00%), VSS 7.39 mV (1.06%), with the rails-and-ties share over its own budget on both rails | second ECO pass and own IR shares, 9bb3ded |
+| Signal and supply layers | M1 to M7, M8 and M9 | routing on M2 to M7 (387,514 um), supply mesh on M8 and M9 | second ECO pass, 9bb3ded |
+| DRC, LVS | clean | DRC: 0 markers in judged rules on the windows that the deck ran on (113,076 in the rules that stock blocks also break, not judged); LVS passes; router violations 0 | second ECO pass, 9bb3ded |
+| RTL against the final netlist | every register proved | 8,216 registers proved | second ECO pass, 9bb3ded |
+| Bench, coverage, mutants, gate-level bench | pass | pass; lines 99.9%, branches 99.1%, mutants 96.7% (control 85.0%), 4 survivors, all covered by own proofs (`make formal`); bench passes on the synthesized and final netlists | second ECO pass, 9bb3ded |
 
 The latency constant is D = 1,086 cycles: the first averaged beat of a
 position leaves 1,086 cycles after the final repeat's first beat is on the
@@ -63,7 +63,7 @@ and an ECO that swaps slow cells to SLVT, repairs hold with a 12 ps margin,
 splits clock nets over the slew limit and repairs again in a second pass
 (record "Closure layout"). Its sign-off ends
 
-    (the run had not ended when this was written)
+    SIGNOFF FAIL stockerau_avg (not signed off): 27 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Setup and hold are met in both modes at SS, TT and FF, and `rtl` proves
 every register of the final netlist. Its figures are recorded in
@@ -77,17 +77,17 @@ Open:
   clock-net split (it was 339 ps at SS and 365 ps at FF). It stands in
   `signoff/pending`.
 * Hold at FF is +3.3 ps, under the +5 ps that stepping B needs (setup at
-  SS is +18.9 ps against its +10 ps).
+  SS is +18.8 ps against its +10 ps).
 * Utilization is 55.05%, over the own check's 55% ceiling, since the
   second ECO pass's hold buffers.
 * `ir-shares` (own check): the rails-and-ties share is over its 2.9 mV on
-  both rails at abutting BUFx24 clock buffers (VDD 4.48 mV, VSS 2.94 mV on
-  the first ECO pass's layout). Both totals and sign-off's drop are within
+  both rails at abutting BUFx24 clock buffers (VDD 4.48 mV, VSS 2.95 mV on
+  the second ECO pass's layout). Both totals and sign-off's drop are within
   the 2% limit. The clock buffers need room of their own at the tree step.
 * The clock tree missed its aims after routing: register leaves spread
   86 ps at global route (aim 60), insertion 453 ps at SS (aim 400), port
   registers 38 ps from the mean (aim 30). Sign-off's port skew is 34.0 ps
-  after one ECO pass, against the 50 ps limit.
+  after one ECO pass and 35.1 ps after two, against the 50 ps limit.
 * Stepping B is not built on the closure base beyond change 1, and has no
   sign-off (record "Stepping B on the closure base").
 * `make signoff` was not run end to end from a clean checkout: the closure
@@ -105,8 +105,7 @@ the scan shift simulation shifts all ten chains of the final netlist
 (1,041 cycles), the four-state simulation, the proofs and the turnaround
 measurement pass, and the IR share check fails on rails and ties (VDD
 4.48 mV, VSS 2.95 mV against 2.9 mV; totals 6.97 mV, 1.00%, and 7.39 mV,
-1.06%).
-The design is flat, so there is no hierarchy to time flat.
+1.06%). The design is flat, so there is no hierarchy to time flat.
 
 ## Building and testing
 
