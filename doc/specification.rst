@@ -537,8 +537,8 @@ RTL gave 77,853 cells with ``LANES = 2`` and 68,216 with ``LANES = 1``
 planned 50,000 placed cells and is the top's default. The planned size of
 about 50,000 cells is corrected here to the measured one: after scan, spare
 cells, taps, placement repair, the clock trees and hold repair, the final
-layout holds 82,787 cells, taps included and fillers and macros left out
-(run "Closure sign-off"). The units are larger than planned mainly because
+layout holds 83,944 cells, taps included and fillers and macros left out
+(run "Closure sign-off, second ECO pass"). The units are larger than planned mainly because
 every multiplier, the two 16-iteration CORDICs and the correlation lane are
 pipelined for 1.0 GHz at the slow corner, and because ASAP7 full adders map
 to three cells each.
@@ -696,9 +696,10 @@ At the end of the tree step in the run "Clock tree design", the register
 leaves of ``core_clk`` lie between 378 and 430 ps at the slow corner (spread
 52.8 ps), and the registers at the ports within 25.2 ps of the mean
 arrival. On the routed wires of the closure layout (run "Closure
-sign-off") the tree has a latency of 416 ps at the slow corner, a skew of
-67 ps, and port registers within 34.0 ps of the mean arrival, against 531
-ps, 129 ps and 44.6 ps with the stock tree of the second layout.
+sign-off, second ECO pass") the tree has a latency of 416 ps at the slow
+corner, a skew of 110 ps, and port registers within 35.1 ps of the mean
+arrival, against 531 ps, 129 ps and 44.6 ps with the stock tree of the
+second layout.
 
 Scan
 ~~~~
@@ -709,7 +710,7 @@ come first, and the 90 ``axi_clk`` flops stand at the end of chain 2 behind
 a lockup latch. The ASAP7 scan flop has only an inverted output, so each
 chain inverts once per flop: ``scan_out`` is ``scan_in`` delayed by the
 chain's length, inverted when the length is odd. The project's own checks
-on the closure layout (run "Closure sign-off") counted 8,408 scan flops in
+on the closure layout (run "Closure sign-off, second ECO pass") counted 8,408 scan flops in
 chains of 841 flops (chains 0 to 8) and 840 flops (chain 9).
 Spare cells are 2.6% of the cell area when they are created after global
 placement: NAND2, NOR2, inverters, AOI22, OAI22, AO22 (the kit has no
