@@ -6,7 +6,10 @@ FLOW_LOGS := $(FLOW_WORK)/logs/asap7/stockerau_avg/$(FLOW_VARIANT)
 
 # DONT_USE_CELLS goes on the command line because the platform overwrites it.
 # DFFHQx4 has no scan twin.
-NUM_CORES ?= 4
+# Routing and placement results depend on the thread count: the layout in
+# the README was built with 8 threads a stage and 10 in detailed routing.
+NUM_CORES ?= 8
+ROUTE_CORES ?= 10
 ORFS_COMMON = MAKEFLAGS= $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(FLOW_WORK) \
@@ -35,7 +38,7 @@ global-route:
 	$(ORFS) grt
 
 route:
-	$(ORFS) route
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) route
 
 # fill, the final report and the GDS, then a picture of the routed design
 finish:
@@ -50,24 +53,35 @@ layout: place
 # extracted from it, then the final report and the GDS again. The first
 # pass also splits clock nets over the slew limit, which moves the clock of
 # the loads that it splits off, so a second pass repairs what that moved.
+# The trim at the end changes threshold voltages only (slew and the hold
+# target at FF), so the second pass's wires stay and only the GDS is new.
 ECO_VARIANT = eco
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/stockerau_avg/$(ECO_VARIANT)
 ECO_FIRST_RESULTS = $(FLOW_WORK)/results/asap7/stockerau_avg/eco_pass1
+ECO_SECOND_RESULTS = $(FLOW_WORK)/results/asap7/stockerau_avg/eco_pass2
+ECO_SCRIPT ?= eco_repair.tcl
 
-.PHONY: eco eco-pass
+.PHONY: eco eco-pass eco-trim
 eco:
 	$(MAKE) --no-print-directory eco-pass ECO_PASS=eco_pass1 ECO_FROM=$(FLOW_RESULTS)
-	$(MAKE) --no-print-directory eco-pass ECO_PASS=$(ECO_VARIANT) ECO_FROM=$(ECO_FIRST_RESULTS)
+	$(MAKE) --no-print-directory eco-pass ECO_PASS=eco_pass2 ECO_FROM=$(ECO_FIRST_RESULTS)
+	$(MAKE) --no-print-directory eco-trim
 	PLACED_ODB=$(ECO_RESULTS)/6_final.odb PLACED_IMAGE=$(CURDIR)/runs/layout_routed.png IMAGE_RESOLUTION=0.25 \
 	  IMAGE_LAYERS="M2 M3 M4 M5 M6 M7" QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit flow/scripts/place_image.tcl
 
 eco-pass:
 	mkdir -p $(FLOW_WORK)/results/asap7/stockerau_avg/$(ECO_PASS)
 	$(ORFS_COMMON) FLOW_VARIANT=$(ECO_PASS) ECO_SOURCE=$(ECO_FROM) \
-	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=6_eco_repair run
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_eco_repair run
 	$(ORFS_COMMON) FLOW_VARIANT=$(ECO_PASS) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl \
 	  RUN_LOG_NAME_STEM=6_eco_route run
 	$(ORFS_COMMON) FLOW_VARIANT=$(ECO_PASS) do-6_report do-gds
+
+eco-trim:
+	mkdir -p $(ECO_RESULTS)
+	$(ORFS_COMMON) FLOW_VARIANT=$(ECO_VARIANT) ECO_SOURCE=$(ECO_SECOND_RESULTS) \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_trim.tcl RUN_LOG_NAME_STEM=6_eco_trim run
+	$(ORFS_COMMON) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
 # through global placement, then unconstrained endpoints, illegal macros and
 # unconnected supplies in each mode, and any constraint that matches nothing

@@ -260,3 +260,13 @@ figure.
      - 0 (deck and router)
      - 83,944
      - 11,088 (sign-off)
+   * - Closure sign-off, trim
+     - this record's commit
+     - threshold-voltage trim of the second ECO pass (27 swaps), GDS, sign-off: PASS
+     - +18.9
+     - 0
+     - +21.1 (SS), +7.4 (FF)
+     - 0
+     - 0 (deck and router)
+     - 83,944
+     - 11,088 (sign-off)

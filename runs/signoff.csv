@@ -8,10 +8,10 @@ stockerau_avg,core_area_um2,55142.9
 stockerau_avg,die_area_um2,57318.2
 stockerau_avg,excepted_endpoints,0
 stockerau_avg,exceptions,4
-stockerau_avg,hold_slack_ns,0.003335
+stockerau_avg,hold_slack_ns,0.007419
 stockerau_avg,latency_spread_cycles,0
 stockerau_avg,period_ns,1
-stockerau_avg,power_mw,140.664
+stockerau_avg,power_mw,140.663
 stockerau_avg,setup_slack_ns,0.01885
 stockerau_avg,synth_cells,70308
 stockerau_avg,timed_endpoints,37364
