@@ -53,18 +53,23 @@ layout: place
 # extracted from it, then the final report and the GDS again. The first
 # pass also splits clock nets over the slew limit, which moves the clock of
 # the loads that it splits off, so a second pass repairs what that moved.
+# The third pass removes hold buffers that the routed layout doesn't need
+# and moves clock buffers off the dead-end rails of the SRAM channels.
 # The trim at the end changes threshold voltages only (slew and the hold
 # target at FF), so the second pass's wires stay and only the GDS is new.
 ECO_VARIANT = eco
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/stockerau_avg/$(ECO_VARIANT)
 ECO_FIRST_RESULTS = $(FLOW_WORK)/results/asap7/stockerau_avg/eco_pass1
 ECO_SECOND_RESULTS = $(FLOW_WORK)/results/asap7/stockerau_avg/eco_pass2
+ECO_THIRD_RESULTS = $(FLOW_WORK)/results/asap7/stockerau_avg/eco_pass3
 ECO_SCRIPT ?= eco_repair.tcl
 
 .PHONY: eco eco-pass eco-trim
 eco:
 	$(MAKE) --no-print-directory eco-pass ECO_PASS=eco_pass1 ECO_FROM=$(FLOW_RESULTS)
 	$(MAKE) --no-print-directory eco-pass ECO_PASS=eco_pass2 ECO_FROM=$(ECO_FIRST_RESULTS)
+	$(MAKE) --no-print-directory eco-pass ECO_PASS=eco_pass3 ECO_FROM=$(ECO_SECOND_RESULTS) \
+	  ECO_SCRIPT=eco_relieve.tcl
 	$(MAKE) --no-print-directory eco-trim
 	PLACED_ODB=$(ECO_RESULTS)/6_final.odb PLACED_IMAGE=$(CURDIR)/runs/layout_routed.png IMAGE_RESOLUTION=0.25 \
 	  IMAGE_LAYERS="M2 M3 M4 M5 M6 M7" QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit flow/scripts/place_image.tcl
@@ -79,7 +84,7 @@ eco-pass:
 
 eco-trim:
 	mkdir -p $(ECO_RESULTS)
-	$(ORFS_COMMON) FLOW_VARIANT=$(ECO_VARIANT) ECO_SOURCE=$(ECO_SECOND_RESULTS) \
+	$(ORFS_COMMON) FLOW_VARIANT=$(ECO_VARIANT) ECO_SOURCE=$(ECO_THIRD_RESULTS) \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_trim.tcl RUN_LOG_NAME_STEM=6_eco_trim run
 	$(ORFS_COMMON) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 

@@ -261,7 +261,7 @@ figure.
      - 83,944
      - 11,088 (sign-off)
    * - Closure sign-off, trim
-     - this record's commit
+     - 1d4ef0f
      - threshold-voltage trim of the second ECO pass (27 swaps), GDS, sign-off: PASS
      - +18.9
      - 0
@@ -270,3 +270,13 @@ figure.
      - 0 (deck and router)
      - 83,944
      - 11,088 (sign-off)
+   * - Closure sign-off, third pass
+     - this record's commit
+     - third ECO pass (1,647 hold buffers out, 38 clock buffers onto the channel straps), reroute, trim (23 swaps), GDS, sign-off: PASS
+     - +13.0
+     - 0
+     - +23.0 (SS), +8.2 (FF)
+     - 0
+     - 0 (deck and router)
+     - 82,297
+     - 10,968 (sign-off)

@@ -3,16 +3,16 @@ stockerau_avg,bench_ascan_cycles,1040
 stockerau_avg,bench_latency_cycles,1086
 stockerau_avg,bench_workload_from_ns,16525
 stockerau_avg,bench_workload_to_ns,27999
-stockerau_avg,cell_area_um2,11088.1
+stockerau_avg,cell_area_um2,10968.1
 stockerau_avg,core_area_um2,55142.9
 stockerau_avg,die_area_um2,57318.2
 stockerau_avg,excepted_endpoints,0
 stockerau_avg,exceptions,4
-stockerau_avg,hold_slack_ns,0.007419
+stockerau_avg,hold_slack_ns,0.008155
 stockerau_avg,latency_spread_cycles,0
 stockerau_avg,period_ns,1
-stockerau_avg,power_mw,140.663
-stockerau_avg,setup_slack_ns,0.01885
+stockerau_avg,power_mw,140.638
+stockerau_avg,setup_slack_ns,0.013039
 stockerau_avg,synth_cells,70308
 stockerau_avg,timed_endpoints,37364
-stockerau_avg,wire_length_um,387514
+stockerau_avg,wire_length_um,386066

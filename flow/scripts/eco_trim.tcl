@@ -83,8 +83,8 @@ foreach net [$block getNets] {
     [$inst getName] [$faster getName]]
 }
 
-# hold: cells of the short paths take the next slower master while the
-# setup slack at their outputs allows
+# hold: cells of the short paths, from the launching register on, take the
+# next slower master while the setup slack at their outputs allows
 set hold_swaps 0
 set tried [dict create]
 for {set round 0} {$round < 8} {incr round} {
@@ -94,16 +94,16 @@ for {set round 0} {$round < 8} {incr round} {
   foreach path_end [find_timing_paths -path_delay min -corner fast -group_path_count 2000 \
                       -endpoint_path_count 1 -slack_max $hold_target] {
     set cells {}
-    foreach pin [[$path_end path] pins] {
+    foreach pin [lreverse [[$path_end path] pins]] {
       set inst [sta::sta_to_db_inst [$pin instance]]
       if {$inst ne "NULL" && [lsearch -exact $cells [$inst getName]] < 0} {
         lappend cells [$inst getName]
       }
     }
-    # The path's pins come from the endpoint back to the clock source, so
-    # the capturing register is tried first, then the launching one and the
-    # cells between; the last clock cell is dropped (clock cells are skipped
-    # anyway).
+    # The path's pins come from the endpoint back to the clock source; in
+    # the other order, the launching register is tried first, then the cells
+    # after it. The capturing register keeps its master, since its setup
+    # time is not looked at here.
     lappend short [list [get_full_name [$path_end pin]] [lrange $cells 0 end-1]]
   }
   if {[llength $short] == 0} break

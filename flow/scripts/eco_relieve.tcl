@@ -1,0 +1,253 @@
+# Third ECO pass on the routed database: area and supply relief.
+#  - Hold buffers whose paths keep more hold slack at FF than they need are
+#    removed, one at a time, while the slack through each stays above a
+#    floor. Hold repair after the tree worked on placement estimates, and
+#    the routed layout kept over 100 ps of hold slack through 1,291 of its
+#    7,898 hold buffers.
+#  - Clock buffers in the channels between SRAMs, where each row has one
+#    VDD and one VSS strap in the middle and dead-end rails of about 3 um on
+#    either side, are moved onto that pair of straps, and the cells there
+#    make room. A BUFx24 pair at a channel's end drew 4.5 mV along such a
+#    stub, over the 2.9 mV share of rails and ties.
+# Only removed, moved and displaced cells change; the layout is routed
+# again in the next step.
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_SOURCE)/6_final.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(PLATFORM_DIR)/fastroute.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+remove_fillers
+estimate_parasitics -placement
+read_spef $::env(ECO_SOURCE)/6_final.spef
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+set places [dict create]
+foreach inst [$block getInsts] {
+  dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Hold buffers, most hold slack first. A buffer goes while the hold slack
+# through it at either corner is above the floor plus its own delay (about
+# 12 ps at FF), so that each path keeps at least the floor, which leaves
+# the hold target of +5 ps at FF room for routing again.
+set floor [expr {[info exists ::env(RELIEVE_HOLD_FLOOR)] ? $::env(RELIEVE_HOLD_FLOOR) : 30.0}]
+# Hold buffers can also stand halfway along a long net, where their
+# removal leaves the driver with the whole wire: only buffers whose input
+# and output nets each span less than 10 um are taken.
+proc net_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] ok x y
+    if {$ok} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    return 1e9
+  }
+  if {[llength $xs] < 2} {
+    return 0
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  return [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+}
+set span_limit [expr {10 * $units}]
+set candidates {}
+foreach inst [$block getInsts] {
+  if {![string match hold* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} continue
+  if {[net_span [[$inst findITerm A] getNet]] > $span_limit || [net_span [[$inst findITerm Y] getNet]] > $span_limit} continue
+  set slack [get_property [get_pins [$inst getName]/Y] slack_min]
+  if {$slack ne "" && $slack > $floor + 15.0} {
+    lappend candidates [list [$inst getName] $slack]
+  }
+}
+# At most this much area goes, which takes utilization about 0.2 points
+# below the ceiling of 55%.
+set area_cap [expr {[info exists ::env(RELIEVE_AREA_UM2)] ? $::env(RELIEVE_AREA_UM2) : 120.0}]
+set removed 0
+set removed_area 0.0
+foreach candidate [lsort -real -decreasing -index 1 $candidates] {
+  if {$removed_area >= $area_cap} break
+  set name [lindex $candidate 0]
+  set inst [$block findInst $name]
+  set slack [get_property [get_pins $name/Y] slack_min]
+  if {$slack eq "" || $slack <= $floor + 15.0} continue
+  set master [$inst getMaster]
+  remove_buffers $name
+  if {[$block findInst $name] ne "NULL"} {
+    utl::warn FLW 960 "$name was not removed"
+    continue
+  }
+  incr removed
+  set removed_area [expr {$removed_area + [$master getWidth] * [$master getHeight] / double($units * $units)}]
+}
+utl::info FLW 961 [format "%d hold buffers removed, %.1f um2" $removed $removed_area]
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_checks -path_delay max -group_path_count 3 -digits 1 -fields {slew cap fanout}
+
+# The channels: gaps of less than 12 um between SRAMs side by side, and the
+# M5 straps of each supply inside them.
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros [$inst getBBox]
+  }
+}
+set channels {}
+foreach left $macros {
+  foreach right $macros {
+    set gap [expr {[$right xMin] - [$left xMax]}]
+    if {$gap <= 0 || $gap > 12 * $units} continue
+    set y0 [expr {max([$left yMin], [$right yMin])}]
+    set y1 [expr {min([$left yMax], [$right yMax])}]
+    if {$y1 <= $y0} continue
+    lappend channels [list [$left xMax] [$right xMin] $y0 $y1]
+  }
+}
+proc straps_between {block net x0 x1 y0 y1} {
+  set found {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M5"} continue
+      set x [expr {([$wire xMin] + [$wire xMax]) / 2}]
+      if {$x > $x0 && $x < $x1 && [$wire yMax] - [$wire yMin] > 10000 &&
+          [$wire yMin] < $y1 && [$wire yMax] > $y0} {
+        lappend found $x
+      }
+    }
+  }
+  return [lsort -integer -unique $found]
+}
+
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+# the rows of a channel reach into the halo above the SRAMs
+set halo [expr {round(1.08 * $units)}]
+set moved {}
+foreach channel $channels {
+  lassign $channel x0 x1 y0 y1
+  set vdd [straps_between $block VDD $x0 $x1 $y0 $y1]
+  set vss [straps_between $block VSS $x0 $x1 $y0 $y1]
+  if {[llength $vdd] != 1 || [llength $vss] != 1} {
+    utl::warn FLW 962 [format "channel %.2f to %.2f um has %d VDD and %d VSS straps; left as it is" \
+      [expr {double($x0) / $units}] [expr {double($x1) / $units}] [llength $vdd] [llength $vss]]
+    continue
+  }
+  set centre [expr {([lindex $vdd 0] + [lindex $vss 0]) / 2}]
+  set fixed {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ne "PLACED" && ![[$inst getMaster] isBlock] &&
+        [$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      lappend fixed $inst
+    }
+  }
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$box xMin] < $x0 || [$box xMax] > $x1 || [$box yMin] < $y0 || [$box yMin] >= $y1 + $halo} continue
+    set clock 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && ([$iterm isOutputSignal] || [string match clkload* [$inst getName]])} {
+        set clock 1
+      }
+    }
+    if {!$clock || ![string match BUF* [[$inst getMaster] getName]]} continue
+    set width [[$inst getMaster] getWidth]
+    if {[$box xMin] <= $centre - $width / 4 && [$box xMax] >= $centre + $width / 4} continue
+    # the nearest place on the row, from the centre out, that overlaps no
+    # fixed cell (taps, row ends) and no buffer moved before
+    set start [expr {$centre - $width / 2}]
+    set start [expr {$start - ($start % $site_width)}]
+    set x ""
+    for {set k 0} {$k < 20 && $x eq ""} {incr k} {
+      foreach candidate_x [list [expr {$start + $k * $site_width}] [expr {$start - $k * $site_width}]] {
+        set x1c [expr {$candidate_x + $width}]
+        set clear 1
+        foreach other [concat $fixed $moved] {
+          if {$other eq $inst} continue
+          set ob [$other getBBox]
+          if {[$ob yMin] < [$box yMax] && [$ob yMax] > [$box yMin] &&
+              [$ob xMin] < $x1c && [$ob xMax] > $candidate_x} {
+            set clear 0
+            break
+          }
+        }
+        if {$clear} {
+          set x $candidate_x
+          break
+        }
+      }
+    }
+    if {$x eq ""} {
+      utl::warn FLW 966 "[$inst getName]: no place on the straps; left as it is"
+      continue
+    }
+    utl::info FLW 963 [format "%s: from x %.3f to %.3f um" [$inst getName] \
+      [expr {double([$box xMin]) / $units}] [expr {double($x) / $units}]]
+    $inst setLocation $x [$box yMin]
+    lappend moved $inst
+  }
+}
+
+# The moved clock buffers are held where they were put. Every other cell
+# that was placed is held too, except the cells of the channels' rows that
+# a moved buffer now overlaps, which the legalizer moves aside.
+set free {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  set box [$inst getBBox]
+  set overlaps 0
+  foreach buffer $moved {
+    if {$inst eq $buffer} continue
+    set other [$buffer getBBox]
+    if {[$box xMin] < [$other xMax] && [$box xMax] > [$other xMin] &&
+        [$box yMin] < [$other yMax] && [$box yMax] > [$other yMin]} {
+      set overlaps 1
+    }
+  }
+  if {$overlaps} {
+    lappend free $inst
+  } else {
+    $inst setPlacementStatus LOCKED
+  }
+}
+utl::info FLW 964 "[llength $moved] clock buffers moved, [llength $free] cells make room"
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $places [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+set displaced 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $places $name] && [lindex [dict get $places $name] 1] ne [$inst getLocation]} {
+    incr displaced
+  }
+}
+utl::info FLW 965 "$displaced cells moved in all"
+
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK}} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+write_db $::env(RESULTS_DIR)/6_eco_repair.odb
