@@ -271,7 +271,7 @@ figure.
      - 83,944
      - 11,088 (sign-off)
    * - Closure sign-off, third pass
-     - this record's commit
+     - 50f108d
      - third ECO pass (1,647 hold buffers out, 38 clock buffers onto the channel straps), reroute, trim (23 swaps), GDS, sign-off: PASS
      - +13.0
      - 0
