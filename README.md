@@ -13,39 +13,40 @@ built flat in ASAP7 at 1.0 GHz with 14 SRAM macros.
 
 | Revision | Verdict | Worst setup, hold (ps) | Spare gates used | Base-layer XOR | Run, commit |
 | --- | --- | --- | --- | --- | --- |
-| Base (stepping A) | SIGNOFF FAIL (27 passed; failed: `electrical`, two scan-enable pins 0.27 ps over the 320 ps slew limit at SS) | +18.8 (func SS), +3.3 (FF) | none | reference | closure sign-off, second ECO pass, 9bb3ded |
-| Stepping B | not signed off: on the closure base change 1 is built (1 spare gate) and passes its logic checks, and change 2 (7 spare gates) has no routed layout | - | 1 and 7 | empty for change 1 (17 layers) | record "Stepping B on the closure base", 32d5bf4 |
+| Base (stepping A) | SIGNOFF PASS (28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record) | +13.0 (func SS), +8.2 (FF) | none | reference | closure sign-off, third pass, 50f108d |
+| Stepping B | not signed off yet: the change scripts are written and change 1 passed its logic checks on an earlier base; on the signed-off base its layouts are being routed again in full | - | 1 and 7 (planned) | - | - |
 
 ## Targets and results
 
 Figures are from the runs named (records in `runs/`), on the RTL and flow of
 the commit given. SRAM figures rest on the typical-only fakeram views and
-are estimates. "Closure sign-off" is `signoff run
-signoff/stockerau_avg.toml` in full on the layout of the closure rebuild
-after one ECO pass (record "Closure layout"), whose RTL, flow and ECO are
-those of 4284a80. "Second ECO pass" is the same run on that layout after
-the two passes of `make eco` of 9bb3ded (clock-net split, then hold).
+are estimates. "Third pass" is `signoff run signoff/stockerau_avg.toml` in
+full on the layout that `make eco` of 50f108d gives: the closure layout
+(record "Closure layout") after three ECO passes (clock-net split and
+repair, hold repair, then hold-buffer removal and clock buffers moved onto
+the SRAM channels' straps) and a threshold-voltage trim (records "Trim"
+and "Third ECO pass: hold buffers and channel rails").
 
 | Target (specification) | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Core clock, setup at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, slack >= 0 | +18.8 ps (func SS); TT +232.4 ps, FF +276.7 ps; shift +4.88 ns at every corner | second ECO pass, 9bb3ded |
-| Hold at SS, TT and FF, both modes | >= 0 | +17.8 ps SS, +12.7 ps TT, +3.3 ps FF in both modes (+12.2, +5.7 and +6.7 ps after one pass, before the clock-net split) | second ECO pass, 9bb3ded |
-| Clocks at port registers | 5% of the period (50 ps) in func | port skew 35.1 ps at SS in func (70.6 ps in shift, against 500 ps); tree latency 416 ps, skew 110 ps, clock-pin slew 53 ps | second ECO pass, 9bb3ded |
-| Input slew | 320 ps (cell limit) | every clock pin within (339 ps at SS after one pass); two scan-enable pins at 320.27 ps at SS: fails | second ECO pass, 9bb3ded |
-| A-scan interval, sustained | <= 1,040 cycles | 1,040 | second ECO pass (bench), 9bb3ded |
-| First averaged bin after the final repeat's first bin | <= 1,100 cycles, constant | 1,086 in every run, spread 0 | second ECO pass (bench), 9bb3ded |
+| Core clock, setup at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, slack >= 0 | +13.0 ps (func SS); TT +242.6 ps, FF +324.5 ps; shift +4.88 ns at every corner | third pass, 50f108d |
+| Hold at SS, TT and FF, both modes | >= 0 (the review's target for stepping B: +5 ps at FF) | +23.0 ps SS, +14.2 ps TT, +8.2 ps FF in both modes | third pass, 50f108d |
+| Clocks at port registers | 5% of the period (50 ps) in func | port skew 35.8 ps at SS in func (71.9 ps in shift, against 500 ps); tree latency 416 ps, skew 113 ps, clock-pin slew 56.6 ps (limit 60) | third pass, 50f108d |
+| Input slew | 320 ps (cell limit) | worst signal pin 258.6 ps at SS; every clock pin within its limit | third pass, 50f108d |
+| A-scan interval, sustained | <= 1,040 cycles | 1,040 | third pass (bench), 50f108d |
+| First averaged bin after the final repeat's first bin | <= 1,100 cycles, constant | 1,086 in every run, spread 0 | third pass (bench), 50f108d |
 | Phase turnaround | <= 48 cycles | 48 in every A-scan of every bench run, from the sum holding the last bin to the first rotated bin | turnaround monitor on the bench (`make turnaround`), 5af6c51 |
-| Outline | 2:1, long side west to east, die area 56,800 to 57,320 um2 | die 338.58 x 169.29 um (57,318 um2), core 334.26 x 164.97 um | second ECO pass, 9bb3ded |
-| Utilization incl. spares and macros | 54% (own check: at most 55%) | 55.05% (cells 11,394 um2 with taps, macros 18,960 um2, core 55,143 um2): fails the own ceiling by 0.05 points after the second pass's 1,156 hold buffers (54.89% after one pass) | own floorplan check, second ECO pass, 9bb3ded |
-| Spare cells | 2 to 3% of cell area | 98 groups, 2.33% of the final cell area (258.6 um2) | own floorplan check, second ECO pass, 9bb3ded |
-| Scan | 10 balanced chains | 10 chains of 840 or 841 flops, 8,408 scan flops; shift simulation of every chain passes (1,041 cycles) | own checks, second ECO pass, 9bb3ded |
-| Standard cells | about 50,000 | 83,944 placed, taps included (82,787 after one ECO pass; planned size corrected in the specification); 70,308 synthesized | second ECO pass, 9bb3ded |
-| SLVT share | <= 32% of cells | 12.7% of 83,944 cells, taps and fill aside | own floorplan check, second ECO pass, 9bb3ded |
-| Static IR drop | <= 2% per rail | 7.46 mV, 1.07% (sign-off, bump feed points, workload power 140.7 mW); own share analysis at 0.5 toggles a cycle: VDD 6.97 mV (1.00%), VSS 7.39 mV (1.06%), with the rails-and-ties share over its own budget on both rails | second ECO pass and own IR shares, 9bb3ded |
-| Signal and supply layers | M1 to M7, M8 and M9 | routing on M2 to M7 (387,514 um), supply mesh on M8 and M9 | second ECO pass, 9bb3ded |
-| DRC, LVS | clean | DRC: 0 markers in judged rules on the windows that the deck ran on (113,076 in the rules that stock blocks also break, not judged); LVS passes; router violations 0 | second ECO pass, 9bb3ded |
-| RTL against the final netlist | every register proved | 8,216 registers proved | second ECO pass, 9bb3ded |
-| Bench, coverage, mutants, gate-level bench | pass | pass; lines 99.9%, branches 99.1%, mutants 96.7% (control 85.0%), 4 survivors, all covered by own proofs (`make formal`); bench passes on the synthesized and final netlists | second ECO pass, 9bb3ded |
+| Outline | 2:1, long side west to east, die area 56,800 to 57,320 um2 | die 338.58 x 169.29 um (57,318 um2), core 334.26 x 164.97 um | third pass, 50f108d |
+| Utilization incl. spares and macros | 54% (own check: at most 55%) | 54.83% (cells 11,274 um2 with taps, macros 18,960 um2, core 55,143 um2); 55.05% before the third pass removed 1,647 hold buffers | own floorplan check, third pass, 50f108d |
+| Spare cells | 2 to 3% of cell area | 98 groups, 2.36% of the final cell area (258.6 um2) | own floorplan check, third pass, 50f108d |
+| Scan | 10 balanced chains | 10 chains of 840 or 841 flops, 8,408 scan flops; shift simulation of every chain passes (1,041 cycles) | own checks, third pass, 50f108d |
+| Standard cells | about 50,000 | 82,297 placed, taps included (planned size corrected in the specification); 70,308 synthesized | third pass, 50f108d |
+| SLVT share | <= 32% of cells | 12.9% of 82,297 cells, taps and fill aside | own floorplan check, third pass, 50f108d |
+| Static IR drop | <= 2% per rail | VDD 5.11 mV (0.73%), VSS 6.29 mV (0.90%) (sign-off, bump feed points, workload power 140.6 mW); own share analysis at 0.5 toggles a cycle: VDD 6.90 mV (0.99%), VSS 6.64 mV (0.95%), every share within its budget (rails and ties 2.39 and 2.02 mV against 2.9) | third pass and own IR shares, 50f108d |
+| Signal and supply layers | M1 to M7, M8 and M9 | routing on M2 to M7 (386,065 um), supply mesh on M8 and M9 | third pass, 50f108d |
+| DRC, LVS | clean | DRC: 0 markers in judged rules on the windows that the deck ran on (115,290 in the rules that stock blocks also break, not judged); LVS passes; router violations 0 | third pass, 50f108d |
+| RTL against the final netlist | every register proved | 8,216 registers, all next states, clocks and resets proved | third pass, 50f108d |
+| Bench, coverage, mutants, gate-level bench | pass | pass; lines 99.9%, branches 99.1%, mutants 96.7% (control 85.0%), 4 survivors, all covered by own proofs (`make formal`); bench passes on the synthesized and final netlists | third pass, 50f108d |
 
 The latency constant is D = 1,086 cycles: the first averaged beat of a
 position leaves 1,086 cycles after the final repeat's first beat is on the
@@ -54,58 +55,40 @@ the cycle in which it presents that beat with `in_valid` high.
 
 ## Status
 
-The design is not signed off. The RTL is frozen; its last change (41e083e
-and the commits before it, record "RTL proof on the synthesized netlist")
-took out every register that synthesis merged or held constant, with the
-`rtl` check's report as the reason. The base was rebuilt from synthesis
-with the new bump pattern, the designed clock trees, a 25 ps setup margin
-and an ECO that swaps slow cells to SLVT, repairs hold with a 12 ps margin,
-splits clock nets over the slew limit and repairs again in a second pass
-(record "Closure layout"). Its sign-off ends
+The base (stepping A) is signed off: on the layout of 50f108d, built stage
+by stage with the make targets, sign-off ends
 
-    SIGNOFF FAIL stockerau_avg (not signed off): 27 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS stockerau_avg: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Setup and hold are met in both modes at SS, TT and FF, and `rtl` proves
-every register of the final netlist. Its figures are recorded in
-`runs/signoff.csv`.
+and its figures are recorded in `runs/signoff.csv`. Every own check passes
+on the same layout (`make own-checks`): the floorplan and scan check (18
+of 18), the scan shift simulation, the four-state simulation, the IR
+shares, the proofs and the turnaround measurement. Setup at SS is +13.0 ps
+and hold at FF +8.2 ps, above the +10 and +5 ps that the design review
+asks of the base for stepping B. `signoff/pending` holds no row of the
+base.
 
 Open:
 
-* `electrical`: two scan-enable pins of the rotator's product registers
-  read 320.27 ps at SS against the 320 ps limit, on a net that the second
-  ECO pass rerouted. Every clock pin is within its limit since the
-  clock-net split (it was 339 ps at SS and 365 ps at FF). It stands in
-  `signoff/pending`.
-* Hold at FF is +3.3 ps, under the +5 ps that stepping B needs (setup at
-  SS is +18.8 ps against its +10 ps).
-* Utilization is 55.05%, over the own check's 55% ceiling, since the
-  second ECO pass's hold buffers.
-* `ir-shares` (own check): the rails-and-ties share is over its 2.9 mV on
-  both rails at abutting BUFx24 clock buffers (VDD 4.48 mV, VSS 2.95 mV on
-  the second ECO pass's layout). Both totals and sign-off's drop are within
-  the 2% limit. The clock buffers need room of their own at the tree step.
-* The clock tree missed its aims after routing: register leaves spread
-  86 ps at global route (aim 60), insertion 453 ps at SS (aim 400), port
-  registers 38 ps from the mean (aim 30). Sign-off's port skew is 34.0 ps
-  after one ECO pass and 35.1 ps after two, against the 50 ps limit.
-* Stepping B is not built on the closure base beyond change 1, and has no
-  sign-off (record "Stepping B on the closure base").
-* `make signoff` was not run end to end from a clean checkout: the closure
-  layout was built stage by stage with the same make targets, about 5 hours
-  with both ECO passes and the base's sign-off, before stepping B.
+* Stepping B is not signed off: its layouts are being routed again on the
+  signed-off base (each stepping-B layout is now routed in full, since
+  routing only the touched nets left corner spacings to the held wires and
+  took more memory than a full route). Its pending row stands until then.
+* `make signoff` was not run end to end from a clean checkout: the layout
+  was built stage by stage with the same make targets and thread counts.
+  From the stage times in the records, synthesis to the trimmed third
+  pass takes about 4 h 30 min on this machine, and the whole target with
+  stepping B and both sign-offs about 7 hours (an estimate, not a run).
+* The clock tree misses the review's aims after routing (leaf spread
+  86 ps at global route against 60, insertion 416 ps at SS against 400,
+  port registers 35.8 ps from the mean against 30); sign-off's port-skew
+  limit of 50 ps is met.
 * Four mutants survive the bench, as sign-off counts them. The two
   turnaround clock-gate mutants are caught by an own proof, and the other
   two are proved not to reach a port (`make formal`, see
   `doc/verification.rst`).
 
-The project's own checks ran on the second ECO pass's layout (`make
-own-checks`): the floorplan and scan check passes 17 of 18 items and fails
-utilization (55.05% against its 55% ceiling, after 1,156 hold buffers),
-the scan shift simulation shifts all ten chains of the final netlist
-(1,041 cycles), the four-state simulation, the proofs and the turnaround
-measurement pass, and the IR share check fails on rails and ties (VDD
-4.48 mV, VSS 2.95 mV against 2.9 mV; totals 6.97 mV, 1.00%, and 7.39 mV,
-1.06%). The design is flat, so there is no hierarchy to time flat.
+The design is flat, so there is no hierarchy to time flat.
 
 ## Building and testing
 
@@ -123,7 +106,7 @@ took 20 minutes in a fresh clone with an empty HOME.
 | --- | --- |
 | `make bench` | the testbench runs on the RTL, through sign-off |
 | `make synth`, `floorplan`, `place`, `cts`, `global-route`, `route`, `finish` | the flow, one stage at a time |
-| `make eco` | on the routed database with its extracted parasitics: clock nets over the slew limit split, slow paths swapped to SLVT, hold repaired; then the layout routed again if a cell changed, the final report and the GDS |
+| `make eco` | on the routed database with its extracted parasitics, three passes each routed again: slow paths swapped to SLVT, hold repaired and clock nets over the slew limit split; the same once more; hold buffers that the routed layout doesn't need removed and clock buffers moved onto the SRAM channels' straps. Then a threshold-voltage trim (slew drivers to SLVT, short hold paths to slower masters) with no new wires, the final report and the GDS |
 | `make layout` | placement to the GDS after the ECO |
 | `make signoff` | the layout from a clean build, `signoff run` in full, then the own checks (hours, outside CI) |
 | `make own-checks` | the own checks on the final layout |
@@ -160,7 +143,7 @@ g000 to g002 stand at the STATUS register and g003 to g005 at the running
 phase register, for the two stepping-B changes. `make spare-map` writes
 the map (name, master and place of every spare cell) from the final
 database to `build/dft/spare_cells.csv`, and `runs/spare_cells.csv` is its
-copy from the closure layout (2,450 cells: 1,862 gates and flops and 588
+copy from the signed-off base (2,450 cells: 1,862 gates and flops and 588
 tie cells, in 98 groups).
 
 | Region of the core (group centres) | West (x < 113 um) | Middle | East (x > 225 um) |
