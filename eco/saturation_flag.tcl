@@ -93,12 +93,24 @@ set read_bit [$block findInst [odb_name {u_regs.u_file.acknowledge_rdata[2]$_DFF
 set read_bit_next [[$read_bit findITerm D] getNet]
 
 # set term at the averager: set_n = !(acc_write_valid & |incoh_saturated)
-set set_n [eco_net eco_incoh_sat_set_n]
+set set_n_far [eco_net eco_incoh_sat_set_n_far]
 set gate [spare_take spare_g018_mux2_0]
 eco_connect $gate A1 $saturated_0_n
 eco_connect $gate A2 $saturated_1_n
 eco_connect $gate B1 $write_valid_n
 eco_connect $gate B2 $write_valid_n
+eco_connect $gate Y $set_n_far
+
+# The set term runs about 190 um west to the flag. Driven by the AO22x1
+# alone it reached the flag's gate at 416 ps of slew at SS (limit 320), so
+# two spare buffers of the row between repeat it.
+set set_n_middle [eco_net eco_incoh_sat_set_n_middle]
+set gate [spare_take spare_g015_buf_0]
+eco_connect $gate A $set_n_far
+eco_connect $gate Y $set_n_middle
+set set_n [eco_net eco_incoh_sat_set_n]
+set gate [spare_take spare_g011_buf_0]
+eco_connect $gate A $set_n_middle
 eco_connect $gate Y $set_n
 
 # sticky flag in a spare flop, which holds it inverted
@@ -153,3 +165,9 @@ foreach iterm [$stepping_0 getITerms] {
     eco_connect [$iterm getInst] [[$iterm getMTerm] getName] $high
   }
 }
+# The tie-low cell keeps its place with its output left open: a net with a
+# driver alone gets no route guide, and the detailed router stops on its pin
+# (DRT-0222) when the whole layout is routed again.
+[$tie findITerm L] disconnect
+dict unset ::eco_nets [$stepping_0 getName]
+odb::dbNet_destroy $stepping_0

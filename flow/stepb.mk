@@ -1,5 +1,7 @@
 # Stepping B on the routed base: change 1 alone (stepb1), then change 2 on
-# top of it (stepb). Each routes only the nets that it touched.
+# top of it (stepb). Each routes the whole layout again: routing only the
+# touched nets with the others held took 37 GB on change 1 (stopped), more
+# than routing everything (35 GB).
 STEPB1_VARIANT = stepb1
 STEPB_VARIANT = stepb
 STEPB1_RESULTS = $(FLOW_WORK)/results/asap7/stockerau_avg/$(STEPB1_VARIANT)
@@ -16,7 +18,8 @@ stepb1: $(STEPB1_RESULTS)/6_final.gds
 
 $(STEPB1_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb flow/scripts/stepb_eco.tcl eco/spare_gates.tcl eco/phase_clear.tcl
 	mkdir -p $(STEPB1_RESULTS)
-	$(STEPB_ECO) FLOW_VARIANT=$(STEPB1_VARIANT) ECO_SOURCE=$(ECO_RESULTS) ECO_CHANGES=phase_clear run
+	$(STEPB_ECO) FLOW_VARIANT=$(STEPB1_VARIANT) ECO_SOURCE=$(ECO_RESULTS) ECO_CHANGES=phase_clear \
+	  STEPB_ROUTE=all run
 	$(ORFS_COMMON) FLOW_VARIANT=$(STEPB1_VARIANT) do-6_report do-gds
 
 stepb: $(STEPB_RESULTS)/6_final.gds
@@ -24,7 +27,8 @@ stepb: $(STEPB_RESULTS)/6_final.gds
 
 $(STEPB_RESULTS)/6_final.gds: $(STEPB1_RESULTS)/6_final.gds eco/saturation_flag.tcl
 	mkdir -p $(STEPB_RESULTS)
-	$(STEPB_ECO) FLOW_VARIANT=$(STEPB_VARIANT) ECO_SOURCE=$(STEPB1_RESULTS) ECO_CHANGES=saturation_flag run
+	$(STEPB_ECO) FLOW_VARIANT=$(STEPB_VARIANT) ECO_SOURCE=$(STEPB1_RESULTS) ECO_CHANGES=saturation_flag \
+	  STEPB_ROUTE=all run
 	$(ORFS_COMMON) FLOW_VARIANT=$(STEPB_VARIANT) do-6_report do-gds
 
 # spare gates used by each change, at most 30

@@ -1,5 +1,7 @@
-# Only the nets that the changes touched are routed again, and fill stays
-# in place.
+# Metal-only changes on the routed base. With STEPB_ROUTE=touched only the
+# nets that the changes touched are routed again, every other net held;
+# with STEPB_ROUTE=all every signal and clock wire is routed again, as the
+# base's ECO passes do. Cells and fill stay in place either way.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_SOURCE)/6_final.odb
@@ -30,7 +32,9 @@ foreach name [dict keys $::eco_nets] {
     odb::dbWire_destroy $wire
   }
 }
-utl::info FLW 981 "[dict size $::eco_nets] nets routed again"
+utl::info FLW 981 "[dict size $::eco_nets] nets touched by the changes"
+
+set route_all [expr {[info exists ::env(STEPB_ROUTE)] && $::env(STEPB_ROUTE) eq "all"}]
 
 # Every other signal and clock net is held while the touched ones are
 # routed: it is made special and loses the guides of the base's routing,
@@ -77,12 +81,13 @@ proc wire_code {wire} {
   return $code
 }
 
-# The router keeps no corner spacing to an obstruction (two markers in the
-# first stepping B), so each held box is lengthened along its layer's
-# direction by that layer's corner spacing.
-set ::corner_spacing [dict create M2 0.02 M3 0.02 M4 0.04 M5 0.04 M6 0.04 M7 0.04]
+# The router keeps no corner spacing to an obstruction: two markers in the
+# first stepping B, and lengthening each held box by its layer's corner
+# spacing did not remove them. Holding the nets also took more memory than
+# routing everything (37 GB at 40% of the first iteration on change 1, and
+# stopped there, against 35 GB for the whole layout), so make routes every
+# stepping-B layout with STEPB_ROUTE=all.
 proc hold_nets {block routed} {
-  set units [$block getDbUnitsPerMicron]
   set held [dict create]
   foreach net [$block getNets] {
     if {[$net getSigType] ni {SIGNAL CLOCK} || [$net isSpecial] || [dict exists $routed [$net getName]]} {
@@ -94,16 +99,6 @@ proc hold_nets {block routed} {
       [odb::dbWire_create $net 1] append $wire
       foreach box [wire_boxes $wire] {
         lassign $box layer x0 y0 x1 y1
-        if {[dict exists $::corner_spacing [$layer getName]]} {
-          set extension [expr {round([dict get $::corner_spacing [$layer getName]] * $units)}]
-          if {[$layer getDirection] eq "HORIZONTAL"} {
-            incr x0 -$extension
-            incr x1 $extension
-          } else {
-            incr y0 -$extension
-            incr y1 $extension
-          }
-        }
         lappend obstructions [odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1]
       }
     }
@@ -143,6 +138,23 @@ proc release_nets {held} {
   return $rewritten
 }
 
+if {$route_all} {
+  # Holding the other nets left corner spacings between the new wires and
+  # the held ones, which the router does not keep to an obstruction, and
+  # with the held wires lengthened by the corner spacing it ran out of its
+  # memory share on change 2. The whole layout is therefore routed again,
+  # with the layers and adjustments of the base's routing.
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK}} {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+  }
+  global_route -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+} else {
 # Spare outputs had no load in the base and so have no access points, and
 # the router's own pin access crashes once nets are held. Access points are
 # therefore computed here for every pin, while all nets are still ordinary.
@@ -178,6 +190,7 @@ append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 # analysis skips the held nets' pins and then crashes writing them back.
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 -no_pin_access {*}$arguments
 utl::info FLW 983 "[release_nets $held] held nets written back by the router, all restored"
+}
 
 if {![design_is_routed]} {
   error "eco: the design has unrouted nets"
