@@ -165,9 +165,38 @@ foreach iterm [$stepping_0 getITerms] {
     eco_connect [$iterm getInst] [[$iterm getMTerm] getName] $high
   }
 }
-# The tie-low cell keeps its place with its output left open: a net with a
-# driver alone gets no route guide, and the detailed router stops on its pin
-# (DRT-0222) when the whole layout is routed again.
-[$tie findITerm L] disconnect
-dict unset ::eco_nets [$stepping_0 getName]
-odb::dbNet_destroy $stepping_0
+# The tie-low cell keeps a load, so that it stays in the netlist and its
+# net is routed: the nearest input of a free spare gate that sits on a
+# tie-low net with another load moves onto it. That input stays at 0 and
+# the spare stays free. (With the output left open, the net had a driver
+# alone, which stops the router (DRT-0222), and the netlist lost the cell.)
+lassign [[$tie findITerm L] getAvgXY] - tie_x tie_y
+set nearest {}
+dict for {name master} $::spare_map {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [string match TIE* $master] || [regexp {^(SDF|DFF)} $master]} continue
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [dict exists $::eco_nets [$net getName]]} continue
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match TIELO* [[$driver getMaster] getName]] ||
+        [llength [$net getITerms]] < 3} continue
+    lassign [$iterm getAvgXY] - x y
+    set distance [expr {abs($x - $tie_x) + abs($y - $tie_y)}]
+    if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+      set nearest [list $distance $inst [$mterm getName]]
+    }
+  }
+}
+if {$nearest eq ""} {
+  error "eco: no spare input on a tie-low net for the stepping tie"
+}
+lassign $nearest distance inst pin
+set kept [$inst isDoNotTouch]
+$inst setDoNotTouch 0
+eco_connect $inst $pin $stepping_0
+$inst setDoNotTouch $kept
+utl::info FLW 985 [format "stepping tie-low now loaded by %s/%s, %.1f um away" [$inst getName] $pin \
+  [expr {$distance / 1000.0}]]
