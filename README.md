@@ -14,7 +14,7 @@ built flat in ASAP7 at 1.0 GHz with 14 SRAM macros.
 | Revision | Verdict | Worst setup, hold (ps) | Spare gates used | Base-layer XOR | Run, commit |
 | --- | --- | --- | --- | --- | --- |
 | Base (stepping A) | SIGNOFF PASS (28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record) | +13.0 (func SS), +8.2 (FF) | none | reference | closure sign-off, third pass, 50f108d |
-| Stepping B | not signed off yet: the change scripts are written and change 1 passed its logic checks on an earlier base; on the signed-off base its layouts are being routed again in full | - | 1 and 7 (planned) | - | - |
+| Stepping B | SIGNOFF FAIL on its first full route (27 passed; failed: `electrical`, the set term's slew, and `goals`, one tie cell out of the netlist); both fixed in the change script, and that layout is not yet signed off | +13.1 (func SS), +5.6 (FF), first full route | 1 and 9 | empty (17 layers), change 1 and first full route | record "Stepping B on the signed-off base", 47389e7 |
 
 ## Targets and results
 
@@ -70,10 +70,15 @@ base.
 
 Open:
 
-* Stepping B is not signed off: its layouts are being routed again on the
-  signed-off base (each stepping-B layout is now routed in full, since
-  routing only the touched nets left corner spacings to the held wires and
-  took more memory than a full route). Its pending row stands until then.
+* Stepping B is not signed off. On the signed-off base, change 1 passes
+  its logic checks and the XOR; stepping B's first layout (routed in full)
+  passed 27 checks and the XOR and failed `electrical` (an AO22x1 spare
+  drove the saturation flag's set term over 190 um: 416 ps of slew at SS)
+  and `goals` (the ID bit's tie-low cell, with its output left open, left
+  the netlist). The change script now repeats the set term with two spare
+  buffers and gives the tie-low a spare input as its load; that layout is
+  being routed and has no sign-off yet (record "Stepping B on the
+  signed-off base"). Both rows stand in `signoff/pending`.
 * `make signoff` was not run end to end from a clean checkout: the layout
   was built stage by stage with the same make targets and thread counts.
   From the stage times in the records, synthesis to the trimmed third
