@@ -65,3 +65,34 @@ Fixes
 - The tie-low cell keeps a load: the nearest input of a free spare gate on
   a tie-low net with another load (``spare_g001_buf_1/A``, 9.9 um away)
   moves onto it. That input stays at 0 and the spare stays free.
+
+Stepping B, signed off (run "Stepping B sign-off")
+--------------------------------------------------
+
+The layout with both fixes routed clean (45 min, 37.3 GB peak, 0
+violations, 386,439 um). ``signoff run signoff/stockerau_avg_b.toml
+--record``::
+
+    SIGNOFF PASS stockerau_avg_b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+=========================  ==========  ==========  ==========
+Slack (ps)                 SS          TT          FF
+=========================  ==========  ==========  ==========
+setup, func                +14.7       +246.4      +325.6
+hold, func                 +15.1       +9.2        +3.1
+setup, shift               +4,878      +4,884      +4,879
+hold, shift                +15.1       +9.2        +3.1
+=========================  ==========  ==========  ==========
+
+Goals: cells added, removed, resized and moved 0; frozen 7 of 7; worst
+signal slew 305.7 ps at SS (limit 320); port skew 35.8 ps; clock-pin slew
+53.4 ps; IR 6.29 mV (0.90%); power 140.6 mW; DRC 0 in judged rules
+(113,276 stock-block markers, not judged); LVS, routing, equiv and rtl
+against the patched RTL, bench, coverage, mutants and gatesim pass. The
+base-layer XOR against the base's GDS: 17 layers, 19,670,418 shapes equal.
+Spare gates (``make stepb-spares``): change 1 one (g004), change 2 nine
+(g018, g015, g011, g000).
+
+Routing the whole layout again took hold at FF from the base's +8.2 ps to
++3.1 ps, with no cell changed; the +5 ps that the review asked of the base
+was the allowance for this.

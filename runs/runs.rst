@@ -280,3 +280,23 @@ figure.
      - 0 (deck and router)
      - 82,297
      - 10,968 (sign-off)
+   * - Stepping B, first full route
+     - a82cfb8
+     - both changes, full route, GDS, sign-off: FAIL (electrical, goals)
+     - +13.1
+     - 0
+     - +13.9 (SS), +5.6 (FF)
+     - 0
+     - 0 (deck and router)
+     - 82,297
+     - 10,968 (sign-off)
+   * - Stepping B sign-off
+     - 47389e7
+     - both changes with the repeaters and the tie load, full route, GDS, sign-off: PASS
+     - +14.7
+     - 0
+     - +15.1 (SS), +3.1 (FF)
+     - 0
+     - 0 (deck and router)
+     - 82,297
+     - 10,968 (sign-off)

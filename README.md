@@ -14,7 +14,7 @@ built flat in ASAP7 at 1.0 GHz with 14 SRAM macros.
 | Revision | Verdict | Worst setup, hold (ps) | Spare gates used | Base-layer XOR | Run, commit |
 | --- | --- | --- | --- | --- | --- |
 | Base (stepping A) | SIGNOFF PASS (28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record) | +13.0 (func SS), +8.2 (FF) | none | reference | closure sign-off, third pass, 50f108d |
-| Stepping B | SIGNOFF FAIL on its first full route (27 passed; failed: `electrical`, the set term's slew, and `goals`, one tie cell out of the netlist); both fixed in the change script, and that layout is not yet signed off | +13.1 (func SS), +5.6 (FF), first full route | 1 and 9 | empty (17 layers), change 1 and first full route | record "Stepping B on the signed-off base", 47389e7 |
+| Stepping B | SIGNOFF PASS (29 passed; not applicable: antenna, rebuilt, levels, faults, record); no cell added, removed, resized or moved | +14.7 (func SS), +3.1 (FF) | change 1: 1 (g004); change 2: 9 (g018, g015, g011, g000) | empty: 17 layers, 19,670,418 shapes equal | stepping B sign-off, 47389e7 |
 
 ## Targets and results
 
@@ -55,8 +55,9 @@ the cycle in which it presents that beat with `in_valid` high.
 
 ## Status
 
-The base (stepping A) is signed off: on the layout of 50f108d, built stage
-by stage with the make targets, sign-off ends
+Both revisions give SIGNOFF PASS on layouts built stage by stage with the
+make targets; the design is not released (see Open). The base (stepping
+A), on the layout of 50f108d, ends
 
     SIGNOFF PASS stockerau_avg: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
@@ -65,25 +66,34 @@ on the same layout (`make own-checks`): the floorplan and scan check (18
 of 18), the scan shift simulation, the four-state simulation, the IR
 shares, the proofs and the turnaround measurement. Setup at SS is +13.0 ps
 and hold at FF +8.2 ps, above the +10 and +5 ps that the design review
-asks of the base for stepping B. `signoff/pending` holds no row of the
-base.
+asks of the base for stepping B. Stepping B, on the layout of 47389e7,
+ends
+
+    SIGNOFF PASS stockerau_avg_b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Both runs are recorded in `runs/signoff.csv`, and `signoff/pending` is
+empty.
+
+Stepping B is signed off on layouts built stage by stage (record
+"Stepping B on the signed-off base"): its first full route failed
+`electrical` (an AO22x1 spare drove the saturation flag's set term over
+190 um) and `goals` (the ID bit's tie-low, with its output open, left the
+netlist); two spare repeaters and a spare input as the tie's load fixed
+both. Routing the whole layout again took hold at FF from +8.2 to
++3.1 ps. `make views` built every view of both revisions (2 min 30 s
+each on 2 sessions at a time) from those layouts.
 
 Open:
 
-* Stepping B is not signed off. On the signed-off base, change 1 passes
-  its logic checks and the XOR; stepping B's first layout (routed in full)
-  passed 27 checks and the XOR and failed `electrical` (an AO22x1 spare
-  drove the saturation flag's set term over 190 um: 416 ps of slew at SS)
-  and `goals` (the ID bit's tie-low cell, with its output left open, left
-  the netlist). The change script now repeats the set term with two spare
-  buffers and gives the tie-low a spare input as its load; that layout is
-  being routed and has no sign-off yet (record "Stepping B on the
-  signed-off base"). Both rows stand in `signoff/pending`.
+* No release run: `signoff run --release` has not been run on either
+  revision, since `make signoff` has not run from a clean checkout.
 * `make signoff` was not run end to end from a clean checkout: the layout
   was built stage by stage with the same make targets and thread counts.
   From the stage times in the records, synthesis to the trimmed third
   pass takes about 4 h 30 min on this machine, and the whole target with
-  stepping B and both sign-offs about 7 hours (an estimate, not a run).
+  both stepping-B layouts routed in full and both sign-offs about 7 h 30
+  min (an estimate, not a run): more than a session allows, so the five
+  full reroutes need to become fewer before a release run.
 * The clock tree misses the review's aims after routing (leaf spread
   86 ps at global route against 60, insertion 416 ps at SS against 400,
   port registers 35.8 ps from the mean against 30); sign-off's port-skew
@@ -105,7 +115,8 @@ It runs sign-off's lock, design, bench, coverage and mutant checks, the flow
 through global placement with its constraint and supply checks, sign-off's
 early check on the placed database, the project's floorplan and scan check,
 the four-state simulation, the proofs and the turnaround measurement. It
-took 20 minutes in a fresh clone with an empty HOME.
+took 15 min 20 s in a fresh clone with an empty HOME and no other
+environment (commit c1a3564).
 
 | Target | What it does |
 | --- | --- |
