@@ -85,8 +85,14 @@ each on 2 sessions at a time) from those layouts.
 
 Open:
 
-* No release run: `signoff run --release` has not been run on either
-  revision, since `make signoff` has not run from a clean checkout.
+* Release 1.0 is not made. `signoff run --release` passes on both
+  revisions' layouts as built stage by stage (runs "Release bars, base":
+  `SIGNOFF PASS stockerau_avg: 29 passed; not applicable: frozen,
+  antenna, rebuilt, levels, faults`, and "Release bars, stepping B":
+  `SIGNOFF PASS stockerau_avg_b: 30 passed; not applicable: antenna,
+  rebuilt, levels, faults`, both at 8d9684f, the record check within 2%
+  of `runs/signoff.csv`), but the release asks for them after one clean
+  `make signoff`, which has not run.
 * `make signoff` was not run end to end from a clean checkout: the layout
   was built stage by stage with the same make targets and thread counts.
   From the stage times in the records, synthesis to the trimmed third
@@ -115,8 +121,8 @@ It runs sign-off's lock, design, bench, coverage and mutant checks, the flow
 through global placement with its constraint and supply checks, sign-off's
 early check on the placed database, the project's floorplan and scan check,
 the four-state simulation, the proofs and the turnaround measurement. It
-took 15 min 20 s in a fresh clone with an empty HOME and no other
-environment (commit c1a3564).
+took 17 min 50 s in a fresh clone with an empty HOME and no other
+environment (commit 8d9684f: "ci: 7 passed, 0 failed").
 
 | Target | What it does |
 | --- | --- |
