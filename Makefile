@@ -53,24 +53,25 @@ layout: place
 # The last misses, repaired on the routed database with the parasitics
 # extracted from it, then the final report and the GDS again. The first
 # pass also splits clock nets over the slew limit, which moves the clock of
-# the loads that it splits off, so a second pass repairs what that moved.
-# The third pass removes hold buffers that the routed layout doesn't need
-# and moves clock buffers off the dead-end rails of the SRAM channels.
-# The trim at the end changes threshold voltages only (slew and the hold
-# target at FF), so the second pass's wires stay and only the GDS is new.
+# the loads that it splits off, so the second pass repairs hold again; it
+# also removes hold buffers that the routed layout doesn't need and moves
+# clock buffers off the dead-end rails of the SRAM channels. The trim at
+# the end changes threshold voltages only (slew and the hold target at FF),
+# so the second pass's wires stay and only the GDS is new. The first pass
+# routes on 8 threads, as the layout in the README was built; the second
+# on 14, since nothing else runs beside it.
 ECO_VARIANT = eco
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/stockerau_avg/$(ECO_VARIANT)
 ECO_FIRST_RESULTS = $(FLOW_WORK)/results/asap7/stockerau_avg/eco_pass1
 ECO_SECOND_RESULTS = $(FLOW_WORK)/results/asap7/stockerau_avg/eco_pass2
-ECO_THIRD_RESULTS = $(FLOW_WORK)/results/asap7/stockerau_avg/eco_pass3
 ECO_SCRIPT ?= eco_repair.tcl
+ECO_ROUTE_CORES ?= $(NUM_CORES)
 
 .PHONY: eco eco-pass eco-trim
 eco:
 	$(MAKE) --no-print-directory eco-pass ECO_PASS=eco_pass1 ECO_FROM=$(FLOW_RESULTS)
-	$(MAKE) --no-print-directory eco-pass ECO_PASS=eco_pass2 ECO_FROM=$(ECO_FIRST_RESULTS)
-	$(MAKE) --no-print-directory eco-pass ECO_PASS=eco_pass3 ECO_FROM=$(ECO_SECOND_RESULTS) \
-	  ECO_SCRIPT=eco_relieve.tcl
+	$(MAKE) --no-print-directory eco-pass ECO_PASS=eco_pass2 ECO_FROM=$(ECO_FIRST_RESULTS) \
+	  ECO_SCRIPT=eco_relieve.tcl ECO_ROUTE_CORES=14
 	$(MAKE) --no-print-directory eco-trim
 	PLACED_ODB=$(ECO_RESULTS)/6_final.odb PLACED_IMAGE=$(CURDIR)/runs/layout_routed.png IMAGE_RESOLUTION=0.25 \
 	  IMAGE_LAYERS="M2 M3 M4 M5 M6 M7" QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit flow/scripts/place_image.tcl
@@ -79,13 +80,13 @@ eco-pass:
 	mkdir -p $(FLOW_WORK)/results/asap7/stockerau_avg/$(ECO_PASS)
 	$(ORFS_COMMON) FLOW_VARIANT=$(ECO_PASS) ECO_SOURCE=$(ECO_FROM) \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_eco_repair run
-	$(ORFS_COMMON) FLOW_VARIANT=$(ECO_PASS) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl \
+	$(ORFS_COMMON) FLOW_VARIANT=$(ECO_PASS) NUM_CORES=$(ECO_ROUTE_CORES) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl \
 	  RUN_LOG_NAME_STEM=6_eco_route run
-	$(ORFS_COMMON) FLOW_VARIANT=$(ECO_PASS) do-6_report do-gds
+	$(ORFS_COMMON) FLOW_VARIANT=$(ECO_PASS) do-6_report
 
 eco-trim:
 	mkdir -p $(ECO_RESULTS)
-	$(ORFS_COMMON) FLOW_VARIANT=$(ECO_VARIANT) ECO_SOURCE=$(ECO_THIRD_RESULTS) \
+	$(ORFS_COMMON) FLOW_VARIANT=$(ECO_VARIANT) ECO_SOURCE=$(ECO_SECOND_RESULTS) \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_trim.tcl RUN_LOG_NAME_STEM=6_eco_trim run
 	$(ORFS_COMMON) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
@@ -152,17 +153,21 @@ ci:
 	$(MAKE) --no-print-directory early check-floorplan-placed four-state formal turnaround
 	@echo "ci: 7 passed, 0 failed"
 
-# The whole sign-off: the base from a clean build, the command, the
-# project's own checks, then stepping B on the base with its own sign-off,
-# the XOR and the spare count. Every check runs even after a failure, and
-# the target fails if any of them failed.
+# The whole sign-off: the base from a clean build, the command and the
+# project's own checks, with stepping B's patched RTL, synthesis and change
+# 1's logic checks beside them; then stepping B, its own sign-off, the XOR
+# and the spare count. Both sign-offs are recorded. Every check runs even
+# after a failure, and the target fails if any of them failed.
 OWN_CHECKS = check-floorplan scan-shift-sim four-state ir-shares spare-map formal turnaround
+
+.PHONY: signoff-base
+signoff-base:
+	signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_OUT)/full -j $(NUM_CORES)
 
 signoff: layout
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full -j $(NUM_CORES) || status=1; \
-	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
-	$(MAKE) --no-print-directory stepb-rtl stepb-signoff || status=1; \
+	$(MAKE) --no-print-directory --output-sync=target -k -j 3 signoff-base own-checks stepb-logic || status=1; \
+	$(MAKE) --no-print-directory stepb-final STEPB_RECORD=--record || status=1; \
 	exit $$status
 
 own-checks:

@@ -1,16 +1,17 @@
-# Third ECO pass on the routed database: area and supply relief.
+# Second ECO pass on the routed database: hold repair, area and supply
+# relief, with one routing after it.
 #  - Hold buffers whose paths keep more hold slack at FF than they need are
 #    removed, one at a time, while the slack through each stays above a
 #    floor. Hold repair after the tree worked on placement estimates, and
 #    the routed layout kept over 100 ps of hold slack through 1,291 of its
 #    7,898 hold buffers.
+#  - Hold is then repaired on the first pass's routed parasitics: its clock
+#    split moves the clock of the loads that it takes over.
 #  - Clock buffers in the channels between SRAMs, where each row has one
 #    VDD and one VSS strap in the middle and dead-end rails of about 3 um on
 #    either side, are moved onto that pair of straps, and the cells there
 #    make room. A BUFx24 pair at a channel's end drew 4.5 mV along such a
 #    stub, over the 2.9 mV share of rails and ties.
-# Only removed, moved and displaced cells change; the layout is routed
-# again in the next step.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_SOURCE)/6_final.odb
@@ -94,6 +95,41 @@ foreach candidate [lsort -real -decreasing -index 1 $candidates] {
   set removed_area [expr {$removed_area + [$master getWidth] * [$master getHeight] / double($units * $units)}]
 }
 utl::info FLW 961 [format "%d hold buffers removed, %.1f um2" $removed $removed_area]
+
+# hold repair, and setup by SLVT swaps of the data cells, as in the first pass
+proc swap_to_slvt {places margin} {
+  set swapped 0
+  for {set round 0} {$round < 6} {incr round} {
+    set before $swapped
+    foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 400 \
+                        -endpoint_path_count 1 -slack_max $margin] {
+      foreach pin [[$path_end path] pins] {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {$inst eq "NULL" || ![dict exists $places [$inst getName]]} continue
+        if {![regexp {^(.*)_ASAP7_75t_(L|R)$} [[$inst getMaster] getName] -> base]} continue
+        set clock 0
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            set clock 1
+          }
+        }
+        set faster [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+        if {$clock || $faster eq "NULL"} continue
+        $inst swapMaster $faster
+        incr swapped
+      }
+    }
+    if {$swapped == $before} break
+  }
+  return $swapped
+}
+
+set swapped [swap_to_slvt $places 15.0]
+repair_timing -hold -hold_margin 12 -verbose
+incr swapped [swap_to_slvt $places 15.0]
+repair_timing -hold -hold_margin 12
+utl::info FLW 967 "setup ECO: $swapped cells swapped to SLVT, [expr {[llength [$block getInsts]] - [dict size $places] + $removed}] hold buffers added"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_checks -path_delay max -group_path_count 3 -digits 1 -fields {slew cap fanout}
@@ -202,12 +238,18 @@ foreach channel $channels {
   }
 }
 
-# The moved clock buffers are held where they were put. Every other cell
-# that was placed is held too, except the cells of the channels' rows that
-# a moved buffer now overlaps, which the legalizer moves aside.
+# The moved clock buffers are held where they were put, and so is every
+# other cell that keeps its place and master, except the cells of the
+# channels' rows that a moved buffer now overlaps. New and swapped cells
+# and those are legalized.
 set free {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ne "PLACED"} continue
+  set name [$inst getName]
+  if {![dict exists $places $name] || [lindex [dict get $places $name] 0] ne [[$inst getMaster] getName]} {
+    lappend free $inst
+    continue
+  }
   set box [$inst getBBox]
   set overlaps 0
   foreach buffer $moved {

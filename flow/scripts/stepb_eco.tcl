@@ -34,7 +34,8 @@ foreach name [dict keys $::eco_nets] {
 }
 utl::info FLW 981 "[dict size $::eco_nets] nets touched by the changes"
 
-set route_all [expr {[info exists ::env(STEPB_ROUTE)] && $::env(STEPB_ROUTE) eq "all"}]
+set route_mode [expr {[info exists ::env(STEPB_ROUTE)] ? $::env(STEPB_ROUTE) : "touched"}]
+set route_all [expr {$route_mode eq "all"}]
 
 # Every other signal and clock net is held while the touched ones are
 # routed: it is made special and loses the guides of the base's routing,
@@ -138,7 +139,11 @@ proc release_nets {held} {
   return $rewritten
 }
 
-if {$route_all} {
+if {$route_mode eq "none"} {
+  # change 1 alone is judged by the logic checks only, which read the
+  # connectivity: its touched nets stay unrouted
+  utl::info FLW 984 "touched nets left unrouted"
+} elseif {$route_all} {
   # Holding the other nets left corner spacings between the new wires and
   # the held ones, which the router does not keep to an obstruction, and
   # with the held wires lengthened by the corner spacing it ran out of its
@@ -192,7 +197,7 @@ detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 -no_pin_
 utl::info FLW 983 "[release_nets $held] held nets written back by the router, all restored"
 }
 
-if {![design_is_routed]} {
+if {$route_mode ne "none" && ![design_is_routed]} {
   error "eco: the design has unrouted nets"
 }
 
