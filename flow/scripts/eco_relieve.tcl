@@ -168,6 +168,16 @@ proc straps_between {block net x0 x1 y0 y1} {
   return [lsort -integer -unique $found]
 }
 
+proc row_at {block y x0 x1} {
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] == $y && [$box xMin] <= $x0 && [$box xMax] >= $x1} {
+      return $row
+    }
+  }
+  return NULL
+}
+
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 # the rows of a channel reach into the halo above the SRAMs
 set halo [expr {round(1.08 * $units)}]
@@ -203,37 +213,49 @@ foreach channel $channels {
     if {!$clock || ![string match BUF* [[$inst getMaster] getName]]} continue
     set width [[$inst getMaster] getWidth]
     if {[$box xMin] <= $centre - $width / 4 && [$box xMax] >= $centre + $width / 4} continue
-    # the nearest place on the row, from the centre out, that overlaps no
-    # fixed cell (taps, row ends) and no buffer moved before
+    # The nearest place, from the centre out, that overlaps no fixed cell
+    # (taps, row ends) and no buffer moved before: on the buffer's own row
+    # first, then up to two rows above or below inside the channel, since
+    # neighbouring buffers can fill the straps' stretch of one row.
     set start [expr {$centre - $width / 2}]
     set start [expr {$start - ($start % $site_width)}]
+    set height [expr {[$box yMax] - [$box yMin]}]
     set x ""
-    for {set k 0} {$k < 20 && $x eq ""} {incr k} {
-      foreach candidate_x [list [expr {$start + $k * $site_width}] [expr {$start - $k * $site_width}]] {
-        set x1c [expr {$candidate_x + $width}]
-        set clear 1
-        foreach other [concat $fixed $moved] {
-          if {$other eq $inst} continue
-          set ob [$other getBBox]
-          if {[$ob yMin] < [$box yMax] && [$ob yMax] > [$box yMin] &&
-              [$ob xMin] < $x1c && [$ob xMax] > $candidate_x} {
-            set clear 0
+    foreach offset {0 1 -1 2 -2} {
+      set y [expr {[$box yMin] + $offset * $height}]
+      if {$y < $y0 || $y >= $y1 + $halo} continue
+      set row [row_at $block $y $start [expr {$start + $width}]]
+      if {$row eq "NULL"} continue
+      for {set k 0} {$k < 20 && $x eq ""} {incr k} {
+        foreach candidate_x [list [expr {$start + $k * $site_width}] [expr {$start - $k * $site_width}]] {
+          set x1c [expr {$candidate_x + $width}]
+          set clear 1
+          foreach other [concat $fixed $moved] {
+            if {$other eq $inst} continue
+            set ob [$other getBBox]
+            if {[$ob yMin] < $y + $height && [$ob yMax] > $y &&
+                [$ob xMin] < $x1c && [$ob xMax] > $candidate_x} {
+              set clear 0
+              break
+            }
+          }
+          if {$clear} {
+            set x $candidate_x
             break
           }
         }
-        if {$clear} {
-          set x $candidate_x
-          break
-        }
       }
+      if {$x ne ""} break
     }
     if {$x eq ""} {
       utl::warn FLW 966 "[$inst getName]: no place on the straps; left as it is"
       continue
     }
-    utl::info FLW 963 [format "%s: from x %.3f to %.3f um" [$inst getName] \
-      [expr {double([$box xMin]) / $units}] [expr {double($x) / $units}]]
-    $inst setLocation $x [$box yMin]
+    utl::info FLW 963 [format "%s: from (%.3f, %.3f) to (%.3f, %.3f) um" [$inst getName] \
+      [expr {double([$box xMin]) / $units}] [expr {double([$box yMin]) / $units}] \
+      [expr {double($x) / $units}] [expr {double($y) / $units}]]
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x $y
     lappend moved $inst
   }
 }

@@ -100,6 +100,10 @@ utl::info FLW 973 "setup ECO: $swapped cells swapped to SLVT"
 # buffer in series, which the resizer could insert, made the hold repair
 # work from placement estimates of the whole clock net.
 set slew_limit 320.0
+# Sign-off holds register clock pins to 60 ps at TT, where this layout's
+# leaf nets read about 3% below their SS slew. A leaf net over 58 ps at SS
+# is split the same way: its slower half goes to the copy.
+set clock_pin_limit 58.0
 set clock_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK"} {
@@ -114,6 +118,7 @@ foreach net $clock_nets {
   if {![string match BUF* [[$driver_inst getMaster] getName]]} continue
   set worst 0.0
   set slow {}
+  set sinks {}
   foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
     if {[get_property $pin direction] ne "input"} continue
     set slew [get_property $pin slew_max]
@@ -121,9 +126,23 @@ foreach net $clock_nets {
     if {$slew > 0.9 * $slew_limit} {
       lappend slow [sta::sta_to_db_pin $pin]
     }
+    set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
+    if {[$master isSequential] || [string match ICG* [$master getName]]} {
+      lappend sinks [list [sta::sta_to_db_pin $pin] $slew]
+    }
   }
   if {$worst > 0.97 * $slew_limit && [llength $slow] >= 2} {
     lappend splits [list $net $driver_inst $slow $worst]
+  } elseif {[llength $sinks] >= 4} {
+    set sinks [lsort -real -decreasing -index 1 $sinks]
+    set worst_sink [lindex $sinks 0 1]
+    if {$worst_sink > $clock_pin_limit} {
+      set slow {}
+      foreach sink [lrange $sinks 0 [expr {[llength $sinks] / 2 - 1}]] {
+        lappend slow [lindex $sink 0]
+      }
+      lappend splits [list $net $driver_inst $slow $worst_sink]
+    }
   }
 }
 
