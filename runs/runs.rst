@@ -300,3 +300,33 @@ figure.
      - 0 (deck and router)
      - 82,297
      - 10,968 (sign-off)
+   * - Second ECO pass, merged
+     - 4fe11b9, on the stage-built first pass
+     - hold-buffer removal, hold repair and channel buffers in one pass, one route, trim, sign-off timing
+     - +20.0
+     - 0
+     - +4.85 (FF)
+     - 0
+     - 0 (router)
+     - -
+     - -
+   * - Release build, base
+     - 4fe11b9, clean clone
+     - make signoff: synthesis to the trimmed second ECO pass, GDS, sign-off: FAIL (clocks)
+     - +20.0
+     - 0
+     - +11.2 (SS), +9.0 (FF)
+     - 0
+     - 0 (deck and router)
+     - 81,944
+     - 10,949 (sign-off)
+   * - Release build, stepping B
+     - 4fe11b9, clean clone
+     - make signoff: both changes on the release base, full route, GDS, sign-off: FAIL (clocks); XOR empty
+     - +20.5
+     - 0
+     - +11.5 (SS), +8.8 (FF)
+     - 0
+     - 0 (deck and router)
+     - 81,944
+     - 10,949 (sign-off)

@@ -11,42 +11,53 @@ built flat in ASAP7 at 1.0 GHz with 14 SRAM macros.
 
 ## Revisions
 
+The design is not signed off. The one clean `make signoff` (run "Release
+build", a fresh clone of 4fe11b9) fails sign-off's `clocks` check on both
+revisions, on one leaf clock net, and the own IR share check on the base.
+
 | Revision | Verdict | Worst setup, hold (ps) | Spare gates used | Base-layer XOR | Run, commit |
 | --- | --- | --- | --- | --- | --- |
-| Base (stepping A) | SIGNOFF PASS (28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record) | +13.0 (func SS), +8.2 (FF) | none | reference | closure sign-off, third pass, 50f108d |
-| Stepping B | SIGNOFF PASS (29 passed; not applicable: antenna, rebuilt, levels, faults, record); no cell added, removed, resized or moved | +14.7 (func SS), +3.1 (FF) | change 1: 1 (g004); change 2: 9 (g018, g015, g011, g000) | empty: 17 layers, 19,670,418 shapes equal | stepping B sign-off, 47389e7 |
+| Base (stepping A) | SIGNOFF FAIL (26 passed; failed: clocks; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record) | +20.0 (func SS), +9.0 (FF) | none | reference | release build, base; 4fe11b9 |
+| Stepping B | SIGNOFF FAIL (27 passed; failed: clocks; not applicable: lock, antenna, rebuilt, levels, faults, record); no cell added, removed, resized or moved | +20.5 (func SS), +8.8 (FF) | change 1: 1 (g004); change 2: 9 (g018, g015, g011, g000) | empty: 17 layers, 19,661,132 shapes equal | release build, stepping B; 4fe11b9 |
+
+Layouts built stage by stage in earlier sessions passed (base: "Closure
+sign-off, third pass", 50f108d, 28 passed; stepping B: "Stepping B
+sign-off", 47389e7, 29 passed), but they do not come from one commit: their
+floorplan and placement ran with an older setup margin (record "Release
+build").
 
 ## Targets and results
 
 Figures are from the runs named (records in `runs/`), on the RTL and flow of
 the commit given. SRAM figures rest on the typical-only fakeram views and
-are estimates. "Third pass" is `signoff run signoff/stockerau_avg.toml` in
-full on the layout that `make eco` of 50f108d gives: the closure layout
-(record "Closure layout") after three ECO passes (clock-net split and
-repair, hold repair, then hold-buffer removal and clock buffers moved onto
-the SRAM channels' straps) and a threshold-voltage trim (records "Trim"
-and "Third ECO pass: hold buffers and channel rails").
+are estimates. "Release build" is `make signoff` in a fresh clone of
+4fe11b9 with an empty `build/`: synthesis to GDS, two ECO passes (clock-net
+split and hold repair; hold repair, hold-buffer removal and clock buffers
+onto the SRAM channels' straps) and a threshold-voltage trim, then
+`signoff run` in full and the own checks (record "Release build: make
+signoff from a clean checkout").
 
 | Target (specification) | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Core clock, setup at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, slack >= 0 | +13.0 ps (func SS); TT +242.6 ps, FF +324.5 ps; shift +4.88 ns at every corner | third pass, 50f108d |
-| Hold at SS, TT and FF, both modes | >= 0 (the review's target for stepping B: +5 ps at FF) | +23.0 ps SS, +14.2 ps TT, +8.2 ps FF in both modes | third pass, 50f108d |
-| Clocks at port registers | 5% of the period (50 ps) in func | port skew 35.8 ps at SS in func (71.9 ps in shift, against 500 ps); tree latency 416 ps, skew 113 ps, clock-pin slew 56.6 ps (limit 60) | third pass, 50f108d |
-| Input slew | 320 ps (cell limit) | worst signal pin 258.6 ps at SS; every clock pin within its limit | third pass, 50f108d |
-| A-scan interval, sustained | <= 1,040 cycles | 1,040 | third pass (bench), 50f108d |
-| First averaged bin after the final repeat's first bin | <= 1,100 cycles, constant | 1,086 in every run, spread 0 | third pass (bench), 50f108d |
-| Phase turnaround | <= 48 cycles | 48 in every A-scan of every bench run, from the sum holding the last bin to the first rotated bin | turnaround monitor on the bench (`make turnaround`), 5af6c51 |
-| Outline | 2:1, long side west to east, die area 56,800 to 57,320 um2 | die 338.58 x 169.29 um (57,318 um2), core 334.26 x 164.97 um | third pass, 50f108d |
-| Utilization incl. spares and macros | 54% (own check: at most 55%) | 54.83% (cells 11,274 um2 with taps, macros 18,960 um2, core 55,143 um2); 55.05% before the third pass removed 1,647 hold buffers | own floorplan check, third pass, 50f108d |
-| Spare cells | 2 to 3% of cell area | 98 groups, 2.36% of the final cell area (258.6 um2) | own floorplan check, third pass, 50f108d |
-| Scan | 10 balanced chains | 10 chains of 840 or 841 flops, 8,408 scan flops; shift simulation of every chain passes (1,041 cycles) | own checks, third pass, 50f108d |
-| Standard cells | about 50,000 | 82,297 placed, taps included (planned size corrected in the specification); 70,308 synthesized | third pass, 50f108d |
-| SLVT share | <= 32% of cells | 12.9% of 82,297 cells, taps and fill aside | own floorplan check, third pass, 50f108d |
-| Static IR drop | <= 2% per rail | VDD 5.11 mV (0.73%), VSS 6.29 mV (0.90%) (sign-off, bump feed points, workload power 140.6 mW); own share analysis at 0.5 toggles a cycle: VDD 6.90 mV (0.99%), VSS 6.64 mV (0.95%), every share within its budget (rails and ties 2.39 and 2.02 mV against 2.9) | third pass and own IR shares, 50f108d |
-| Signal and supply layers | M1 to M7, M8 and M9 | routing on M2 to M7 (386,065 um), supply mesh on M8 and M9 | third pass, 50f108d |
-| DRC, LVS | clean | DRC: 0 markers in judged rules on the windows that the deck ran on (115,290 in the rules that stock blocks also break, not judged); LVS passes; router violations 0 | third pass, 50f108d |
-| RTL against the final netlist | every register proved | 8,216 registers, all next states, clocks and resets proved | third pass, 50f108d |
-| Bench, coverage, mutants, gate-level bench | pass | pass; lines 99.9%, branches 99.1%, mutants 96.7% (control 85.0%), 4 survivors, all covered by own proofs (`make formal`); bench passes on the synthesized and final netlists | third pass, 50f108d |
+| Core clock, setup at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, slack >= 0 | +20.0 ps (func SS); TT +218.6 ps, FF +274.4 ps; shift +4.85 ns at every corner | release build, 4fe11b9 |
+| Hold at SS, TT and FF, both modes | >= 0 (the review's target for stepping B: +5 ps at FF) | +11.2 ps SS, +9.8 ps TT, +9.0 ps FF in both modes | release build, 4fe11b9 |
+| Clocks at port registers | 5% of the period (50 ps) in func | port skew 23.8 ps at SS in func (28.3 ps in shift, against 500 ps); core clock arrival 412 ps at SS | release build, 4fe11b9 |
+| Clock-pin slew at TT (sign-off's ASAP7 limit) | 60 ps | 60.49 ps on 9 of 8,413 pins, all on `clknet_leaf_30_clk_regs`: **fails** | release build, 4fe11b9 |
+| Input slew | 320 ps (cell limit) | worst signal pin 260.5 ps at SS | release build, 4fe11b9 |
+| A-scan interval, sustained | <= 1,040 cycles | 1,040 | release build (bench), 4fe11b9 |
+| First averaged bin after the final repeat's first bin | <= 1,100 cycles, constant | 1,086 in every run, spread 0 | release build (bench), 4fe11b9 |
+| Phase turnaround | <= 48 cycles | 48 in every A-scan of every bench run, from the sum holding the last bin to the first rotated bin | turnaround monitor on the bench (`make turnaround`), release build, 4fe11b9 |
+| Outline | 2:1, long side west to east, die area 56,800 to 57,320 um2 | die 338.58 x 169.29 um (57,318 um2), core 334.26 x 164.97 um | release build, 4fe11b9 |
+| Utilization incl. spares and macros | 54% (own check: at most 55%) | 54.80% (cells 11,255 um2 with taps, macros 18,960 um2, core 55,143 um2) | own floorplan check, release build, 4fe11b9 |
+| Spare cells | 2 to 3% of cell area | 98 groups, 2.36% of the final cell area (258.6 um2) | own floorplan check, release build, 4fe11b9 |
+| Scan | 10 balanced chains | 10 chains of 840 or 841 flops, 8,408 scan flops; shift simulation of every chain passes (1,041 cycles) | own checks, release build, 4fe11b9 |
+| Standard cells | about 50,000 | 81,944 placed, taps included (planned size corrected in the specification); 70,308 synthesized | release build, 4fe11b9 |
+| SLVT share | <= 32% of cells | 13.8% of 81,944 cells, taps and fill aside | own floorplan check, release build, 4fe11b9 |
+| Static IR drop | <= 2% per rail | VDD 6.51 mV (0.93%), VSS 6.73 mV (0.96%) (sign-off, bump feed points, workload power 141.2 mW); own share analysis at 0.5 toggles a cycle: VDD 6.56 mV, VSS 7.13 mV in total, but rails and ties **fail** (VDD 4.36, VSS 2.97 mV against 2.9) | release build and own IR shares, 4fe11b9 |
+| Signal and supply layers | M1 to M7, M8 and M9 | routing on M2 to M7 (387,190 um), supply mesh on M8 and M9 | release build, 4fe11b9 |
+| DRC, LVS | clean | DRC: 0 markers in judged rules on the windows that the deck ran on (113,061 in the rules that stock blocks also break, not judged); LVS passes; router violations 0 | release build, 4fe11b9 |
+| RTL against the final netlist | every register proved | 8,412 registers' next states, 8,222 clocks and resets proved | release build, 4fe11b9 |
+| Bench, coverage, mutants, gate-level bench | pass | pass; lines 99.9%, branches 99.1%, mutants 96.7% (control 85.0%), 4 survivors, all covered by own proofs (`make formal`); bench passes on the synthesized and final netlists | release build, 4fe11b9 |
 
 The latency constant is D = 1,086 cycles: the first averaged beat of a
 position leaves 1,086 cycles after the final repeat's first beat is on the
@@ -55,55 +66,45 @@ the cycle in which it presents that beat with `in_valid` high.
 
 ## Status
 
-Both revisions give SIGNOFF PASS on layouts built stage by stage with the
-make targets; the design is not released (see Open). The base (stepping
-A), on the layout of 50f108d, ends
+Not signed off. `make signoff` ran once from a clean checkout (a fresh
+clone of 4fe11b9, empty `build/`, 4 h 12 min on this machine, run "Release
+build"). It built the base and stepping B to GDS with their ECOs and ran
+both sign-offs, the own checks, change 1's logic checks, the XOR and the
+spare count. Its verdicts:
 
-    SIGNOFF PASS stockerau_avg: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL stockerau_avg (not signed off): 26 passed; failed: clocks; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL stockerau_avg_b (not signed off): 27 passed; failed: clocks; not applicable: lock, antenna, rebuilt, levels, faults, record
 
-and its figures are recorded in `runs/signoff.csv`. Every own check passes
-on the same layout (`make own-checks`): the floorplan and scan check (18
-of 18), the scan shift simulation, the four-state simulation, the IR
-shares, the proofs and the turnaround measurement. Setup at SS is +13.0 ps
-and hold at FF +8.2 ps, above the +10 and +5 ps that the design review
-asks of the base for stepping B. Stepping B, on the layout of 47389e7,
-ends
-
-    SIGNOFF PASS stockerau_avg_b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-
-Both runs are recorded in `runs/signoff.csv`, and `signoff/pending` is
-empty.
-
-Stepping B is signed off on layouts built stage by stage (record
-"Stepping B on the signed-off base"): its first full route failed
-`electrical` (an AO22x1 spare drove the saturation flag's set term over
-190 um) and `goals` (the ID bit's tie-low, with its output open, left the
-netlist); two spare repeaters and a spare input as the tie's load fixed
-both. Routing the whole layout again took hold at FF from +8.2 to
-+3.1 ps. `make views` built every view of both revisions (2 min 30 s
-each on 2 sessions at a time) from those layouts.
+Both fail on the clock-pin slew at TT, 60 ps at most: 60.49 ps on 9 pins
+(base) and 62.56 ps on 12 pins (stepping B), all loads of the leaf net
+`clknet_leaf_30_clk_regs`, one BUFx24 driving 30 register clock pins.
+Among the own checks only the IR shares fail, on rails and ties (VDD
+4.36 mV, VSS 2.97 mV against 2.9 mV), where three clock buffers in the
+SRAM channels found no place on the straps. Everything else passes:
+setup +20.0 ps at SS and hold +9.0 ps at FF on the base (the review asks
++10 and +5), hold +8.8 ps at FF on stepping B after its full reroute,
+change 1's logic checks, stepping B's frozen items (7 of 7) and goals (no
+cell added, removed, resized or moved), the XOR (17 layers equal), and
+10 spare gates in all. `make views` then built every view of both
+revisions from that clean build (6 min, two sessions at a time).
 
 Open:
 
-* Release 1.0 is not made. `signoff run --release` passes on both
-  revisions' layouts as built stage by stage (runs "Release bars, base":
-  `SIGNOFF PASS stockerau_avg: 29 passed; not applicable: frozen,
-  antenna, rebuilt, levels, faults`, and "Release bars, stepping B":
-  `SIGNOFF PASS stockerau_avg_b: 30 passed; not applicable: antenna,
-  rebuilt, levels, faults`, both at 8d9684f, the record check within 2%
-  of `runs/signoff.csv`), but the release asks for them after one clean
-  `make signoff`, which has not run.
-* `make signoff` was not run end to end from a clean checkout: the layout
-  was built stage by stage with the same make targets and thread counts.
-  From the stage times in the records, synthesis to the trimmed third
-  pass takes about 4 h 30 min on this machine, and the whole target with
-  both stepping-B layouts routed in full and both sign-offs about 7 h 30
-  min (an estimate, not a run): more than a session allows, so the five
-  full reroutes need to become fewer before a release run.
-* The clock tree misses the review's aims after routing (leaf spread
-  86 ps at global route against 60, insertion 416 ps at SS against 400,
-  port registers 35.8 ps from the mean against 30); sign-off's port-skew
-  limit of 50 ps is met.
+* Both failures have fixes in 0e9b555 (first ECO pass: a leaf clock net
+  over 58 ps at SS gets a copy of its driver for its slower half; second
+  pass: a channel clock buffer may move up to two rows), tried in ECO
+  sessions on the clean build's databases (the split takes 15 of the
+  net's 30 loads; all 39 buffers find a place, and the IR shares of that
+  placement pass with 2.64 and 2.66 mV on rails and ties). A clean `make
+  signoff` with them has not run, so release 1.0 is not made and
+  `signoff run --release` was not run on the clean build.
+* `runs/signoff.csv` still holds the figures of the stage-built layouts
+  that passed (50f108d and 47389e7); the clean build's failing runs were
+  recorded in its own clone only.
+* The clock tree's leaf spread and insertion delay miss the review's aims
+  (60 ps, 400 ps at SS; the core clock's mean arrival is 412 ps); the
+  port registers now sit within 23.8 ps of the mean in func, inside the
+  30 ps aim.
 * Four mutants survive the bench, as sign-off counts them. The two
   turnaround clock-gate mutants are caught by an own proof, and the other
   two are proved not to reach a port (`make formal`, see
@@ -128,9 +129,9 @@ environment (commit 8d9684f: "ci: 7 passed, 0 failed").
 | --- | --- |
 | `make bench` | the testbench runs on the RTL, through sign-off |
 | `make synth`, `floorplan`, `place`, `cts`, `global-route`, `route`, `finish` | the flow, one stage at a time |
-| `make eco` | on the routed database with its extracted parasitics, three passes each routed again: slow paths swapped to SLVT, hold repaired and clock nets over the slew limit split; the same once more; hold buffers that the routed layout doesn't need removed and clock buffers moved onto the SRAM channels' straps. Then a threshold-voltage trim (slew drivers to SLVT, short hold paths to slower masters) with no new wires, the final report and the GDS |
+| `make eco` | on the routed database with its extracted parasitics, two passes each routed again: slow paths swapped to SLVT, hold repaired, and clock nets over the cells' slew limit or with register clock pins over 58 ps at SS split; then hold repaired once more, hold buffers that the routed layout doesn't need removed and clock buffers moved onto the SRAM channels' straps (up to two rows from their own). Then a threshold-voltage trim (slew drivers to SLVT, short hold paths to slower masters) with no new wires, the final report and the GDS |
 | `make layout` | placement to the GDS after the ECO |
-| `make signoff` | the layout from a clean build, `signoff run` in full, then the own checks (hours, outside CI) |
+| `make signoff` | the layout from a clean build, `signoff run` in full with `--record`, the own checks and stepping B's preparation side by side, then stepping B with its own recorded sign-off, the XOR and the spare count (hours, outside CI) |
 | `make own-checks` | the own checks on the final layout |
 | `make flow-ci` | the flow through global placement with its checks |
 | `make early` | sign-off's early check on the placed database |
@@ -144,8 +145,8 @@ environment (commit 8d9684f: "ci: 7 passed, 0 failed").
 | `make views` | the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC by mode) of each stepping in `build/views/` |
 | `make stepb-rtl` | stepping B's RTL and bench: copies of the sources with the patches in `eco/` applied, under `build/stepb` |
 | `make stepb-bench`, `stepb-function` | the testbench, and also coverage and mutants, on stepping B's RTL through sign-off |
-| `make stepb1`, `stepb` | stepping B's metal-only changes on the base's final database, one and both, with their routes, reports and GDS |
-| `make xor` | every layer below M1 of each stepping-B GDS against the base's |
+| `make stepb1`, `stepb` | stepping B's metal-only changes on the base's final database: change 1 alone with its touched nets unrouted, for its logic checks; both changes, routed in full, with the report and GDS |
+| `make xor` | every layer below M1 of stepping B's GDS against the base's |
 | `make stepb-signoff` | sign-off of change 1 alone (logic) and of stepping B in full, the XOR and the spare-gate count |
 | `make ci` | all that CI runs |
 
