@@ -150,12 +150,21 @@ netlists, the SDC of each mode) in 6 min.
 Fixes, tried in ECO sessions
 ----------------------------
 
-Both are in 0e9b555 and have not been through a routed build:
+Both are in 0e9b555. Neither has been through a whole clean build, nor the
+second pass through a route:
 
 - The first pass also splits a leaf clock net whose register clock pins
   exceed 58 ps at SS, giving the slower half to a copy of the driver. On
   the clean base it splits ``clknet_leaf_30_clk_regs`` alone (15 of 30
-  loads, 66.9 ps at SS before the split).
+  loads, 66.9 ps at SS before the split). That first pass was then routed
+  (run "First ECO pass with the leaf split": 14 threads, 0 violations) and
+  timed with ``signoff run --only timing``: ``clocks`` passes, the worst
+  clock pin at TT reads 50.98 ps (0 of 8,413 over). Before the second pass,
+  as designed, hold misses at one endpoint (``u_regs.u_file.
+  acknowledge_rdata[28]`` to ``u_regs.u_slave.s_axi_rdata[28]``, -12.9 ps
+  at SS, -2.2 ps at FF) and setup is +4.4 ps at SS; the clean build's own
+  first pass stood at +7.3 and -10.4 ps in the second pass's session,
+  which repaired it.
 - The second pass may put a channel clock buffer up to two rows above or
   below its own. On the clean first pass all 39 buffers then find a place,
   and the IR shares on that placement read VDD 2.64 mV and VSS 2.66 mV on

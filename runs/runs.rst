@@ -330,3 +330,13 @@ figure.
      - 0 (deck and router)
      - 81,944
      - 10,949 (sign-off)
+   * - First ECO pass with the leaf split
+     - 0e9b555, on the release base
+     - first pass with the leaf clock split, route, sign-off timing: clocks pass (50.98 ps), hold open until the second pass
+     - +4.4
+     - 0
+     - -12.9 (SS), -2.2 (FF)
+     - 0
+     - 0 (router)
+     - -
+     - -

@@ -93,11 +93,12 @@ Open:
 * Both failures have fixes in 0e9b555 (first ECO pass: a leaf clock net
   over 58 ps at SS gets a copy of its driver for its slower half; second
   pass: a channel clock buffer may move up to two rows), tried in ECO
-  sessions on the clean build's databases (the split takes 15 of the
-  net's 30 loads; all 39 buffers find a place, and the IR shares of that
-  placement pass with 2.64 and 2.66 mV on rails and ties). A clean `make
-  signoff` with them has not run, so release 1.0 is not made and
-  `signoff run --release` was not run on the clean build.
+  sessions on the clean build's databases: the split takes 15 of the
+  net's 30 loads, and with the first pass routed sign-off's `clocks`
+  passes (worst clock pin 50.98 ps at TT); all 39 buffers find a place,
+  and the IR shares of that placement pass with 2.64 and 2.66 mV on rails
+  and ties. A clean `make signoff` with them has not run, so release 1.0
+  is not made and `signoff run --release` was not run on the clean build.
 * `runs/signoff.csv` still holds the figures of the stage-built layouts
   that passed (50f108d and 47389e7); the clean build's failing runs were
   recorded in its own clone only.
