@@ -53,7 +53,7 @@ Hold targets of 12 and 16 ps for the trim were tried on the same layout
 The stage-built layouts do not come from one commit: the floorplan and
 placement of the last two sessions' base ran with a setup margin of 10 ps
 (before 2737fea), and the later stages with 25. The clean build uses 25
-throughout, so its layout differs from global placement on (the cell area
+throughout, so its layout differs from the floorplan's timing repair on (the cell area
 that the spare-cell step reads is 9,667.0 um2 against 9,665.4) with the
 same synthesized netlist.
 
