@@ -3,33 +3,33 @@ stockerau_avg,bench_ascan_cycles,1040
 stockerau_avg,bench_latency_cycles,1086
 stockerau_avg,bench_workload_from_ns,16525
 stockerau_avg,bench_workload_to_ns,27999
-stockerau_avg,cell_area_um2,10968.1
+stockerau_avg,cell_area_um2,10948
 stockerau_avg,core_area_um2,55142.9
 stockerau_avg,die_area_um2,57318.2
 stockerau_avg,excepted_endpoints,0
 stockerau_avg,exceptions,4
-stockerau_avg,hold_slack_ns,0.008155
+stockerau_avg,hold_slack_ns,0.007552
 stockerau_avg,latency_spread_cycles,0
 stockerau_avg,period_ns,1
-stockerau_avg,power_mw,140.638
-stockerau_avg,setup_slack_ns,0.013039
+stockerau_avg,power_mw,141.24
+stockerau_avg,setup_slack_ns,0.020949
 stockerau_avg,synth_cells,70308
 stockerau_avg,timed_endpoints,37364
-stockerau_avg,wire_length_um,386066
+stockerau_avg,wire_length_um,387089
 stockerau_avg_b,bench_ascan_cycles,1040
 stockerau_avg_b,bench_latency_cycles,1086
 stockerau_avg_b,bench_workload_from_ns,16525
 stockerau_avg_b,bench_workload_to_ns,27999
-stockerau_avg_b,cell_area_um2,10968.1
+stockerau_avg_b,cell_area_um2,10948
 stockerau_avg_b,core_area_um2,55142.9
 stockerau_avg_b,die_area_um2,57318.2
 stockerau_avg_b,excepted_endpoints,0
 stockerau_avg_b,exceptions,4
-stockerau_avg_b,hold_slack_ns,0.003103
+stockerau_avg_b,hold_slack_ns,0.008331
 stockerau_avg_b,latency_spread_cycles,0
 stockerau_avg_b,period_ns,1
-stockerau_avg_b,power_mw,140.567
-stockerau_avg_b,setup_slack_ns,0.014687
+stockerau_avg_b,power_mw,141.17
+stockerau_avg_b,setup_slack_ns,0.021011
 stockerau_avg_b,synth_cells,70184
 stockerau_avg_b,timed_endpoints,37366
-stockerau_avg_b,wire_length_um,386439
+stockerau_avg_b,wire_length_um,387518
