@@ -16,8 +16,9 @@ The views are built from a revision's final layout by ``make views``. It
 writes stepping A into ``build/views/A/`` and, once the stepping B layout
 exists, stepping B into ``build/views/B/``. Each view is written in an
 OpenROAD session of its own, and the sessions run side by side. On the
-final layout (run "Final sign-off") one revision took about 2.5 minutes
-with two sessions at a time, and no session needed more than 1.4 GB. The
+final layouts of release 1.0 (run "Release 1.0, views") both revisions
+took 4 min 47 s with two sessions at a time, and no session needed more
+than 1.4 GB. The
 views are build products and are not kept in the repository.
 
 ======================  ==========================================================

@@ -537,8 +537,8 @@ RTL gave 77,853 cells with ``LANES = 2`` and 68,216 with ``LANES = 1``
 planned 50,000 placed cells and is the top's default. The planned size of
 about 50,000 cells is corrected here to the measured one: after scan, spare
 cells, taps, placement repair, the clock trees and hold repair, the final
-layout holds 82,297 cells, taps included and fillers and macros left out
-(run "Closure sign-off, third pass"). The units are larger than planned mainly because
+layout holds 81,924 cells, taps included and fillers and macros left out
+(run "Release build 2", the clean build of release 1.0). The units are larger than planned mainly because
 every multiplier, the two 16-iteration CORDICs and the correlation lane are
 pipelined for 1.0 GHz at the slow corner, and because ASAP7 full adders map
 to three cells each.
@@ -662,11 +662,11 @@ bumps and one of VSS.
 The routed layout put BUFx24 clock buffers at the ends of channel rows,
 where the rail runs about 3 um from the channel's strap pair to the
 macro's halo with no other feed: rails and ties read 4.48 mV on VDD and
-2.95 mV on VSS there. The third ECO pass moves every clock buffer of a
-channel row onto that strap pair, and on the final layout (run "Closure
-sign-off, third pass") the shares read, in mV: mesh and bumps 4.51 and
-6.23, via stacks 1.29 and 1.99, rails and ties 2.39 and 2.02, total 6.90
-and 6.64 on VDD and VSS.
+2.95 mV on VSS there. The second ECO pass moves every clock buffer of a
+channel row onto that strap pair, on its own row or up to two rows above
+or below it, and on the final layout (run "Release build 2") the shares
+read, in mV: mesh and bumps 4.55 and 6.22, via stacks 1.28 and 1.99,
+rails and ties 2.64 and 2.66, total 6.56 and 7.13 on VDD and VSS.
 
 Clock trees
 ~~~~~~~~~~~
@@ -704,11 +704,19 @@ clocked 96 ps later than the products' gated branch.
 At the end of the tree step in the run "Clock tree design", the register
 leaves of ``core_clk`` lie between 378 and 430 ps at the slow corner (spread
 52.8 ps), and the registers at the ports within 25.2 ps of the mean
-arrival. On the routed wires of the closure layout (run "Closure
-sign-off, third pass") the tree has a latency of 416 ps at the slow
-corner, a skew of 113 ps, and port registers within 35.8 ps of the mean
-arrival, against 531 ps, 129 ps and 44.6 ps with the stock tree of the
-second layout.
+arrival. In the clean build of release 1.0 (run "Release build 2") the
+project's clock report gives, at the slow corner, register leaves from
+461.8 to 518.2 ps (spread 56.4 ps) after the tree and from 470.7 to
+549.6 ps (spread 79.0 ps) at global route, with the port registers
+within 31.7 and 34.7 ps of the mean arrival. On the routed layout,
+sign-off (one corner at a time) reads a mean arrival of 412 ps at the
+slow corner and the port registers within 24.4 ps of it, against 531 ps
+and 44.6 ps with the stock tree of the second layout. A leaf net whose
+register clock pins exceed 58 ps of slew at the slow corner after routing
+is split by the first ECO pass: in that run one net,
+``clknet_leaf_30_clk_regs``, gave 15 of its 30 loads to a copy of its
+driver, and the worst clock pin reads 49.4 ps at the typical corner
+against the 60 ps limit.
 
 Scan
 ~~~~
@@ -719,7 +727,7 @@ come first, and the 90 ``axi_clk`` flops stand at the end of chain 2 behind
 a lockup latch. The ASAP7 scan flop has only an inverted output, so each
 chain inverts once per flop: ``scan_out`` is ``scan_in`` delayed by the
 chain's length, inverted when the length is odd. The project's own checks
-on the closure layout (run "Closure sign-off, third pass") counted 8,408 scan flops in
+on the final layout (run "Release build 2") counted 8,408 scan flops in
 chains of 841 flops (chains 0 to 8) and 840 flops (chain 9).
 Spare cells are 2.6% of the cell area when they are created after global
 placement: NAND2, NOR2, inverters, AOI22, OAI22, AO22 (the kit has no

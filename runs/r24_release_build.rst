@@ -81,8 +81,8 @@ second ECO pass and its route               29        63 hold buffers removed (4
                                                       route 24 min on 14 threads, peak 37.1 GB
 report, trim, report, GDS, picture           9        trim: 16 cells for hold, none for slew
 base sign-off, own checks, stepping B's     18        side by side
-RTL, synthesis and change 1's logic checks
-stepping B: both changes, full route         30        detailed route 28 min on 12 threads,
+RTL, synthesis, change 1's logic checks
+stepping B: both changes, full route        30       detailed route 28 min on 12 threads,
                                                       peak 37.8 GB, 0 violations, 387,602 um
 report, GDS                                  4
 stepping B's sign-off                       23

@@ -340,3 +340,33 @@ figure.
      - 0 (router)
      - -
      - -
+   * - Release build 2, base
+     - c651911, clean clone
+     - make signoff: synthesis to GDS with both ECO passes and the trim, sign-off with --record: PASS; own checks pass
+     - +20.9
+     - 0
+     - +9.4 (SS), +7.6 (FF)
+     - 0
+     - 0 (deck and router)
+     - 81,924
+     - 10,948 (sign-off)
+   * - Release build 2, stepping B
+     - c651911, clean clone
+     - make signoff: both changes on the base, full route, GDS, sign-off with --record: PASS; XOR empty
+     - +21.0
+     - 0
+     - +14.9 (SS), +8.3 (FF)
+     - 0
+     - 0 (deck and router)
+     - 81,924
+     - 10,948 (sign-off)
+   * - Release 1.0, base and stepping B
+     - 6c7b77d (sources of c651911), on the build of "Release build 2"
+     - signoff run --release on each revision: SIGNOFF PASS (29 and 30 passed), lock and record pass
+     - +20.9, +21.0
+     - 0
+     - +7.6, +8.3 (FF)
+     - 0
+     - 0 (deck and router)
+     - 81,924
+     - 10,948 (sign-off)
