@@ -90,6 +90,14 @@ eco-trim:
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_trim.tcl RUN_LOG_NAME_STEM=6_eco_trim run
 	$(ORFS_COMMON) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
+# the project's clock report on the final database and its parasitics
+# (CLOCK_REPORT_SOURCE: another variant's results, stepping B's for one)
+CLOCK_REPORT_SOURCE ?= $(ECO_RESULTS)
+.PHONY: clock-report
+clock-report:
+	$(ORFS_COMMON) FLOW_VARIANT=$(ECO_VARIANT) CLOCK_REPORT_SOURCE=$(CLOCK_REPORT_SOURCE) \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/final_clock_report.tcl RUN_LOG_NAME_STEM=6_clock_report run
+
 # through global placement, then unconstrained endpoints, illegal macros and
 # unconnected supplies in each mode, and any constraint that matches nothing
 flow-ci:

@@ -708,10 +708,11 @@ arrival. In the clean build of release 1.0 (run "Release build 2") the
 project's clock report gives, at the slow corner, register leaves from
 461.8 to 518.2 ps (spread 56.4 ps) after the tree and from 470.7 to
 549.6 ps (spread 79.0 ps) at global route, with the port registers
-within 31.7 and 34.7 ps of the mean arrival. On the routed layout,
-sign-off (one corner at a time) reads a mean arrival of 412 ps at the
-slow corner and the port registers within 24.4 ps of it, against 531 ps
-and 44.6 ps with the stock tree of the second layout. A leaf net whose
+within 31.7 and 34.7 ps of the mean arrival. On the routed layout the
+same report gives a mean arrival of 412.0 ps at the slow corner, register
+leaves from 392.6 to 447.6 ps (spread 54.9 ps) and the port registers
+within 24.4 ps of the mean, as sign-off reads them, against 531 ps,
+114 ps and 44.6 ps with the stock tree of the second layout. A leaf net whose
 register clock pins exceed 58 ps of slew at the slow corner after routing
 is split by the first ECO pass: in that run one net,
 ``clknet_leaf_30_clk_regs``, gave 15 of its 30 loads to a copy of its

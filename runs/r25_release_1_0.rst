@@ -123,10 +123,29 @@ register-leaf spread             56.4 ps         79.0 ps
 furthest port register           31.7 ps         34.7 ps
 ===============================  ==============  ==============
 
-On the routed layout sign-off reads a mean arrival of 412 ps at SS (one
-corner loaded) and gives a ``clock_skew_ns`` figure of 54.9 ps, whose
-definition its help does not state; the project's clock report was not
-run on the routed layout.
+The same report on the routed layouts with their extracted parasitics
+(``make clock-report``, new with this record; run "Release 1.0, clock
+report", 1 min each, on the build of this run):
+
+===============================  ==============  ==============
+core_clk at SS                   base            stepping B
+===============================  ==============  ==============
+mean leaf arrival                412.0 ps        412.6 ps
+register leaves                  392.6 to        394.8 to
+                                 447.6 ps        447.1 ps
+register-leaf spread             54.9 ps         52.3 ps
+furthest port register           24.4 ps         23.1 ps
+===============================  ==============  ==============
+
+At FF the base's register leaves span 46.2 ps around a mean of 275.0 ps.
+The mean arrival and the port figure equal sign-off's (412 ps, 24.4 ps),
+and the spread equals sign-off's ``clock_skew_ns`` figure (54.9 ps). On
+the routed layout, then, the review's aims for the tree (finding 3) are
+met for the register-leaf spread (within 60 ps) and the port registers
+(within 30 ps), and missed by 12 ps for the insertion delay (400 ps at
+SS). The spread at global route (79.0 ps) is an estimate on the global
+router's wires; the detailed route and the ECO passes' clock-net split
+and buffer moves bring it back to 54.9 ps.
 
 Stepping B (run "Release build 2, stepping B", ``signoff run --record``)::
 

@@ -370,3 +370,13 @@ figure.
      - 0 (deck and router)
      - 81,924
      - 10,948 (sign-off)
+   * - Release 1.0, clock report
+     - this commit's make clock-report, on the build of "Release build 2"
+     - the project's clock report on both routed revisions: core_clk mean arrival 412.0 ps at SS, register-leaf spread 54.9 ps (stepping B 52.3), port registers 24.4 ps
+     - +20.9
+     - 0
+     - +9.4 (SS), +8.0 (FF, both corners in one session)
+     - -
+     - -
+     - -
+     - -

@@ -39,7 +39,7 @@ signed off").
 | --- | --- | --- | --- |
 | Core clock, setup at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, slack >= 0 (the review's aim for stepping B: +10 ps) | +20.9 ps (func SS); TT +217.5 ps, FF +274.6 ps; shift +4.85 ns at every corner | release build 2, c651911 |
 | Hold at SS, TT and FF, both modes | >= 0 (the review's aim for stepping B: +5 ps at FF) | +9.4 ps SS, +8.9 ps TT, +7.6 ps FF in both modes | release build 2, c651911 |
-| Clocks at port registers | 5% of the period (50 ps) in func | port skew 24.4 ps at SS in func (28.4 ps in shift, against 500 ps); core clock mean arrival 412 ps at SS | release build 2, c651911 |
+| Clocks at port registers | 5% of the period (50 ps) in func | port skew 24.4 ps at SS in func (28.4 ps in shift, against 500 ps); core clock mean arrival 412 ps at SS, register-leaf spread 54.9 ps (review's aims: 400 ps, 60 ps) | release build 2 and `make clock-report` on it, c651911 |
 | Clock-pin slew at TT (sign-off's ASAP7 limit) | 60 ps | 49.4 ps, 0 of 8,413 pins over | release build 2, c651911 |
 | Input slew | 320 ps (cell limit) | worst signal pin 259.1 ps at SS | release build 2, c651911 |
 | A-scan interval, sustained | <= 1,040 cycles | 1,040 | release build 2 (bench), c651911 |
@@ -99,14 +99,13 @@ and `build/views/B`; no session needed more than 1.4 GB).
 
 Open, or noticed and left:
 
-* The clock tree's register-leaf spread and insertion delay miss the
-  review's aims (60 ps and 400 ps at SS): the project's clock report in
-  the same run gives a spread of 56.4 ps after the tree but 79.0 ps at
-  global route, and a mean arrival of 478 to 500 ps in the flow's
-  multi-corner sessions; sign-off reads a mean arrival of 412 ps at SS on
-  the routed layout. The project's clock report was not run on the routed
-  layout. Port registers sit within 24.4 ps of the mean in func, inside
-  the 30 ps aim.
+* The core clock's insertion delay misses the review's aim of 400 ps at
+  SS by 12 ps: the project's clock report on the routed base (`make
+  clock-report`, run "Release 1.0, clock report") gives a mean leaf
+  arrival of 412.0 ps, as sign-off does. Its other aims are met there:
+  register leaves from 392.6 to 447.6 ps (spread 54.9 ps, aim 60 ps) and
+  port registers within 24.4 ps of the mean (aim 30 ps). At global route
+  the same report estimated a spread of 79.0 ps.
 * Four mutants survive the bench, as sign-off counts them. The two
   turnaround clock-gate mutants are caught by an own proof, and the other
   two are proved not to reach a port (`make formal`, see
@@ -151,6 +150,7 @@ environment (commit 8d9684f: "ci: 7 passed, 0 failed").
 | `make formal` | the proofs in `formal/` (turnaround clock gates and log reads, input due spacing, register window) |
 | `make turnaround` | the bench on the RTL with the turnaround monitor bound in |
 | `make ir-shares` | static drop by share of the budget on the final database |
+| `make clock-report` | the project's clock report (mean leaf arrivals, register-leaf spread, port registers, slack at both corners) on the final database and its parasitics; `CLOCK_REPORT_SOURCE` names another variant's results |
 | `make spare-map` | the spare cells of the final database, by name, master and place |
 | `make views` | the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC by mode) of each stepping in `build/views/` |
 | `make stepb-rtl` | stepping B's RTL and bench: copies of the sources with the patches in `eco/` applied, under `build/stepb` |
