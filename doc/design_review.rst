@@ -29,7 +29,9 @@ Later findings on the plan are added as further rows.
        enable write), ``test=workload``, and on stepping B's patched RTL
        ``test=stepping_b`` (a1, a2, b1 at exactly 1,040 cycles, then
        N = 16 and single repeats, each position's phase chain checked in
-       the log) with ``test=spacing`` (``make stepb-bench``)
+       the log) with ``test=spacing`` (``make stepb-bench``); both pass
+       in stepping B's sign-off bench (all 12 runs pass) in the run
+       "Release build 2, stepping B" of release 1.0
    * - R2
      - Floor word 0 is fetched when a burst ends; a floor write to bins 0 to
        7 during a long gap leaves the next A-scan with the old floors.

@@ -371,7 +371,7 @@ figure.
      - 81,924
      - 10,948 (sign-off)
    * - Release 1.0, clock report
-     - this commit's make clock-report, on the build of "Release build 2"
+     - 86fc824's make clock-report, on the build of "Release build 2"
      - the project's clock report on both routed revisions: core_clk mean arrival 412.0 ps at SS, register-leaf spread 54.9 ps (stepping B 52.3), port registers 24.4 ps
      - +20.9
      - 0
