@@ -101,3 +101,8 @@ max = 0
 figure = "die_area_um2"
 min = 56800
 max = 57320
+
+# power on the testbench's sustained workload, SRAM allowances included
+[[goal]]
+figure = "power_mw"
+max = 120

@@ -11,7 +11,7 @@ built flat in ASAP7 at 1.0 GHz with 14 SRAM macros.
 
 ## Revisions
 
-Release 1.0 is commit 6c7b77d (tag `v1.0`): the sources of c651911 with the sign-off
+Release 1.0 is commit 6c7b77d (no tag is kept; `git tag v1.0 6c7b77d` makes one): the sources of c651911 with the sign-off
 records of their clean build. One `make signoff` from a fresh clone of
 c651911 with an empty `build/` (run "Release build 2", 3 h 56 min) built
 both revisions to GDS with their ECOs and signed both off; `signoff run
