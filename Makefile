@@ -47,7 +47,11 @@ finish:
 	PLACED_ODB=$(FLOW_RESULTS)/6_final.odb PLACED_IMAGE=$(CURDIR)/runs/layout_routed.png IMAGE_RESOLUTION=0.25 \
 	  IMAGE_LAYERS="M2 M3 M4 M5 M6 M7" QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit flow/scripts/place_image.tcl
 
-layout: place
+# Committed sources take their commits' times first, so that a build folder
+# kept from an earlier session resumes at the first stage not yet built.
+layout:
+	scripts/commit_dates.sh
+	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory cts route finish eco
 
 # The last misses, repaired on the routed database with the parasitics
@@ -59,7 +63,8 @@ layout: place
 # the end changes threshold voltages only (slew and the hold target at FF),
 # so the second pass's wires stay and only the GDS is new. The first pass
 # routes on 8 threads, as the layout in the README was built; the second
-# on 14, since nothing else runs beside it.
+# on 14, since nothing else runs beside it. Each pass is a file target, so
+# a run that was stopped resumes after the last pass that finished.
 ECO_VARIANT = eco
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/stockerau_avg/$(ECO_VARIANT)
 ECO_FIRST_RESULTS = $(FLOW_WORK)/results/asap7/stockerau_avg/eco_pass1
@@ -68,13 +73,19 @@ ECO_SCRIPT ?= eco_repair.tcl
 ECO_ROUTE_CORES ?= $(NUM_CORES)
 
 .PHONY: eco eco-pass eco-trim
-eco:
-	$(MAKE) --no-print-directory eco-pass ECO_PASS=eco_pass1 ECO_FROM=$(FLOW_RESULTS)
-	$(MAKE) --no-print-directory eco-pass ECO_PASS=eco_pass2 ECO_FROM=$(ECO_FIRST_RESULTS) \
-	  ECO_SCRIPT=eco_relieve.tcl ECO_ROUTE_CORES=14
-	$(MAKE) --no-print-directory eco-trim
+eco: $(ECO_RESULTS)/6_final.gds
 	PLACED_ODB=$(ECO_RESULTS)/6_final.odb PLACED_IMAGE=$(CURDIR)/runs/layout_routed.png IMAGE_RESOLUTION=0.25 \
 	  IMAGE_LAYERS="M2 M3 M4 M5 M6 M7" QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit flow/scripts/place_image.tcl
+
+$(ECO_FIRST_RESULTS)/6_final.odb: $(FLOW_RESULTS)/6_final.odb flow/scripts/eco_repair.tcl flow/scripts/eco_route.tcl
+	$(MAKE) --no-print-directory eco-pass ECO_PASS=eco_pass1 ECO_FROM=$(FLOW_RESULTS)
+
+$(ECO_SECOND_RESULTS)/6_final.odb: $(ECO_FIRST_RESULTS)/6_final.odb flow/scripts/eco_relieve.tcl
+	$(MAKE) --no-print-directory eco-pass ECO_PASS=eco_pass2 ECO_FROM=$(ECO_FIRST_RESULTS) \
+	  ECO_SCRIPT=eco_relieve.tcl ECO_ROUTE_CORES=14
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_SECOND_RESULTS)/6_final.odb flow/scripts/eco_trim.tcl
+	$(MAKE) --no-print-directory eco-trim
 
 eco-pass:
 	mkdir -p $(FLOW_WORK)/results/asap7/stockerau_avg/$(ECO_PASS)
