@@ -166,6 +166,12 @@ formal-turnaround formal-input formal-register-window: formal-%:
 turnaround:
 	scripts/turnaround_sim.sh
 
+# the share of cycles in which each SRAM is clocked in the workload's power
+# window, on the RTL
+.PHONY: sram-activity
+sram-activity:
+	scripts/sram_activity.sh
+
 # the test command: function checks beside the flow, then the placed checks
 ci:
 	$(MAKE) --no-print-directory --output-sync=target -j 2 function flow-ci

@@ -5,7 +5,9 @@ The plan of Stockerau-AVG was reviewed before design work against the
 requirements, by working concrete cases through it. Each row gives a failing
 case that was shown, its severity, the change made to the plan, and the test
 or run that covers it. Bench runs are named by their ``+test`` argument.
-Later findings on the plan are added as further rows.
+Later findings on the plan are added as further rows. Rows G1 to G4 come
+from the review of the SRAM clock gating, which changed the clocking of
+the plan.
 
 .. list-table::
    :header-rows: 1
@@ -143,3 +145,46 @@ Later findings on the plan are added as further rows.
        enters reset four cycles later, after the ready signals are low. The
        minimum reset length includes this delay.
      - ``test=core_reset`` (core reset asserted in each cycle of an access)
+   * - G1
+     - SRAM clock gating, as first written in the plan, gave the macro's
+       clock energy as 1.345 pJ on each rising edge. With the access shares
+       of the plan that saves 13.9 to 15.2 mW, and even no macro clock at
+       all leaves 122.4 mW, over the 120 mW goal.
+     - high
+     - The Liberty view charges 1.345 pJ on the rising and again on the
+       falling edge, 2.69 mW a macro at 1.0 GHz, and the plan now says so.
+       The saving is taken from the access shares measured in the workload
+       (3.07 of 14 macros clocked in an average cycle), about 29 mW.
+     - ``make sram-activity`` (run "SRAM clock gating, RTL"); sign-off
+       ``power`` on the routed layout
+   * - G2
+     - The branch padding after the tree pads every clock gate up to the
+       latest branch. An SRAM gate padded by its sink arrival would clock
+       its macro about 17 ps behind the register leaves at FF, and every
+       macro input would miss hold by about 35 ps.
+     - medium
+     - No change. The padding measures a branch by the mean arrival of its
+       register clock pins, and an SRAM gate drives no register, so it is
+       never padded. The gates are tapped before the padding, which
+       delays either the branch that a gate hangs from or only the
+       registers, so the lead is kept or widened.
+     - the tree step's log (branch count and padding), sign-off
+       ``slack`` (hold at FF on the SRAM inputs)
+   * - G3
+     - The 50 ps lead of the SRAM clocks is taken against the mean register
+       leaf, so a register on an early leaf launches with about 30 ps of
+       lead, and a macro input with a short path misses its 50 ps hold at
+       FF.
+     - low
+     - No change to the lead. Hold repair after the tree and in the ECO
+       passes buffers those inputs, and the plan counts SRAM input hold
+       buffers in its size table.
+     - sign-off ``slack`` (hold at FF in both modes)
+   * - G4
+     - The 14 gates' clock pins hang on upper tree nets, and the macro
+       clock pins are driven by the gates. The leaf-net split of the first
+       ECO pass looks at register clock pins only.
+     - low
+     - No change. Sign-off's ``clocks`` and ``electrical`` checks read the
+       slew at every clock pin, gates and macros included, at each corner.
+     - sign-off ``clocks`` and ``electrical``

@@ -364,6 +364,47 @@ floor write applies to an A-scan whose first beat is on the port 2 or more
 cycles after the floor access is acknowledged in the core. The log takes one
 write per A-scan in cycle 1,051 and serves register reads in between.
 
+Each wrapper clocks its macro through a clock gate of its own, because the
+macro's Liberty view charges 1.345 pJ at the typical corner on each rising
+and each falling clock edge (2.69 mW at 1.0 GHz), with chip enable high or
+low. The gate's
+enable is the macro's chip enable, so the macro is clocked exactly in its
+access cycles, and its test enable is ``scan_en``, so every macro is clocked
+in every shift cycle. The reset does not open these gates, since a macro
+holds nothing that a reset must clear, and its chip enable is low while the
+core is in reset. A macro that is not clocked holds its output, so read
+data stays as it was after a cycle without access, where the macro model
+makes it unknown after a clocked cycle without chip enable. No unit uses
+the output in such a cycle.
+
+The macros are clocked in these shares of the cycles. The last column is
+measured over the testbench's power window of the sustained workload (four
+positions of 4, 2, 3 and 1 repeats, 11,474 cycles) by ``make sram-activity``
+(run "SRAM clock gating, RTL"):
+
+===================================  ==================================  ========
+Macros                               Clocked cycles                      Workload
+===================================  ==================================  ========
+``u_acc_ping_0..3``,                 one in four during a replay, on     0.223,
+``u_acc_pong_0..3``                  the bank that is written and, from  0.134
+                                     the second repeat on, on the bank
+                                     that is read
+``u_replay_s0_m0`` .. ``s1_m1``      one in four while its set is        0.337 to
+                                     written, two in four while it is    0.361
+                                     read for correlation and replay
+``u_floor``                          one in four, and in register        0.250
+                                     accesses
+``u_log``                            once per A-scan, and in register    0.001
+                                     reads
+===================================  ==================================  ========
+
+On average 3.07 of the 14 macros are clocked in a cycle, against all 14
+before, which removes about 29 mW of the macros' Liberty power at the
+typical corner. These shares and the power saved by them rest on the
+typical-only macro view, and are estimates. A vendor view that charges
+less clock energy in a cycle without chip enable would show a smaller
+saving, and the clock gates' own power is counted in the standard cells.
+
 Clocks and resets
 -----------------
 
@@ -381,7 +422,8 @@ on ``clk`` and ``s_axi_aresetn`` one on ``s_axi_aclk``, so both are asserted
 and released on a clock edge. Both clocks must run during reset. ``scan_mode``
 bypasses both synchronizers. Control registers are reset synchronously and
 datapath registers are not reset. Clock gates are opened by the reset and by
-every clear term.
+every clear term, except the SRAM gates, which open on chip enable and
+``scan_en`` alone.
 
 A core reset is seen by the AXI4-Lite side first: the synchronized request
 is registered on ``clk``, and the core logic enters reset four cycles later,
@@ -677,16 +719,22 @@ input hold is met without buffer chains while their write and address paths
 keep over 400 ps of setup slack. The ``axi_clk`` tree is built to the
 insertion delay of the core tree, so that paths between the domains see
 ordinary skew. Clock gates with a test enable on ``scan_en`` stop the
-estimator, turnaround and averager registers when idle.
+estimator, turnaround and averager registers when idle, and every SRAM
+outside its access cycles.
 
-The SRAM clock pins are held out of the tree while it is built. Each SRAM
-then gets a buffer of its own, fed from the tree net that passes a buffer
-near it with an arrival about 50 ps ahead of the register leaves at the fast
-corner. A chain of buffers at the root of the ``axi_clk`` tree brings its
-mean leaf arrival up to that of ``core_clk``. In the first clock-tree run the
-core tree's mean leaf arrival was 483 ps at the slow corner and 297 ps at the
-fast one, ten of the 14 SRAMs were clocked 20 to 52 ps ahead of the mean,
-and the two at the east end up to 43 ps behind it. Repair after the tree
+The SRAMs' clock gates are held out of the tree while it is built. Each gate
+is then placed at its SRAM's clock pin and fed from the tree net that passes
+a buffer near it with an arrival about 50 ps plus the gate's delay ahead of
+the register leaves at the fast corner. The gate's enable is launched by
+registers on the leaves, up to about 160 ps after the gate's clock, and
+must settle before the next rising edge at the gate, so it has the period
+less that lead, the gate's setup and the clock-to-output of its register.
+A chain of buffers at the root of the ``axi_clk`` tree brings its mean
+leaf arrival up to that of ``core_clk``. In the first clock-tree run, with
+a buffer at each SRAM clock pin in place of the gates, the core tree's mean
+leaf arrival was 483 ps at the slow corner and 297 ps at the fast one, ten
+of the 14 SRAMs were clocked 20 to 52 ps ahead of the mean, and the two at
+the east end up to 43 ps behind it. Repair after the tree
 added 3,042 hold buffers, 1,920 of them on scan shift paths and 74 at SRAM
 pins, against the 2,000 that the plan allowed for hold.
 

@@ -217,75 +217,83 @@ module averager
   end
 
   sram_256x128 u_acc_ping_0 (
-    .clk   (clk),
-    .ce    (ping_ce[0]),
-    .we    (ping_we),
-    .addr  (ping_address),
-    .wdata (write_word),
-    .rdata (ping_rdata[0])
+    .clk         (clk),
+    .test_enable (test_enable),
+    .ce          (ping_ce[0]),
+    .we          (ping_we),
+    .addr        (ping_address),
+    .wdata       (write_word),
+    .rdata       (ping_rdata[0])
   );
 
   sram_256x128 u_acc_ping_1 (
-    .clk   (clk),
-    .ce    (ping_ce[1]),
-    .we    (ping_we),
-    .addr  (ping_address),
-    .wdata (write_word),
-    .rdata (ping_rdata[1])
+    .clk         (clk),
+    .test_enable (test_enable),
+    .ce          (ping_ce[1]),
+    .we          (ping_we),
+    .addr        (ping_address),
+    .wdata       (write_word),
+    .rdata       (ping_rdata[1])
   );
 
   sram_256x128 u_acc_ping_2 (
-    .clk   (clk),
-    .ce    (ping_ce[2]),
-    .we    (ping_we),
-    .addr  (ping_address),
-    .wdata (write_word),
-    .rdata (ping_rdata[2])
+    .clk         (clk),
+    .test_enable (test_enable),
+    .ce          (ping_ce[2]),
+    .we          (ping_we),
+    .addr        (ping_address),
+    .wdata       (write_word),
+    .rdata       (ping_rdata[2])
   );
 
   sram_256x128 u_acc_ping_3 (
-    .clk   (clk),
-    .ce    (ping_ce[3]),
-    .we    (ping_we),
-    .addr  (ping_address),
-    .wdata (write_word),
-    .rdata (ping_rdata[3])
+    .clk         (clk),
+    .test_enable (test_enable),
+    .ce          (ping_ce[3]),
+    .we          (ping_we),
+    .addr        (ping_address),
+    .wdata       (write_word),
+    .rdata       (ping_rdata[3])
   );
 
   sram_256x128 u_acc_pong_0 (
-    .clk   (clk),
-    .ce    (pong_ce[0]),
-    .we    (pong_we),
-    .addr  (pong_address),
-    .wdata (write_word),
-    .rdata (pong_rdata[0])
+    .clk         (clk),
+    .test_enable (test_enable),
+    .ce          (pong_ce[0]),
+    .we          (pong_we),
+    .addr        (pong_address),
+    .wdata       (write_word),
+    .rdata       (pong_rdata[0])
   );
 
   sram_256x128 u_acc_pong_1 (
-    .clk   (clk),
-    .ce    (pong_ce[1]),
-    .we    (pong_we),
-    .addr  (pong_address),
-    .wdata (write_word),
-    .rdata (pong_rdata[1])
+    .clk         (clk),
+    .test_enable (test_enable),
+    .ce          (pong_ce[1]),
+    .we          (pong_we),
+    .addr        (pong_address),
+    .wdata       (write_word),
+    .rdata       (pong_rdata[1])
   );
 
   sram_256x128 u_acc_pong_2 (
-    .clk   (clk),
-    .ce    (pong_ce[2]),
-    .we    (pong_we),
-    .addr  (pong_address),
-    .wdata (write_word),
-    .rdata (pong_rdata[2])
+    .clk         (clk),
+    .test_enable (test_enable),
+    .ce          (pong_ce[2]),
+    .we          (pong_we),
+    .addr        (pong_address),
+    .wdata       (write_word),
+    .rdata       (pong_rdata[2])
   );
 
   sram_256x128 u_acc_pong_3 (
-    .clk   (clk),
-    .ce    (pong_ce[3]),
-    .we    (pong_we),
-    .addr  (pong_address),
-    .wdata (write_word),
-    .rdata (pong_rdata[3])
+    .clk         (clk),
+    .test_enable (test_enable),
+    .ce          (pong_ce[3]),
+    .we          (pong_we),
+    .addr        (pong_address),
+    .wdata       (write_word),
+    .rdata       (pong_rdata[3])
   );
 
   // read data, bank mux in the channel and slot mux before the register

@@ -3,6 +3,7 @@ module noise_mask
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        test_enable,
 
   input  logic        beat_valid,
   input  logic        beat_first,
@@ -147,12 +148,13 @@ module noise_mask
   end
 
   sram_256x128 u_floor (
-    .clk   (clk),
-    .ce    (ce),
-    .we    (we),
-    .addr  (address),
-    .wdata (merged),
-    .rdata (rdata)
+    .clk         (clk),
+    .test_enable (test_enable),
+    .ce          (ce),
+    .we          (we),
+    .addr        (address),
+    .wdata       (merged),
+    .rdata       (rdata)
   );
 
   // read returns, two cycles after the issue

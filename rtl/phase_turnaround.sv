@@ -366,12 +366,13 @@ module phase_turnaround
     lg_rdata <= read_addr[0] ? log_rdata[63:32] : log_rdata[31:0];
 
   sram_256x64 u_log (
-    .clk   (clk),
-    .ce    (log_write || read_pending),
-    .we    (log_write),
-    .addr  (log_write ? log_next : read_addr[8:1]),
-    .wdata (log_wdata),
-    .rdata (log_rdata)
+    .clk         (clk),
+    .test_enable (test_enable),
+    .ce          (log_write || read_pending),
+    .we          (log_write),
+    .addr        (log_write ? log_next : read_addr[8:1]),
+    .wdata       (log_wdata),
+    .rdata       (log_rdata)
   );
 
 endmodule

@@ -3,6 +3,7 @@ module replay_buffer
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        test_enable,
 
   input  logic        beat_valid,
   input  logic        beat_first,
@@ -156,39 +157,43 @@ module replay_buffer
   end
 
   sram_256x128 u_replay_s0_m0 (
-    .clk   (clk),
-    .ce    (ce[0][0]),
-    .we    (we[0]),
-    .addr  (address[0]),
-    .wdata (write_word[0]),
-    .rdata (rdata[0][0])
+    .clk         (clk),
+    .test_enable (test_enable),
+    .ce          (ce[0][0]),
+    .we          (we[0]),
+    .addr        (address[0]),
+    .wdata       (write_word[0]),
+    .rdata       (rdata[0][0])
   );
 
   sram_256x128 u_replay_s0_m1 (
-    .clk   (clk),
-    .ce    (ce[0][1]),
-    .we    (we[1]),
-    .addr  (address[1]),
-    .wdata (write_word[1]),
-    .rdata (rdata[0][1])
+    .clk         (clk),
+    .test_enable (test_enable),
+    .ce          (ce[0][1]),
+    .we          (we[1]),
+    .addr        (address[1]),
+    .wdata       (write_word[1]),
+    .rdata       (rdata[0][1])
   );
 
   sram_256x128 u_replay_s1_m0 (
-    .clk   (clk),
-    .ce    (ce[1][0]),
-    .we    (we[0]),
-    .addr  (address[0]),
-    .wdata (write_word[0]),
-    .rdata (rdata[1][0])
+    .clk         (clk),
+    .test_enable (test_enable),
+    .ce          (ce[1][0]),
+    .we          (we[0]),
+    .addr        (address[0]),
+    .wdata       (write_word[0]),
+    .rdata       (rdata[1][0])
   );
 
   sram_256x128 u_replay_s1_m1 (
-    .clk   (clk),
-    .ce    (ce[1][1]),
-    .we    (we[1]),
-    .addr  (address[1]),
-    .wdata (write_word[1]),
-    .rdata (rdata[1][1])
+    .clk         (clk),
+    .test_enable (test_enable),
+    .ce          (ce[1][1]),
+    .we          (we[1]),
+    .addr        (address[1]),
+    .wdata       (write_word[1]),
+    .rdata       (rdata[1][1])
   );
 
 endmodule

@@ -1,5 +1,6 @@
 module sram_256x64 (
   input  logic           clk,
+  input  logic           test_enable,
   input  logic           ce,
   input  logic           we,
   input  logic [7:0]     addr,
@@ -7,8 +8,20 @@ module sram_256x64 (
   output logic [63:0] rdata
 );
 
+  // The macro draws its clock energy on every edge, chip enable or not, so
+  // it is clocked only in its access cycles. It holds nothing that a reset
+  // must clear, so the reset does not open the gate.
+  logic ram_clk;
+
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (ce),
+    .test_enable (test_enable),
+    .gated_clk   (ram_clk)
+  );
+
   fakeram_256x64 u_ram (
-    .clk     (clk),
+    .clk     (ram_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),

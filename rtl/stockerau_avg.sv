@@ -147,6 +147,7 @@ module stockerau_avg
   noise_mask u_mask (
     .clk         (clk),
     .rst         (core_rst),
+    .test_enable (scan_en),
     .beat_valid  (beat_valid),
     .beat_first  (beat_first),
     .beat_index  (beat_index),
@@ -166,6 +167,7 @@ module stockerau_avg
   replay_buffer u_replay (
     .clk          (clk),
     .rst          (core_rst),
+    .test_enable  (scan_en),
     .beat_valid   (beat_valid),
     .beat_first   (beat_first),
     .beat_index   (beat_index),

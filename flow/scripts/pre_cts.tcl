@@ -1,17 +1,25 @@
 # the tree is routed on M4 and above, so its wires are estimated at M5
 set_wire_rc -clock -layer M5
 
-# The SRAM clock pins are taken off the tree builder's sinks, which would put
-# them on a macro tree of their own, and are joined to the register tree
-# ahead of its leaves once it is built.
+# Each SRAM is clocked through the clock gate of its wrapper. The gates'
+# clock pins are taken off the tree builder's sinks, which would put them on
+# a tree of their own, and are joined to the register tree ahead of its
+# leaves once it is built.
 set ::sram_clock_pins {}
 foreach inst [find_macros] {
-  set iterm [$inst findITerm clk]
+  set gate [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
+  while {[string match BUF* [[$gate getMaster] getName]]} {
+    set gate [[[[$gate findITerm A] getNet] getFirstOutput] getInst]
+  }
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    utl::error FLW 949 "[$inst getName] is not clocked through a clock gate"
+  }
+  set iterm [$gate findITerm CLK]
   set net [$iterm getNet]
-  lappend ::sram_clock_pins [list [$inst getName] [$net getName]]
+  lappend ::sram_clock_pins [list [$gate getName] [$net getName] [$inst getName]]
   $iterm disconnect
 }
-utl::info FLW 950 "[llength $::sram_clock_pins] SRAM clock pins held out of the tree"
+utl::info FLW 950 "[llength $::sram_clock_pins] SRAM clock gates held out of the tree"
 
 # Synthesis maps every clock gate to ICGx1 in RVT, which drives the root of a
 # gated tree of up to 922 registers. The gates are swapped for ICGx4 in SLVT,

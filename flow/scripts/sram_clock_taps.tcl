@@ -1,14 +1,12 @@
-# Each SRAM clock pin gets a buffer of its own, fed from the tree net that
-# passes a buffer near the SRAM, the one whose arrival there is nearest
-# sram_clock_lead ahead of the mean register leaf at the fast corner, where
-# the SRAMs' 50 ps input hold binds. The SRAM pin's 25 fF would slow the
-# whole subtree behind an upper tree net, and the buffer hides it. Short
-# stubs come first because their wire loads the tree too. An SRAM clocked
-# ahead of its registers needs no hold buffers on its inputs, and its read
-# path gains.
+# Each SRAM's clock gate is fed from the tree net that passes a buffer near
+# the SRAM, the one whose arrival there is nearest sram_clock_lead plus the
+# gate's delay ahead of the mean register leaf at the fast corner, where the
+# SRAMs' 50 ps input hold binds. The gate is placed at the SRAM's clock pin,
+# so that its clock pin hides the SRAM pin's 25 fF from the tree. Short stubs
+# come first because their wire loads the tree too. An SRAM clocked ahead of
+# its registers needs no hold buffers on its inputs, and its read path gains.
 set sram_clock_lead 50.0
-set sram_tap_cell BUFx4_ASAP7_75t_L
-set sram_tap_cell_delay 12.0
+set sram_gate_delay 15.0
 set sram_tap_reach 30.0
 set sram_tap_tolerance 10.0
 
@@ -31,14 +29,14 @@ source [file join [file dirname [info script]] clock_arrivals.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set leaf_fast [mean_clock_arrival core_clk fast]
-set tap_target [expr {$leaf_fast - $sram_clock_lead - $sram_tap_cell_delay}]
+set tap_target [expr {$leaf_fast - $sram_clock_lead - $sram_gate_delay}]
 
 set taps {}
 foreach entry $::sram_clock_pins {
-  lassign $entry name root
-  set inst [$block findInst $name]
-  set iterm [$inst findITerm clk]
-  lassign [$iterm getAvgXY] - pin_x pin_y
+  lassign $entry name root macro
+  set gate [$block findInst $name]
+  set iterm [$gate findITerm CLK]
+  lassign [[[$block findInst $macro] findITerm clk] getAvgXY] - pin_x pin_y
 
   # the buffer nearest the target within reach, then within wider ones
   set buffers {}
@@ -68,19 +66,10 @@ foreach entry $::sram_clock_pins {
   lassign $best buffer miss arrival distance
   set tap_net [[$buffer findITerm A] getNet]
   $iterm connect $tap_net
-  lappend taps [list $name [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu) + 2.5}]]
+  $gate setLocation $pin_x [expr {$pin_y + 5 * $dbu / 2}]
   utl::info FLW 952 [format "%s clock from the net into %s, %.1f ps at the fast corner, %.1f um away" \
-    $name [$buffer getName] $arrival $distance]
+    $macro [$buffer getName] $arrival $distance]
 }
 
-# The resizer needs parasitics on the joined nets before it edits them, so
-# the buffers go in once every pin is connected.
-estimate_parasitics -placement
-set count 0
-foreach tap $taps {
-  lassign $tap name x y
-  insert_buffer -load_pins [get_pins $name/clk] -buffer_cell $sram_tap_cell \
-    -location [list $x $y] -buffer_name sram_clock_tap_$count
-  incr count
-}
+# the gates are legalized with the repair buffers
 estimate_parasitics -placement
