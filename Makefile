@@ -152,13 +152,13 @@ four-state:
 # any result other than the expected one, including a time-out.
 FORMAL_WORK = $(CURDIR)/build/formal
 FORMAL_JOBS ?= 3
-FORMAL_PROOFS = formal-turnaround formal-input formal-register-window
+FORMAL_PROOFS = formal-turnaround formal-input formal-register-window formal-sram-gate
 
 .PHONY: formal $(FORMAL_PROOFS) turnaround
 
 formal: $(FORMAL_PROOFS)
 
-formal-turnaround formal-input formal-register-window: formal-%:
+$(FORMAL_PROOFS): formal-%:
 	mkdir -p $(FORMAL_WORK)
 	cd formal && sby -f -j $(FORMAL_JOBS) --prefix $(FORMAL_WORK)/$(subst -,_,$*) $(subst -,_,$*).sby
 

@@ -76,11 +76,13 @@ Proofs
 ------
 
 Units whose mutants no port shows are proved in ``formal/`` with
-SymbiYosys (``make formal``, about 2 minutes). Every proof uses ``abc
+SymbiYosys (``make formal``, about 1 minute). Every proof uses ``abc
 pdr`` with ``aigsmt z3`` and fails on any result other than the expected
 one, including a time-out after 20 minutes. The clocks are modelled as
 built: ``s_axi_aclk`` rises with every second ``clk`` edge, and the clock
-gates are the project's model of the kit's gate.
+gates are the project's model of the kit's gate. Read_slang ignores the
+``gclk`` attribute, so each script gives the registers on the formal step
+the global clock itself, and ``clk`` toggles in every step.
 
 =====================================  ===================================  =========================================
 Proof, unit                            Property                             Seen to fail
@@ -98,10 +100,25 @@ Proof, unit                            Property                             Seen
                                                                             13 and four held.
 ``register_window.sby``,               Survivor 95's dropped flag gives     Task ``short_reset`` cuts the AXI reset
 ``reset_control``, ``axi_regs`` and    the same acknowledge as the RTL's,   to one ``s_axi_aclk`` cycle and must fail
-``noise_mask``                         and survivor 109's address the same  (step 50). Checked alone, the first
+``noise_mask``                         and survivor 109's address the same  (step 44). Checked alone, the first
                                        macro address and word select, in    property fails at two cycles and holds
                                        every cycle in which each is read.   at three, the second fails at one and
                                                                             holds at two.
+``sram_gate.sby``, wrappers and units  At every rising edge of ``clk``,     Tasks ``wrapper_open``, ``floor_open``
+                                       the clock pin of each macro in       and ``log_open`` hold a gate enable high
+                                       ``sram_256x128``, ``sram_256x64``,   and fail at the first edge checked (steps
+                                       ``averager``, ``noise_mask``,        1, 3 and 3). Tasks ``wrapper_closed`` and
+                                       ``replay_buffer`` and                ``pong2_closed`` hold one low and fail at
+                                       ``phase_turnaround`` rises exactly   the first access (steps 1 and 15), a
+                                       when its chip enable or              write to ``u_acc_pong_2`` in the second.
+                                       ``test_enable`` was high just        Task ``replay_scan`` ties the test enable
+                                       before the edge, and it rises at no  of ``u_replay_s1_m0`` low inside the unit
+                                       other time. The wrappers are         and fails at step 3.
+                                       checked with their inputs free in
+                                       every step, also while ``clk`` is
+                                       high. Each unit is checked from the
+                                       first edge after its reset cycle,
+                                       with its inputs free.
 =====================================  ===================================  =========================================
 
 The register window proof starts once each domain has come out of its
@@ -114,6 +131,13 @@ four keeps one cycle of margin. A miter of two copies of the window, one
 with the mutant, did not finish within 20 minutes, so the proof compares
 the mutated term with the RTL's at every use instead. Where they agree,
 every other register of the two designs agrees.
+
+The SRAM gate proof reads the macro pins by hierarchical reference, so it
+also shows that every unit connects the gate in front of each macro to
+that macro's own enable and to ``test_enable``. It needs no assumption on
+the inputs. The macro arrays lie outside the cone of the property and are
+removed before the prover runs, so the real macro models are kept, and
+each task takes about a second.
 
 Each proof covers its own units. The traffic between the other units is
 checked by the bench.

@@ -109,22 +109,23 @@ module register_window
   );
 
   noise_mask u_mask (
-    .clk        (clk),
-    .rst        (core_rst),
-    .beat_valid (beat_valid),
-    .beat_first (beat_first),
-    .beat_index (beat_index),
-    .beat_data  (beat_data),
-    .start_ctx  (start_ctx),
-    .mask_valid (mask_valid),
-    .mask_bits  (mask_bits),
-    .fl_req     (fl_req),
-    .fl_we      (fl_we),
-    .fl_addr    (fl_addr),
-    .fl_wdata   (fl_wdata),
-    .fl_wstrb   (fl_wstrb),
-    .fl_ack     (fl_ack),
-    .fl_rdata   (fl_rdata)
+    .clk         (clk),
+    .rst         (core_rst),
+    .test_enable (1'b0),
+    .beat_valid  (beat_valid),
+    .beat_first  (beat_first),
+    .beat_index  (beat_index),
+    .beat_data   (beat_data),
+    .start_ctx   (start_ctx),
+    .mask_valid  (mask_valid),
+    .mask_bits   (mask_bits),
+    .fl_req      (fl_req),
+    .fl_we       (fl_we),
+    .fl_addr     (fl_addr),
+    .fl_wdata    (fl_wdata),
+    .fl_wstrb    (fl_wstrb),
+    .fl_ack      (fl_ack),
+    .fl_rdata    (fl_rdata)
   );
 
 endmodule

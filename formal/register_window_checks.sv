@@ -4,6 +4,7 @@ module register_window_checks
   parameter int CORE_RESET_CYCLES = 8,
   parameter int AXI_RESET_CYCLES = 4
 ) (
+  input logic         step,
   input logic         rst_n_next,
   input logic         s_axi_aresetn_next,
 
@@ -30,8 +31,8 @@ module register_window_checks
 );
 
   // clk toggles in every formal step, s_axi_aclk in every second one, and
-  // their rising edges coincide
-  (* gclk *) logic step;
+  // their rising edges coincide. The step is a port so that the script can
+  // give the registers on it the global clock.
   logic [1:0] phase = '0;
   logic       clk;
   logic       s_axi_aclk;

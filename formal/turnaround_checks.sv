@@ -1,6 +1,7 @@
 module turnaround_checks
   import avg_pkg::*;
 (
+  input logic                    step,
   input logic                    rst_next,
   input logic                    due_valid_next,
   input ctx_t                    due_ctx_next,
@@ -12,8 +13,8 @@ module turnaround_checks
 
   localparam int STAGES = T_ROT_LOAD - T_SUM_DUE;
 
-  // clk toggles in every formal step
-  (* gclk *) logic step;
+  // clk toggles in every formal step. The step is a port so that the script
+  // can give the registers on it the global clock.
   logic clk = 1'b0;
 
   always @(posedge step)
