@@ -245,3 +245,11 @@ Known weaknesses
   turnaround's, and their power-only mutants would survive as well.
 * The turnaround measurement and the proofs run outside sign-off
   (``make turnaround``, ``make formal``) and are not part of CI.
+* Since each SRAM is clocked only in its access cycles, the macro model's
+  unknown output after a clocked cycle without chip enable is no longer
+  reached in the functional mode. The bench would therefore not catch read
+  data taken later than the cycle after its read. The SRAM gate proofs
+  show only that every access is clocked.
+* ``turnaround.sby`` keeps two expect-fail tasks on ``smtbmc z3``. With many
+  such tasks at once, sby was seen to hang on a cancelled job, so the SRAM
+  gate proofs use ``abc pdr`` for their failing tasks too.
