@@ -3,19 +3,19 @@ stockerau_avg,bench_ascan_cycles,1040
 stockerau_avg,bench_latency_cycles,1086
 stockerau_avg,bench_workload_from_ns,16525
 stockerau_avg,bench_workload_to_ns,27999
-stockerau_avg,cell_area_um2,10948
+stockerau_avg,cell_area_um2,10771.5
 stockerau_avg,core_area_um2,55142.9
 stockerau_avg,die_area_um2,57318.2
 stockerau_avg,excepted_endpoints,0
 stockerau_avg,exceptions,4
-stockerau_avg,hold_slack_ns,0.007552
+stockerau_avg,hold_slack_ns,0.009117
 stockerau_avg,latency_spread_cycles,0
 stockerau_avg,period_ns,1
-stockerau_avg,power_mw,141.24
-stockerau_avg,setup_slack_ns,0.020949
-stockerau_avg,synth_cells,70308
-stockerau_avg,timed_endpoints,37364
-stockerau_avg,wire_length_um,387089
+stockerau_avg,power_mw,107.275
+stockerau_avg,setup_slack_ns,0.017812
+stockerau_avg,synth_cells,70266
+stockerau_avg,timed_endpoints,37396
+stockerau_avg,wire_length_um,382080
 stockerau_avg_b,bench_ascan_cycles,1040
 stockerau_avg_b,bench_latency_cycles,1086
 stockerau_avg_b,bench_workload_from_ns,16525
