@@ -172,6 +172,12 @@ turnaround:
 sram-activity:
 	scripts/sram_activity.sh
 
+# power by unit and group from a sign-off run's per-instance report
+POWER_RUN ?= $(SIGNOFF_OUT)/full
+.PHONY: power-breakdown
+power-breakdown:
+	python3 scripts/power_breakdown.py $(POWER_RUN)
+
 # the test command: function checks beside the flow, then the placed checks
 ci:
 	$(MAKE) --no-print-directory --output-sync=target -j 2 function flow-ci

@@ -156,7 +156,7 @@ the plan.
        The saving is taken from the access shares measured in the workload
        (3.07 of 14 macros clocked in an average cycle), about 29 mW.
      - ``make sram-activity`` (run "SRAM clock gating, RTL"); sign-off
-       ``power`` on the routed layout
+       ``power`` on the routed base, 107.27 mW (run "Release build 3")
    * - G2
      - The branch padding after the tree pads every clock gate up to the
        latest branch. An SRAM gate padded by its sink arrival would clock
@@ -168,8 +168,9 @@ the plan.
        never padded. The gates are tapped before the padding, which
        delays either the branch that a gate hangs from or only the
        registers, so the lead is kept or widened.
-     - the tree step's log (branch count and padding), sign-off
-       ``slack`` (hold at FF on the SRAM inputs)
+     - the tree step's log (54 branches, 95 padding buffers, the SRAM
+       clocks 89 ps ahead of to 10 ps behind the mean leaf at FF), sign-off
+       ``slack`` (hold +9.1 ps at FF, run "Release build 3")
    * - G3
      - The 50 ps lead of the SRAM clocks is taken against the mean register
        leaf, so a register on an early leaf launches with about 30 ps of
@@ -179,12 +180,18 @@ the plan.
      - No change to the lead. Hold repair after the tree and in the ECO
        passes buffers those inputs, and the plan counts SRAM input hold
        buffers in its size table.
-     - sign-off ``slack`` (hold at FF in both modes)
+     - sign-off ``slack`` (hold at FF in both modes, +9.1 ps in run
+       "Release build 3")
    * - G4
      - The 14 gates' clock pins hang on upper tree nets, and the macro
        clock pins are driven by the gates. The leaf-net split of the first
        ECO pass looks at register clock pins only.
      - low
-     - No change. Sign-off's ``clocks`` and ``electrical`` checks read the
-       slew at every clock pin, gates and macros included, at each corner.
-     - sign-off ``clocks`` and ``electrical``
+     - No change. Sign-off's ``electrical`` check reads the slew at every
+       pin, these included, against the cells' limits at each corner, and
+       its ``clocks`` check reads the tree's clock pins at TT against
+       60 ps. The first ECO pass split one upper tree net, whose three
+       furthest loads saw up to 246 ps, as it does any clock net over the
+       cells' limit.
+     - sign-off ``clocks`` (50.8 ps at TT, 0 of 8,414 clock pins over) and
+       ``electrical``, run "Release build 3"

@@ -98,9 +98,9 @@ Proof, unit                            Property                             Seen
 ``input.sby``, ``avg_input``           At most four A-scans are due in      On a copy with the due offset cut to 6
                                        consecutive cycles.                  cycles, a bound of three failed at step
                                                                             13 and four held.
-``register_window.sby``,               Survivor 95's dropped flag gives     Task ``short_reset`` cuts the AXI reset
+``register_window.sby``,               Survivor 94's dropped flag gives     Task ``short_reset`` cuts the AXI reset
 ``reset_control``, ``axi_regs`` and    the same acknowledge as the RTL's,   to one ``s_axi_aclk`` cycle and must fail
-``noise_mask``                         and survivor 109's address the same  (step 44). Checked alone, the first
+``noise_mask``                         and survivor 108's address the same  (step 44). Checked alone, the first
                                        macro address and word select, in    property fails at two cycles and holds
                                        every cycle in which each is read.   at three, the second fails at one and
                                                                             holds at two.
@@ -148,23 +148,24 @@ Surviving mutants
 Sign-off's draw leaves four mutants that no run of the bench catches. The
 bench sees the ports only, and the mutant runs simulate a flattened
 netlist, so the proofs above cannot count for sign-off, and sign-off still
-lists all four.
+lists all four. The numbers are those of the draw on release 1.1's RTL
+(run "Release build 3"), which leaves the same four as release 1.0's.
 
 ==================================================  ====================================================
 Mutant (sign-off's number)                          Covered by, and what remains
 ==================================================  ====================================================
 Turnaround gate of stage 20 held open, enable at    Caught by ``turnaround.sby`` (task ``gate20``).
-``ENA`` stuck at 1 (9)                              The open gate reloads values that no later stage
+``ENA`` stuck at 1 (11)                             The open gate reloads values that no later stage
                                                     takes, so no port shows it. That rests on reasoning
                                                     and is not proved.
 Turnaround gate of stage 5 held open,               Caught by ``turnaround.sby`` (task ``gate5``). Not
 ``stage_input_valid[5]`` stuck at 1 in the gate     seen at the ports for the same reason, not proved.
-enable (103)
+enable (102)
 Register file's dropped-request flag, ``~answer``   Proved unseen at the ports by
-inverted in ``busy & ~answer`` (95)                 ``register_window.sby``, with the resets at their
+inverted in ``busy & ~answer`` (94)                 ``register_window.sby``, with the resets at their
                                                     minimum lengths.
 Floor request address taken in every cycle,         Proved unseen at the ports by
-``fl_req`` stuck at 1 as its load condition (109)   ``register_window.sby``, with the resets at their
+``fl_req`` stuck at 1 as its load condition (108)   ``register_window.sby``, with the resets at their
                                                     minimum lengths.
 ==================================================  ====================================================
 
