@@ -20,16 +20,16 @@ stockerau_avg_b,bench_ascan_cycles,1040
 stockerau_avg_b,bench_latency_cycles,1086
 stockerau_avg_b,bench_workload_from_ns,16525
 stockerau_avg_b,bench_workload_to_ns,27999
-stockerau_avg_b,cell_area_um2,10948
+stockerau_avg_b,cell_area_um2,10771.5
 stockerau_avg_b,core_area_um2,55142.9
 stockerau_avg_b,die_area_um2,57318.2
 stockerau_avg_b,excepted_endpoints,0
 stockerau_avg_b,exceptions,4
-stockerau_avg_b,hold_slack_ns,0.008331
+stockerau_avg_b,hold_slack_ns,0.008656
 stockerau_avg_b,latency_spread_cycles,0
 stockerau_avg_b,period_ns,1
-stockerau_avg_b,power_mw,141.17
-stockerau_avg_b,setup_slack_ns,0.021011
-stockerau_avg_b,synth_cells,70184
-stockerau_avg_b,timed_endpoints,37366
-stockerau_avg_b,wire_length_um,387518
+stockerau_avg_b,power_mw,107.19
+stockerau_avg_b,setup_slack_ns,0.017222
+stockerau_avg_b,synth_cells,70327
+stockerau_avg_b,timed_endpoints,37398
+stockerau_avg_b,wire_length_um,382654
