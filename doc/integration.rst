@@ -18,8 +18,9 @@ exists, stepping B into ``build/views/B/``. Each view is written in an
 OpenROAD session of its own, and the sessions run side by side. On the
 final layouts of release 1.0 (run "Release 1.0, views") both revisions
 took 4 min 47 s with two sessions at a time, and no session needed more
-than 1.4 GB. The
-views are build products and are not kept in the repository.
+than 1.4 GB. Those of release 1.1 (run "Release 1.1, views") took 8 min
+10 s beside a sign-off run. The views are build products and are not kept
+in the repository.
 
 ======================  ==========================================================
 Make variable           Meaning and default
@@ -202,6 +203,32 @@ VSS    (21.075 + 50i, 47.145 + 50j)      0 to 6  0 to 2  21
 The chip must provide this bump pattern over the block, or an equivalent
 feed, for the block's 2% drop limit to hold. Any drop in the chip's own
 grid comes on top and must be budgeted at the chip level.
+
+Power
+-----
+
+Sign-off's power on the testbench's sustained workload (A-scans every 1,040
+cycles, 1 to 4 repeats a position) at the typical corner, with the
+specification's SRAM allowance of 81.0 mW included:
+
+==========  ===========  ===================  ==============================
+Revision    Release      Power (mW)           Run
+==========  ===========  ===================  ==============================
+A           1.0          141.24               "Release build 2"
+B           1.0          141.17               "Release build 2"
+A           1.1          107.27               "Release build 3"
+B           1.1          107.19               "Release build 3"
+==========  ===========  ===================  ==============================
+
+From release 1.1 every SRAM is clocked through a clock gate in its wrapper,
+only in the cycles in which it is accessed, and in every cycle of scan
+shift (``scan_en`` high). The macros' clock energy, which their typical-only
+Liberty view charges on every edge, is most of the difference, so the
+figures are estimates: with the chip's SRAM views, the clock energy of an
+idle cycle, and so the saving, may be smaller. An idle block (no input
+beats) still reads the floor table and the first words of a replay set in one
+cycle of four, so it does not fall to leakage alone. Scan shift clocks
+every macro in every cycle, as in release 1.0.
 
 Scan
 ----

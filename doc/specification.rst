@@ -579,8 +579,9 @@ RTL gave 77,853 cells with ``LANES = 2`` and 68,216 with ``LANES = 1``
 planned 50,000 placed cells and is the top's default. The planned size of
 about 50,000 cells is corrected here to the measured one: after scan, spare
 cells, taps, placement repair, the clock trees and hold repair, the final
-layout holds 81,924 cells, taps included and fillers and macros left out
-(run "Release build 2", the clean build of release 1.0). The units are larger than planned mainly because
+layout holds 79,596 cells, taps included and fillers and macros left out
+(run "Release build 3", the clean build of release 1.1; 81,924 in release
+1.0). The units are larger than planned mainly because
 every multiplier, the two 16-iteration CORDICs and the correlation lane are
 pipelined for 1.0 GHz at the slow corner, and because ASAP7 full adders map
 to three cells each.
@@ -599,6 +600,43 @@ Registers, AXI4-Lite, log              2,500      800
 
 The unit figures come from synthesizing each unit alone for the slow corner
 and are estimates. Flat synthesis merges and prunes across units.
+
+Power
+-----
+
+Power is measured by sign-off on the testbench's sustained workload (the
+run ``test=workload``, seed 1, over its power window of 11,474 cycles) at
+the typical corner, with the final netlist's simulated activity and
+parasitics extracted from the layout. The specification's SRAM allowance
+of 6 mW for each 256x128 macro and 3 mW for the log (81.0 mW) is added to
+the macros' Liberty power. The limit is 120 mW for each revision.
+
+================================  =============  ================  ================
+Group, in mW                      Release 1.0    Release 1.1 base  Release 1.1
+                                  base                             stepping B
+================================  =============  ================  ================
+Clock tree and clock gates        6.97           6.37              6.36
+Registers                         6.28           6.28              6.26
+Other standard cells              7.24           6.99              6.93
+SRAM macros, Liberty              39.65          6.64              6.64
+SRAM allowance                    81.00          81.00             81.00
+Total                             141.14         107.27            107.19
+================================  =============  ================  ================
+
+Release 1.0's figures come from its sources rebuilt to the routed base
+before the ECO passes (run "Release 1.0 rebuild"); its final layout gave
+141.24 mW (run "Release build 2"). Release 1.1's come from its clean build
+(run "Release build 3"). Nearly all of the saving is the macros' clock energy, which
+the SRAM clock gates remove in the cycles without access (Memories). That
+part rests on the typical-only macro view and is an estimate.
+
+The workload run begins with about 16.5 us of reset and configuration in
+which the block is idle, and sign-off averages over the whole run. Over
+the bench's window of sustained input alone (16,525 to 27,999 ns) the
+same check gives 152.6 mW for release 1.0 and 122.0 mW for release 1.1's
+base, both on the routed base before the ECO passes (record "SRAM clock
+gating"). The limit is judged on the whole run, as release 1.0's figure
+was, so release 1.1 meets it there and is 2.0 mW over it in the window.
 
 Floorplan
 ---------
@@ -706,9 +744,9 @@ where the rail runs about 3 um from the channel's strap pair to the
 macro's halo with no other feed: rails and ties read 4.48 mV on VDD and
 2.95 mV on VSS there. The second ECO pass moves every clock buffer of a
 channel row onto that strap pair, on its own row or up to two rows above
-or below it, and on the final layout (run "Release build 2") the shares
-read, in mV: mesh and bumps 4.55 and 6.22, via stacks 1.28 and 1.99,
-rails and ties 2.64 and 2.66, total 6.56 and 7.13 on VDD and VSS.
+or below it. On the final layout of release 1.1 (run "Release build 3")
+the shares read, in mV: mesh and bumps 4.47 and 6.21, via stacks 1.28 and
+1.99, rails and ties 2.72 and 2.18, total 6.17 and 6.62 on VDD and VSS.
 
 Clock trees
 ~~~~~~~~~~~
@@ -767,6 +805,14 @@ is split by the first ECO pass: in that run one net,
 driver, and the worst clock pin reads 49.4 ps at the typical corner
 against the 60 ps limit.
 
+With the SRAM clock gates (release 1.1, run "Release build 3"), the tree
+step gives a mean leaf arrival of 427.0 ps, register leaves from 410.4 to
+476.8 ps (spread 66.5 ps) and the port registers within 29.7 ps of the
+mean, and global route 449.5 ps, 74.7 ps and 29.9 ps. Sign-off reads
+428 ps, a spread of 46.7 ps and 24.5 ps on the routed layout, and the
+worst clock pin 50.8 ps at the typical corner. The branch padding took 95
+buffers against 219 in release 1.0.
+
 Scan
 ~~~~
 
@@ -776,8 +822,8 @@ come first, and the 90 ``axi_clk`` flops stand at the end of chain 2 behind
 a lockup latch. The ASAP7 scan flop has only an inverted output, so each
 chain inverts once per flop: ``scan_out`` is ``scan_in`` delayed by the
 chain's length, inverted when the length is odd. The project's own checks
-on the final layout (run "Release build 2") counted 8,408 scan flops in
-chains of 841 flops (chains 0 to 8) and 840 flops (chain 9).
+on the final layout (run "Release build 3") counted 8,409 scan flops in
+chains of 841 and 840 flops.
 Spare cells are 2.6% of the cell area when they are created after global
 placement: NAND2, NOR2, inverters, AOI22, OAI22, AO22 (the kit has no
 MUX2), buffers and scan flops, in groups spread over the band with three

@@ -380,3 +380,63 @@ figure.
      - -
      - -
      - -
+   * - Release 1.0 rebuild
+     - b01c3bc (the sources of release 1.0), clean clone
+     - routed base before the ECO passes, sign-off's power check alone: 141.14 mW (152.56 mW over the bench's sustained window); tree figures equal to "Release build 2"
+     - -
+     - -
+     - -
+     - 0
+     - 0 (router)
+     - -
+     - -
+   * - SRAM clock gating, stage runs
+     - 1af28ea, project's build
+     - tree and global route with the SRAM clock gates: mean leaf arrival 427.0 and 449.5 ps at SS, register-leaf spread 66.5 and 74.7 ps
+     - -13.6 (global route)
+     - -26.5
+     - +3.4 (FF, global route)
+     - 0
+     - -
+     - -
+     - -
+   * - Release build 3, base
+     - bbef8e9, clean clone
+     - make signoff: synthesis to GDS with both ECO passes and the trim, sign-off with --record: PASS, power 107.27 mW; own checks pass
+     - +17.8
+     - 0
+     - +13.2 (SS), +9.1 (FF)
+     - 0
+     - 0 (deck and router)
+     - 79,596
+     - 10,771 (sign-off)
+   * - Release build 3, stepping B
+     - bbef8e9, clean clone
+     - make signoff: both changes on the base, full route, GDS, sign-off with --record: PASS, power 107.19 mW; XOR empty (17 layers, 19,584,508 shapes); make signoff exit 0 after 4 h 40 min
+     - +17.2
+     - 0
+     - +12.7 (SS), +8.7 (FF)
+     - 0
+     - 0 (deck and router)
+     - 79,596
+     - 10,771 (sign-off)
+   * - Release 1.1, base and stepping B
+     - 5a95a72 and 3aaee4a (sources of bbef8e9), on the build of "Release build 3"
+     - signoff run --release on each revision: SIGNOFF PASS (29 and 30 passed), lock and record pass
+     - +17.8, +17.2
+     - 0
+     - +9.1, +8.7 (FF)
+     - 0
+     - 0 (deck and router)
+     - 79,596
+     - 10,771 (sign-off)
+   * - Release 1.1, views
+     - 3aaee4a, on the build of "Release build 3"
+     - make views (two sessions at a time, beside stepping B's --release run): twelve views of each revision in 8 min 10 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -11,115 +11,202 @@ built flat in ASAP7 at 1.0 GHz with 14 SRAM macros.
 
 ## Revisions
 
-Release 1.0 is commit 6c7b77d (no tag is kept; `git tag v1.0 6c7b77d` makes one): the sources of c651911 with the sign-off
-records of their clean build. One `make signoff` from a fresh clone of
-c651911 with an empty `build/` (run "Release build 2", 3 h 56 min) built
-both revisions to GDS with their ECOs and signed both off; `signoff run
---release` then passed on each (runs "Release 1.0, base" and "Release 1.0,
-stepping B", at 6c7b77d on that build).
+Release 1.1 is commit 3aaee4a: the sources of bbef8e9 with the sign-off
+records of their clean build and the power breakdown script. One `make
+signoff` from a fresh clone of bbef8e9 with an empty `build/` (run
+"Release build 3", 4 h 40 min 4 s) built both revisions to GDS with their
+ECOs and signed both off. `signoff run --release` then passed on each
+revision on that build (runs "Release 1.1, base", at 5a95a72, and "Release
+1.1, stepping B", at 3aaee4a; the two commits differ in stepping B's rows
+of `runs/signoff.csv`, which the base's `record` check does not read).
+Release 1.1 adds a clock gate to every SRAM, which takes the power on the
+workload from 141.24 to 107.27 mW, and changes nothing that the ports
+show.
 
-| Revision | Verdict | Worst setup, hold (ps) | Spare gates used | Base-layer XOR | Run, commit |
-| --- | --- | --- | --- | --- | --- |
-| Base (stepping A) | SIGNOFF PASS (27 passed in the build; 29 passed with `--release`) | +20.9 (func SS), +7.6 (FF) | none | reference | release build 2, base; c651911 (release 1.0: 6c7b77d) |
-| Stepping B | SIGNOFF PASS (28 passed in the build; 30 passed with `--release`); no cell added, removed, resized or moved | +21.0 (func SS), +8.3 (FF) | change 1: 1 (g004); change 2: 9 (g018, g015, g011, g000) | empty: 17 layers, 19,660,699 shapes equal | release build 2, stepping B; c651911 (release 1.0: 6c7b77d) |
+Release 1.0 is commit 6c7b77d (no tag is kept; `git tag v1.0 6c7b77d`
+makes one). It still builds from that commit: clone the repository, `git
+checkout 6c7b77d`, link or create an empty `build/`, and run `make
+signoff`. Its sources, rebuilt from b01c3bc in run "Release 1.0 rebuild",
+gave the same tree as in "Release build 2" and 141.14 mW on the routed base
+before the ECO passes. Judged against today's limits it misses the power
+goal of 120 mW that was added after it, and its `lock` check fails in the
+project's home, because the lock now also holds the testbench and that
+goal.
+
+| Release | Revision | Verdict | Worst setup, hold (ps) | Power (mW) | Spare gates used | Base-layer XOR | Run, commit |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| 1.1 | Base (stepping A) | SIGNOFF PASS (27 passed in the build; 29 passed with `--release`) | +17.8 (func SS), +9.1 (FF) | 107.27 | none | reference | release build 3, base; bbef8e9 (release 1.1: 3aaee4a) |
+| 1.1 | Stepping B | SIGNOFF PASS (28 passed in the build; 30 passed with `--release`); no cell added, removed, resized or moved | +17.2 (func SS), +8.7 (FF) | 107.19 | change 1: 1 (g004); change 2: 9 (g018, g015, g011, g000) | empty: 17 layers, 19,584,508 shapes equal | release build 3, stepping B; bbef8e9 (release 1.1: 3aaee4a) |
+| 1.0 | Base (stepping A) | SIGNOFF PASS (27 passed in the build; 29 passed with `--release`) | +20.9 (func SS), +7.6 (FF) | 141.24 | none | reference | release build 2, base; c651911 (release 1.0: 6c7b77d) |
+| 1.0 | Stepping B | SIGNOFF PASS (28 passed in the build; 30 passed with `--release`); no cell added, removed, resized or moved | +21.0 (func SS), +8.3 (FF) | 141.17 | change 1: 1 (g004); change 2: 9 (g018, g015, g011, g000) | empty: 17 layers, 19,660,699 shapes equal | release build 2, stepping B; c651911 (release 1.0: 6c7b77d) |
+
+## Power
+
+Sign-off's power on the testbench's workload run (`test=workload`,
+averaged over the whole run of 28,417 ns) at the typical corner, by
+sign-off's groups, in mW. The specification's SRAM allowance (81.0 mW) is
+counted with the macros. SRAM figures rest on the typical-only fakeram
+views and are estimates.
+
+| Group | Release 1.0, base before the ECO passes (run "Release 1.0 rebuild") | Release 1.1, base (release build 3) | Release 1.1, stepping B (release build 3) |
+| --- | --- | --- | --- |
+| Clock tree and clock gates | 6.97 | 6.37 | 6.36 |
+| Registers | 6.28 | 6.28 | 6.26 |
+| Other standard cells | 7.24 | 6.99 | 6.93 |
+| SRAM macros, Liberty | 39.65 | 6.64 | 6.64 |
+| SRAM allowance | 81.00 | 81.00 | 81.00 |
+| Total | 141.14 (141.24 on the final layout, release build 2) | 107.27 | 107.19 |
+
+`make power-breakdown` splits the same report by unit (record "SRAM
+clock gating" in `runs/`). Over the bench's window of sustained input
+alone (16,525 to 27,999 ns, which leaves out the run's idle reset and
+configuration) the same check gives 152.56 mW for release 1.0 and
+122.01 mW for release 1.1's base, both on the routed base before the ECO
+passes: 2.0 mW over the goal there (see Status).
 
 ## Targets and results
-
 Figures are from the runs named (records in `runs/`), on the RTL and flow of
 the commit given. SRAM figures rest on the typical-only fakeram views and
-are estimates. "Release build 2" is `make signoff` in a fresh clone of
-c651911 with an empty `build/`: synthesis to GDS, two ECO passes (SLVT
+are estimates. "Release build 3" is `make signoff` in a fresh clone of
+bbef8e9 with an empty `build/`: synthesis to GDS, two ECO passes (SLVT
 swaps, hold repair and clock-net splits; hold repair, hold-buffer removal
 and clock buffers onto the SRAM channels' straps) and a threshold-voltage
 trim, then `signoff run` in full with `--record` and the own checks
-(record "Release 1.0: make signoff from a clean checkout, both revisions
-signed off").
+(record "SRAM clock gating"). The figures are the base's (stepping A);
+stepping B's are in the revision table above.
 
 | Target (specification) | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Core clock, setup at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, slack >= 0 (the review's aim for stepping B: +10 ps) | +20.9 ps (func SS); TT +217.5 ps, FF +274.6 ps; shift +4.85 ns at every corner | release build 2, c651911 |
-| Hold at SS, TT and FF, both modes | >= 0 (the review's aim for stepping B: +5 ps at FF) | +9.4 ps SS, +8.9 ps TT, +7.6 ps FF in both modes | release build 2, c651911 |
-| Clocks at port registers | 5% of the period (50 ps) in func | port skew 24.4 ps at SS in func (28.4 ps in shift, against 500 ps); core clock mean arrival 412 ps at SS, register-leaf spread 54.9 ps (review's aims: 400 ps, 60 ps) | release build 2 and `make clock-report` on it, c651911 |
-| Clock-pin slew at TT (sign-off's ASAP7 limit) | 60 ps | 49.4 ps, 0 of 8,413 pins over | release build 2, c651911 |
-| Input slew | 320 ps (cell limit) | worst signal pin 259.1 ps at SS | release build 2, c651911 |
-| A-scan interval, sustained | <= 1,040 cycles | 1,040 | release build 2 (bench), c651911 |
-| First averaged bin after the final repeat's first bin | <= 1,100 cycles, constant | 1,086 in every run, spread 0 | release build 2 (bench), c651911 |
-| Phase turnaround | <= 48 cycles | 48 in every A-scan of every bench run, from the sum holding the last bin to the first rotated bin | turnaround monitor on the bench (`make turnaround`), release build 2, c651911 |
-| Outline | 2:1, long side west to east, die area 56,800 to 57,320 um2 | die 338.58 x 169.29 um (57,318 um2), core 334.26 x 164.97 um | release build 2, c651911 |
-| Utilization incl. spares and macros | 54% (own check: at most 55%) | 54.79% (cells 11,254 um2 with taps, macros 18,960 um2, core 55,143 um2) | own floorplan check, release build 2, c651911 |
-| Spare cells | 2 to 3% of cell area | 98 groups, 2.36% of the final cell area (258.6 um2) | own floorplan check, release build 2, c651911 |
-| Scan | 10 balanced chains | 10 chains of 840 or 841 flops, 8,408 scan flops; shift simulation of every chain passes (1,041 cycles) | own checks, release build 2, c651911 |
-| Standard cells | about 50,000 | 81,924 placed, taps included (planned size corrected in the specification); 70,308 synthesized | release build 2, c651911 |
-| SLVT share | <= 32% of cells | 13.9% of 81,924 cells, taps and fill aside | own floorplan check, release build 2, c651911 |
-| Static IR drop | <= 2% per rail | VDD 4.47 mV (0.64%), VSS 6.28 mV (0.90%) (sign-off, bump feed points, workload power 141.2 mW); own share analysis at 0.5 toggles a cycle, every share within its budget: mesh and bumps 4.55 / 6.22 mV (9.0), via stacks 1.28 / 1.99 mV (2.1), rails and ties 2.64 / 2.66 mV (2.9), total 6.56 / 7.13 mV (14.0) on VDD / VSS | release build 2 and own IR shares, c651911 |
-| Signal and supply layers | M1 to M7, M8 and M9 | routing on M2 to M7 (387,089 um), supply mesh on M8 and M9 | release build 2, c651911 |
-| DRC, LVS | clean | DRC: 0 markers in judged rules on the windows that the deck ran on (112,181 in the rules that stock blocks also break, not judged); LVS passes; router violations 0 | release build 2, c651911 |
-| RTL against the final netlist | every register proved | 8,412 registers' next states, 8,222 clocks and resets proved | release build 2, c651911 |
-| Bench, coverage, mutants, gate-level bench | pass | pass; lines 99.9%, branches 99.1%, mutants 96.7% (control 85.0%), 4 survivors, all covered by own proofs (`make formal`); bench passes on the synthesized and final netlists | release build 2, c651911 |
-
-The latency constant is D = 1,086 cycles: the first averaged beat of a
-position leaves 1,086 cycles after the final repeat's first beat is on the
-input port, for every bin and position. A scan controller counts it from
-the cycle in which it presents that beat with `in_valid` high.
+| Core clock, setup at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, slack >= 0 (the review's aim: +10 ps) | +17.8 ps (func SS); TT +206.1 ps, FF +252.7 ps; shift +4.83 ns at every corner | release build 3, bbef8e9 |
+| Hold at SS, TT and FF, both modes | >= 0 (the review's aim: +5 ps at FF) | +13.2 ps SS, +12.4 ps TT, +9.1 ps FF in both modes | release build 3, bbef8e9 |
+| Clocks at port registers | 5% of the period (50 ps) in func | port skew 24.5 ps at SS in func (25.6 ps in shift, against 500 ps); core clock mean arrival 428 ps at SS, register-leaf spread 46.7 ps (review's aims: 400 ps, 60 ps) | release build 3, bbef8e9 |
+| Clock-pin slew at TT (sign-off's ASAP7 limit) | 60 ps | 50.8 ps, 0 of 8,414 pins over | release build 3, bbef8e9 |
+| Input slew | 320 ps (cell limit) | worst signal pin 313.5 ps at FF, 300.7 ps at SS | release build 3, bbef8e9 |
+| Power on the workload (sign-off, whole run, TT) | <= 120 mW | 107.27 mW (141.24 in release 1.0); over the bench's sustained window alone 122.0 mW on the base before its ECO passes (see Status) | release build 3, bbef8e9 |
+| A-scan interval, sustained | <= 1,040 cycles | 1,040 | release build 3 (bench), bbef8e9 |
+| First averaged bin after the final repeat's first bin | <= 1,100 cycles, constant | 1,086 in every run, spread 0 | release build 3 (bench), bbef8e9 |
+| Phase turnaround | <= 48 cycles | 48 in every A-scan of every bench run, from the sum holding the last bin to the first rotated bin | turnaround monitor on the bench (`make turnaround`), release build 3, bbef8e9 |
+| Outline | 2:1, long side west to east, die area 56,800 to 57,320 um2 | die 338.58 x 169.29 um (57,318 um2), core 334.26 x 164.97 um | release build 3, bbef8e9 |
+| Utilization incl. spares and macros | 54% (own check: at most 55%) | 54.47% (cells 11,078 um2 with taps, macros 18,960 um2, core 55,143 um2) | own floorplan check, release build 3, bbef8e9 |
+| Spare cells | 2 to 3% of cell area | 98 groups, 2.40% of the final cell area (258.6 um2) | own floorplan check, release build 3, bbef8e9 |
+| Scan | 10 balanced chains | 10 chains of 840 or 841 flops, 8,409 scan flops; shift simulation of every chain passes (1,041 cycles) | own checks, release build 3, bbef8e9 |
+| Standard cells | about 50,000 | 79,596 placed, taps included (planned size corrected in the specification); 70,266 synthesized | release build 3, bbef8e9 |
+| SLVT share | <= 32% of cells | 13.9% of 79,596 cells, taps and fill aside | own floorplan check, release build 3, bbef8e9 |
+| Static IR drop | <= 2% per rail | VDD 3.90 mV (0.56%), VSS 5.02 mV (0.72%) (sign-off, bump feed points, workload power 107.27 mW); own share analysis at 0.5 toggles a cycle, every share within its budget: mesh and bumps 4.47 / 6.21 mV (9.0), via stacks 1.28 / 1.99 mV (2.1), rails and ties 2.72 / 2.18 mV (2.9), total 6.17 / 6.62 mV (14.0) on VDD / VSS | release build 3 and own IR shares, bbef8e9 |
+| Signal and supply layers | M1 to M7, M8 and M9 | routing on M2 to M7 (382,080 um), supply mesh on M8 and M9 | release build 3, bbef8e9 |
+| DRC, LVS | clean | DRC: 0 markers in judged rules on the windows that the deck ran on (115,380 in the rules that stock blocks also break, not judged); LVS passes; router violations 0 | release build 3, bbef8e9 |
+| RTL against the final netlist | every register proved | 8,428 registers' next states, 8,223 clocks and resets, 1,882 macro inputs proved | release build 3, bbef8e9 |
+| Bench, coverage, mutants, gate-level bench | pass | pass; lines 99.9%, branches 99.1%, mutants 96.7% (control 85.0%), 4 survivors, all covered by own proofs (`make formal`); bench passes on the synthesized and final netlists | release build 3, bbef8e9 |
 
 ## Status
 
-Signed off. `make signoff` from a fresh clone of c651911 with an empty
-`build/` (run "Release build 2", 3 h 56 min 24 s on this machine, exit
-status 0) built the base and stepping B to GDS with their ECOs and ran
-both sign-offs with `--record`, the own checks, change 1's logic checks,
-the XOR and the spare count:
+Signed off. `make signoff` from a fresh clone of bbef8e9 with an empty
+`build/` (run "Release build 3", 4 h 40 min 4 s, exit status
+0) built the base and stepping B to GDS with their ECOs and ran both
+sign-offs with `--record`, the own checks, change 1's logic checks, the XOR
+and the spare count:
 
     SIGNOFF PASS stockerau_avg: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS stockerau_avg_b: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
 
 (`lock` is not applicable in a clone outside the project's home, and
-`record` has nothing to compare against while it records.) The own
-checks pass on the same layout: floorplan and scan 18 of 18, scan shift
-simulation, four-state simulation, the proofs, the turnaround measurement
-and the IR shares. Change 1 alone passes its logic checks (size,
-structure, crossings, frozen, equiv, rtl), each change uses at most 30
-spare gates (1 and 9), and the XOR of every layer below M1 is empty.
+`record` has nothing to compare against while it records.) The own checks
+pass on the same layout: floorplan and scan 18 of 18, scan shift
+simulation, four-state simulation, the proofs (including the SRAM gate
+proofs and their six planted faults), the turnaround measurement and the
+IR shares. Change 1 alone passes its logic checks (size, structure,
+crossings, frozen, equiv, rtl), each change uses at most 30 spare gates
+(1 and 9), and the XOR of every layer below M1 is empty (17 layers, 19,584,508 shapes equal).
 
-`signoff run --release` then ran on each revision from the project's home
-at 6c7b77d, on that build (`build/` linked to the clone's), where `lock`
-and `record` apply (runs "Release 1.0, base" and "Release 1.0, stepping
-B"):
+`signoff run --release` then ran on each revision from the project's home,
+on that build (`build/` linked to the clone's), where `lock` and `record`
+apply (runs "Release 1.1, base" at 5a95a72 and "Release 1.1, stepping B"
+at 3aaee4a):
 
     SIGNOFF PASS stockerau_avg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS stockerau_avg_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-`make views` built every view of both revisions from that build (4 min 47 s
-with two sessions at a time, run "Release 1.0, views": GDS, LEF, Liberty
-and SPEF at SS, TT and FF, the netlist with and without the physical cells,
-and the SDC of each mode, twelve views of each revision in `build/views/A`
-and `build/views/B`; no session needed more than 1.4 GB).
+`make views` built every view of both revisions from that build (8 min
+10 s with two sessions at a time, beside stepping B's `--release` run; run
+"Release 1.1, views": GDS, LEF, Liberty and SPEF at SS, TT and FF, the
+netlist with and without the physical cells, and the SDC of each mode,
+twelve views of each revision in `build/views/A` and `build/views/B`).
 
 `signoff/pending` is empty.
 
 Open, or noticed and left:
 
+* Power over the bench's window of sustained input alone. Sign-off
+  averages the workload's activity over the whole run, which begins with
+  about 16.5 us of reset and configuration in which the block idles. Over
+  the window that the bench prints (16,525 to 27,999 ns) the same check
+  gives 122.0 mW for release 1.1's base, 2.0 mW over the goal, against
+  152.6 mW for release 1.0 (both on the routed base before the ECO passes,
+  record "SRAM clock gating"). The goal is judged on the whole run, as
+  release 1.0's 141.24 mW was. The standard cells hold most of what can
+  still move in the window (30.8 mW: the free clock tree 7.1 mW, the
+  averager 6.2 mW, the rotator 4.9 mW); none of the register, clock-tree,
+  hold-buffer or threshold-voltage reductions was tried in this release.
+* The SRAM power saving rests on the typical-only fakeram view, which
+  charges its clock energy on every edge, and is an estimate.
+* With the SRAMs clocked only in their access cycles, the macro model's
+  unknown output after an unused clocked cycle is no longer reached, so the
+  bench would not catch read data taken a cycle late (`doc/verification.rst`).
 * The core clock's insertion delay misses the review's aim of 400 ps at
-  SS by 12 ps: the project's clock report on the routed base (`make
-  clock-report`, run "Release 1.0, clock report") gives a mean leaf
-  arrival of 412.0 ps, as sign-off does. Its other aims are met there:
-  register leaves from 392.6 to 447.6 ps (spread 54.9 ps, aim 60 ps) and
-  port registers within 24.4 ps of the mean (aim 30 ps). At global route
-  the same report estimated a spread of 79.0 ps.
+  SS by 28 ps: sign-off reads a mean leaf arrival of 428 ps on the
+  routed base (412 ps in release 1.0). Its other aims are met there:
+  register-leaf spread 46.7 ps (aim 60 ps) and port registers within
+  24.5 ps of the mean (aim 30 ps).
 * Four mutants survive the bench, as sign-off counts them. The two
   turnaround clock-gate mutants are caught by an own proof, and the other
   two are proved not to reach a port (`make formal`, see
-  `doc/verification.rst`).
-* Layouts built stage by stage in earlier sessions passed sign-off too
-  (base: run "Closure sign-off, third pass", 50f108d; stepping B: run
-  "Stepping B sign-off", 47389e7), but they do not come from one commit;
-  the first clean build (run "Release build", 4fe11b9) failed `clocks`
-  on both revisions and the IR share of rails and ties on the base, and
-  led to the ECO fixes of 0e9b555.
-* Hold slack at FF is +7.6 ps on the base and +8.3 ps on stepping B: the
-  review's +5 ps holds, with little left for a further metal-only change.
+  `doc/verification.rst`). No mutant of the sign-off draw falls on the
+  SRAM gates; their proofs catch planted faults of both kinds.
+* Hold slack at FF is +9.1 ps on the base and +8.7 ps on stepping B:
+  the review's +5 ps holds.
 
 The design is flat, so there is no hierarchy to time flat.
+
+## Build time
+
+`make signoff` took 4 h 40 min 4 s in "Release build 3" and 3 h 56 min in
+"Release build 2", each on a machine of this kind (15 cores, 48 GB). A clean build of b01c3bc on
+another machine of the same kind, reported with the review of release 1.0,
+took 92 minutes in the base's detailed route (35 in both builds) and over 100 in the
+first ECO pass's route, and reached the base's sign-off after 7 h 21 min.
+The budget below allows for that machine: about 2.6 times the routes'
+times of these builds.
+
+| Stage | Release build 2 (min) | Release build 3 (min) | Budget on a slower machine (min) |
+| --- | --- | --- | --- |
+| Synthesis, floorplan, placement | 14 | 16 | 40 |
+| Clock tree | 7 | 6 | 20 |
+| Global route | 13 | 14 | 35 |
+| Detailed route | 35 | 35 | 95 (92 seen) |
+| Fill, report, GDS | 5 | 5 | 15 |
+| First ECO pass and its route | 43 | 57 | 120 (over 100 seen) |
+| Second ECO pass and its route | 29 | 39 | 90 |
+| Trim, report, GDS | 9 | 8 | 20 |
+| Base sign-off, own checks, stepping B's preparation, side by side | 20 | 31 | 60 |
+| Stepping B: route | 29 | 36 | 80 |
+| Stepping B: report, GDS | 4 | 7 | 10 |
+| Stepping B: sign-off | 23 | 25 | 50 |
+| XOR, spare count | 5 | 2 | 10 |
+| Total | 236 | 280 | about 645 |
+
+Stages that don't depend on each other already run side by side: the
+base's sign-off, the own checks and stepping B's patched RTL, synthesis
+and change 1's logic checks. Where the whole run does not fit a session,
+`make signoff` is run again in the next session on the same `build/`
+folder, from the same commit. `make layout`, its first step, gives every
+committed file the time of the last commit that changed it
+(`scripts/commit_dates.sh`), so a new checkout does not look newer than a
+kept build. The flow's stages and the ECO passes are file targets, so the
+run resumes after the last stage that finished. A stage stopped by the
+end of a session runs again from its start, and a stage also runs again
+wherever a later commit changed one of its inputs. With the budget above,
+the first session of a slower machine ends in the second ECO pass, and
+the second session finishes the run in about five and a half hours.
 
 ## Building and testing
 
@@ -140,15 +227,17 @@ environment (commit 8d9684f: "ci: 7 passed, 0 failed").
 | `make synth`, `floorplan`, `place`, `cts`, `global-route`, `route`, `finish` | the flow, one stage at a time |
 | `make eco` | on the routed database with its extracted parasitics, two passes each routed again: slow paths swapped to SLVT, hold repaired, and clock nets over the cells' slew limit or with register clock pins over 58 ps at SS split; then hold repaired once more, hold buffers that the routed layout doesn't need removed and clock buffers moved onto the SRAM channels' straps (up to two rows from their own). Then a threshold-voltage trim (slew drivers to SLVT, short hold paths to slower masters) with no new wires, the final report and the GDS |
 | `make layout` | placement to the GDS after the ECO |
-| `make signoff` | the layout from a clean build, `signoff run` in full with `--record`, the own checks and stepping B's preparation side by side, then stepping B with its own recorded sign-off, the XOR and the spare count (3 h 56 min on this machine in the run "Release build 2", outside CI) |
+| `make signoff` | the layout from a clean build, `signoff run` in full with `--record`, the own checks and stepping B's preparation side by side, then stepping B with its own recorded sign-off, the XOR and the spare count (4 h 40 min on this machine in the run "Release build 3", outside CI; see Build time) |
 | `make own-checks` | the own checks on the final layout |
 | `make flow-ci` | the flow through global placement with its checks |
 | `make early` | sign-off's early check on the placed database |
 | `make check-floorplan-placed`, `check-floorplan` | the floorplan and scan targets on the placed or final database |
 | `make scan-shift-sim` | a shift through every chain of the final netlist |
 | `make four-state` | four-state simulation in Icarus: no control output unknown after reset |
-| `make formal` | the proofs in `formal/` (turnaround clock gates and log reads, input due spacing, register window) |
+| `make formal` | the proofs in `formal/` (turnaround clock gates and log reads, input due spacing, register window, SRAM clock gates at the wrappers and their units) |
 | `make turnaround` | the bench on the RTL with the turnaround monitor bound in |
+| `make sram-activity` | the share of cycles in which each SRAM is clocked over the workload's power window, on the RTL |
+| `make power-breakdown` | power by unit and group (clock, sequential, combinational, macro) from a sign-off run's per-instance report (`POWER_RUN`, default `build/signoff/full`) |
 | `make ir-shares` | static drop by share of the budget on the final database |
 | `make clock-report` | the project's clock report (mean leaf arrivals, register-leaf spread, port registers, slack at both corners) on the final database and its parasitics; `CLOCK_REPORT_SOURCE` names another variant's results |
 | `make spare-map` | the spare cells of the final database, by name, master and place |
@@ -176,7 +265,7 @@ g000 to g002 stand at the STATUS register and g003 to g005 at the running
 phase register, for the two stepping-B changes. `make spare-map` writes
 the map (name, master and place of every spare cell) from the final
 database to `build/dft/spare_cells.csv`, and `runs/spare_cells.csv` is its
-copy from the signed-off base of run "Release build 2" (2,450 cells: 1,862 gates and flops and 588
+copy from the signed-off base of run "Release build 3" (2,450 cells: 1,862 gates and flops and 588
 tie cells, in 98 groups).
 
 | Region of the core (group centres) | West (x < 113 um) | Middle | East (x > 225 um) |
@@ -191,11 +280,11 @@ tie cells, in 98 groups).
 | `rtl/` | SystemVerilog RTL, one module per file, top `stockerau_avg` |
 | `model/` | bit-exact reference model (SystemVerilog package) |
 | `tb/` | top-level testbench, the simulation models of the SRAM macros and the turnaround monitor |
-| `formal/` | SymbiYosys proofs of the turnaround, the input stage and the register window |
+| `formal/` | SymbiYosys proofs of the turnaround, the input stage, the register window and the SRAM clock gates |
 | `tests/cases/` | test inputs written for this project |
 | `flow/` | ORFS configuration, constraints by mode and the flow's Tcl hooks, the ECO, the hand-off views and stepping B's make rules |
 | `eco/` | stepping B: the RTL and bench patches, and the metal-only change scripts on the base's routed database |
-| `scripts/` | the project's own checks (floorplan and scan targets, scan shift simulation, four-state simulation, turnaround simulation, IR shares, base-layer XOR) |
+| `scripts/` | the project's own checks (floorplan and scan targets, scan shift simulation, four-state simulation, turnaround simulation, IR shares, base-layer XOR), the SRAM activity simulation, the power breakdown and the commit-time step of `make layout` |
 | `signoff/` | sign-off configurations of the base and stepping B, their shared settings, the specification's limits and the pending list |
 | `doc/` | specification, interface, integration notes, design review and verification |
 | `runs/` | table of runs, records of the runs that decided something, layout pictures, the spare-cell map |
