@@ -14,6 +14,12 @@ ir_drop_pct = 2.0
 top_layer = "M7"
 top_supply_layer = "M9"
 
+# power is judged over the workload's sustained input, from the first
+# A-scan to the last output beat, as the testbench prints them
+[power]
+from_ns = "workload_from_ns"
+to_ns = "workload_to_ns"
+
 # SRAM figures for IR analysis
 [power.macro_mw]
 fakeram_256x128 = 6.0
