@@ -58,22 +58,25 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/supply_connect.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/scripts/repair_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/place_report.tcl
 
-# clock tree: BUFx24 in SLVT, in clusters of up to 30 registers within 60 um.
-# Against BUFx12 in LVT with the stock clusters, and with the branch padding
-# of the post-tree hook, this took the latest register leaf at the slow
-# corner from 591 to 430 ps. Repair runs in the post-tree hook, after the
-# SRAM taps, the branch padding and the axi_clk delay, from constraints read
-# against the built tree. The snapshot keeps the tree as
+# clock tree: BUFx24 in SLVT above the leaves, in clusters of up to 30
+# registers within 60 um. Against BUFx12 in LVT with the stock clusters, and
+# with the branch padding of the post-tree hook, this took the latest
+# register leaf at the slow corner from 591 to 430 ps. The leaves drive
+# about 17 fF each, where BUFx12f in LVT is as fast as BUFx24 in SLVT and
+# takes 46% of its internal energy a cycle. Repair runs in the post-tree
+# hook, after the SRAM taps, the branch padding and the axi_clk delay, from
+# constraints read against the built tree. The snapshot keeps the tree as
 # built, before the hook.
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/pre_cts.tcl
 export CTS_BUF_LIST = BUFx24_ASAP7_75t_SL
+export CTS_LEAF_BUFFER = BUFx12f_ASAP7_75t_L
 # The tree builder feeds the clock gates from a tree of their own. Clusters of
 # at most two gates within 40 um keep its wires short (the default of four
 # within 168 um put about 390 um of wire on each gate).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
                   -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
                   -macro_clustering_size 2 -macro_clustering_max_diameter 40 \
-                  -buf_list $(CTS_BUF_LIST)
+                  -buf_list $(CTS_BUF_LIST) -sink_clustering_buffer $(CTS_LEAF_BUFFER)
 export CTS_SNAPSHOTS = 1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl

@@ -21,6 +21,8 @@ foreach term [$block getBTerms] {
     lappend west $name
   } elseif {[string match out_* $name]} {
     lappend east $name
+  } elseif {$name in {clk s_axi_aclk}} {
+    continue
   } else {
     lappend north $name
   }
@@ -29,3 +31,9 @@ foreach term [$block getBTerms] {
 set_io_pin_constraint -pin_names $west -region left:$band_low-$band_high
 set_io_pin_constraint -pin_names $east -region right:$band_low-$band_high
 set_io_pin_constraint -pin_names $north -region top:*
+
+# Both clock ports sit at the middle of the north edge, above the root of the
+# register tree. From the east end, the clock took 160 ps and three repair
+# buffers to reach the root.
+set middle [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
+set_io_pin_constraint -pin_names {clk s_axi_aclk} -region top:[expr {$middle - 8}]-[expr {$middle + 8}]
