@@ -117,17 +117,24 @@ module noise_mask
   logic [3:0]  request_strobe;
   logic        register_read;
   logic        register_write;
+  logic        request_clk;
 
   assign register_read = !stream_slot && read_needed;
   assign register_write = !stream_slot && write_needed;
 
-  always_ff @(posedge clk)
-    if (fl_req) begin
-      request_write <= fl_we;
-      request_address <= fl_addr;
-      request_data <= fl_wdata;
-      request_strobe <= fl_wstrb;
-    end
+  clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (fl_req),
+    .test_enable (test_enable),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    request_write <= fl_we;
+    request_address <= fl_addr;
+    request_data <= fl_wdata;
+    request_strobe <= fl_wstrb;
+  end
 
   // macro inputs
   logic         ce;
@@ -171,12 +178,23 @@ module noise_mask
   always_ff @(posedge clk)
     stream_entry <= {stream_entry[0], stream_address[0]};
 
-  always_ff @(posedge clk)
-    if (slot == SLOT_STREAM + 2'd2)
-      floor_entry[stream_entry[1]] <= rdata;
+  for (genvar e = 0; e < 2; e++) begin : g_entry
+    logic entry_clk;
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      ((slot == SLOT_STREAM + 2'd2) && (stream_entry[1] == 1'(e))),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk)
+      floor_entry[e] <= rdata;
+  end
 
   // merge the written bytes into the word read back
   logic [127:0] merge_word;
+  logic         return_clk;
 
   // Constant part-selects only: Yosys dropped all but the lowest byte of the
   // variable-offset form of this merge.
@@ -188,13 +206,18 @@ module noise_mask
         else
           merge_word[32*w + 8*k +: 8] = rdata[32*w + 8*k +: 8];
 
-  always_ff @(posedge clk)
-    if (register_flight[1])
-      merged <= merge_word;
+  clock_gate u_return_gate (
+    .clk         (clk),
+    .enable      (register_flight[1]),
+    .test_enable (test_enable),
+    .gated_clk   (return_clk)
+  );
 
-  always_ff @(posedge clk)
-    if (register_flight[1])
-      fl_rdata <= rdata[{request_address[1:0], 5'd0} +: 32];
+  always_ff @(posedge return_clk)
+    merged <= merge_word;
+
+  always_ff @(posedge return_clk)
+    fl_rdata <= rdata[{request_address[1:0], 5'd0} +: 32];
 
   always_ff @(posedge clk)
     if (rst) begin

@@ -43,12 +43,19 @@ module phase_estimator
   // window of the A-scan in the pipeline
   logic [10:0] window_first;
   logic [10:0] window_last;
+  logic        window_clk;
 
-  always_ff @(posedge clk)
-    if (beat_first) begin
-      window_first <= start_ctx.window_first;
-      window_last <= start_ctx.window_last;
-    end
+  clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (beat_first),
+    .test_enable (test_enable),
+    .gated_clk   (window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
+    window_first <= start_ctx.window_first;
+    window_last <= start_ctx.window_last;
+  end
 
   // product pipeline clock
   logic pipe_clk;

@@ -46,27 +46,42 @@ module replay_buffer
   logic [1:0]        forming;
   logic [1:0]        write_issue;
   logic [1:0][8:0]   write_target;
+  logic              lower_clk;
 
   always_ff @(posedge clk)
     if (beat_valid && beat_first)
       write_set <= start_ctx.set;
 
-  always_ff @(posedge clk)
-    if (beat_valid && !beat_index[0])
-      lower_beat <= beat_data;
+  clock_gate u_lower_gate (
+    .clk         (clk),
+    .enable      (beat_valid && !beat_index[0]),
+    .test_enable (test_enable),
+    .gated_clk   (lower_clk)
+  );
+
+  always_ff @(posedge lower_clk)
+    lower_beat <= beat_data;
 
   // A word may be written in the cycle after its upper beat arrives, so a
   // word being formed counts as pending and its address bypasses the hold.
   for (genvar m = 0; m < 2; m++) begin : g_write
+    logic word_clk;
+
     assign forming[m] = beat_valid && beat_index[0] && (beat_index[1] == 1'(m));
     assign write_issue[m] = (slot == SLOT_WRITE) && (forming[m] || write_pending[m]);
     assign write_target[m] = forming[m] ? {write_set, beat_index[9:2]} : write_address[m];
 
-    always_ff @(posedge clk)
-      if (forming[m]) begin
-        write_word[m] <= {beat_data, lower_beat};
-        write_address[m] <= {write_set, beat_index[9:2]};
-      end
+    clock_gate u_word_gate (
+      .clk         (clk),
+      .enable      (forming[m]),
+      .test_enable (test_enable),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      write_word[m] <= {beat_data, lower_beat};
+      write_address[m] <= {write_set, beat_index[9:2]};
+    end
 
     always_ff @(posedge clk)
       if (rst)
@@ -87,6 +102,7 @@ module replay_buffer
   replay_previous_reader u_previous (
     .clk          (clk),
     .rst          (rst),
+    .test_enable  (test_enable),
     .slot_open    (slot == SLOT_PREVIOUS),
     .beat_valid   (beat_valid),
     .beat_first   (beat_first),
@@ -103,6 +119,7 @@ module replay_buffer
   replay_playback_reader u_playback (
     .clk          (clk),
     .rst          (rst),
+    .test_enable  (test_enable),
     .slot_open    (slot == SLOT_PLAYBACK),
     .replay_start (replay_start),
     .replay_set   (replay_set),

@@ -1,6 +1,7 @@
 module replay_playback_reader (
   input  logic              clk,
   input  logic              rst,
+  input  logic              test_enable,
 
   input  logic              slot_open,
   input  logic              replay_start,
@@ -52,8 +53,16 @@ module replay_playback_reader (
   logic [1:0][127:0] entry;
   logic              in_flight;
   logic              arriving;
+  logic              entry_clk;
 
   assign issue = slot_open && running;
+
+  clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (arriving),
+    .test_enable (test_enable),
+    .gated_clk   (entry_clk)
+  );
 
   for (genvar m = 0; m < 2; m++) begin : g_macro
     logic [11:0] word_beat;
@@ -61,9 +70,8 @@ module replay_playback_reader (
     assign word_beat = position + 12'(4 - 2 * m);
     assign read_address[m] = word_beat[9:2];
 
-    always_ff @(posedge clk)
-      if (arriving)
-        entry[m] <= pair_rdata[m];
+    always_ff @(posedge entry_clk)
+      entry[m] <= pair_rdata[m];
   end
 
   always_ff @(posedge clk)

@@ -1,6 +1,7 @@
 module replay_previous_reader (
   input  logic              clk,
   input  logic              rst,
+  input  logic              test_enable,
 
   input  logic              slot_open,
   input  logic              beat_valid,
@@ -53,8 +54,16 @@ module replay_previous_reader (
   logic [1:0][127:0] entry;
   logic              in_flight;
   logic              arriving;
+  logic              entry_clk;
 
   assign issue = slot_open;
+
+  clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (arriving),
+    .test_enable (test_enable),
+    .gated_clk   (entry_clk)
+  );
 
   for (genvar m = 0; m < 2; m++) begin : g_macro
     logic [9:0] word_beat;
@@ -62,9 +71,8 @@ module replay_previous_reader (
     assign word_beat = beat_index + 10'(4 - 2 * m);
     assign read_address[m] = streaming ? word_beat[9:2] : 8'd0;
 
-    always_ff @(posedge clk)
-      if (arriving)
-        entry[m] <= pair_rdata[m];
+    always_ff @(posedge entry_clk)
+      entry[m] <= pair_rdata[m];
   end
 
   always_ff @(posedge clk)
