@@ -57,6 +57,11 @@ module averager
       power_shift <= rot_ctx.power_shift;
     end
 
+  // A replay start can reload the context while a replay cut short still
+  // drains, so the operand gate looks at the value of the next cycle.
+  logic last_repeat_next;
+
+  assign last_repeat_next = rot_load ? rot_ctx.last_repeat : last_repeat;
 
   // beat count
   logic [9:0] beat_count;
@@ -105,6 +110,8 @@ module averager
   logic accumulate_clk;
   logic scale_enable;
   logic scale_clk;
+  logic operand_enable;
+  logic operand_clk;
 
   assign accumulate_enable = rst | rot_valid | issue_valid | fetch_valid | add_valid;
   assign scale_enable = rst | rot_load | (acc_write_valid & last_repeat) | product_valid | scaled_valid | rounded_valid;
@@ -121,6 +128,19 @@ module averager
     .enable      (scale_enable),
     .test_enable (test_enable),
     .gated_clk   (scale_clk)
+  );
+
+  // The 1/N multipliers take a copy of the sums that loads only for the
+  // writes of a last repeat, so their inputs hold still in the other repeats.
+  // The copy holds nothing that a reset must clear, so the reset does not
+  // open its gate.
+  assign operand_enable = add_valid & last_repeat_next;
+
+  clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (operand_enable),
+    .test_enable (test_enable),
+    .gated_clk   (operand_clk)
   );
 
   // One copy of the scale for each of the six products. A single register
@@ -323,23 +343,37 @@ module averager
   logic signed [1:0][COH_W-1:0] sum_q;
   logic [1:0][INC_W-1:0]        sum_power;
   logic [1:0]                   incoh_saturated;
+  logic signed [1:0][COH_W-1:0] operand_i;
+  logic signed [1:0][COH_W-1:0] operand_q;
+  logic [1:0][INC_W-1:0]        operand_power;
 
   for (genvar b = 0; b < 2; b++) begin : accumulate
     logic signed [COH_W-1:0] previous_i;
     logic signed [COH_W-1:0] previous_q;
     logic [INC_W-1:0]        previous_power;
+    logic signed [COH_W-1:0] total_i;
+    logic signed [COH_W-1:0] total_q;
     logic [INC_W:0]          power_total;
 
     assign previous_i = first_repeat ? '0 : previous_word[64*b +: COH_W];
     assign previous_q = first_repeat ? '0 : previous_word[64*b+COH_W +: COH_W];
     assign previous_power = first_repeat ? '0 : previous_word[64*b+2*COH_W +: INC_W];
+    assign total_i = previous_i + $signed(add_i[b]);
+    assign total_q = previous_q + $signed(add_q[b]);
     assign power_total = previous_power + add_term[b];
 
     always_ff @(posedge accumulate_clk) begin
-      sum_i[b] <= previous_i + $signed(add_i[b]);
-      sum_q[b] <= previous_q + $signed(add_q[b]);
+      sum_i[b] <= total_i;
+      sum_q[b] <= total_q;
       sum_power[b] <= power_total[INC_W-1:0];
       incoh_saturated[b] <= power_total[INC_W] | add_term_large[b];
+    end
+
+    // operand copy for the 1/N products
+    always_ff @(posedge operand_clk) begin
+      operand_i[b] <= total_i;
+      operand_q[b] <= total_q;
+      operand_power[b] <= power_total[INC_W-1:0];
     end
 
     assign write_word[64*b +: 64] = {incoh_saturated[b] ? {INC_W{1'b1}} : sum_power[b], sum_q[b], sum_i[b]};
@@ -363,7 +397,7 @@ module averager
   logic [1:0][26:0]             power_high;
   logic [1:0]                   product_saturated;
 
-  assign coherent = {sum_q[1], sum_i[1], sum_q[0], sum_i[0]};
+  assign coherent = {operand_q[1], operand_i[1], operand_q[0], operand_i[0]};
 
   for (genvar k = 0; k < 4; k++) begin : coherent_product
     logic signed [6:0] scale_low;
@@ -383,9 +417,9 @@ module averager
 
   for (genvar b = 0; b < 2; b++) begin : power_product
     always_ff @(posedge scale_clk) begin
-      power_low[b] <= sum_power[b] * scale[4+b][5:0];
-      power_middle[b] <= sum_power[b] * scale[4+b][11:6];
-      power_high[b] <= sum_power[b] * scale[4+b][16:12];
+      power_low[b] <= operand_power[b] * scale[4+b][5:0];
+      power_middle[b] <= operand_power[b] * scale[4+b][11:6];
+      power_high[b] <= operand_power[b] * scale[4+b][16:12];
     end
   end
 
