@@ -423,7 +423,8 @@ and released on a clock edge. Both clocks must run during reset. ``scan_mode``
 bypasses both synchronizers. Control registers are reset synchronously and
 datapath registers are not reset. Clock gates are opened by the reset and by
 every clear term, except the SRAM gates, which open on chip enable and
-``scan_en`` alone.
+``scan_en`` alone, and the gates of datapath registers (Clock trees), which
+open on the registers' load condition and ``scan_en`` alone.
 
 A core reset is seen by the AXI4-Lite side first: the synchronized request
 is registered on ``clk``, and the core logic enters reset four cycles later,
@@ -751,14 +752,49 @@ the shares read, in mV: mesh and bumps 4.47 and 6.21, via stacks 1.28 and
 Clock trees
 ~~~~~~~~~~~
 
-Both trees start at their ports on the north edge. The SRAM clock pins are
+Both trees start at their ports, which stand together at the middle of the
+north edge above the root of the register tree. The SRAM clock pins are
 tapped about 50 ps ahead of the register leaves, so that the macros' 50 ps
 input hold is met without buffer chains while their write and address paths
 keep over 400 ps of setup slack. The ``axi_clk`` tree is built to the
 insertion delay of the core tree, so that paths between the domains see
 ordinary skew. Clock gates with a test enable on ``scan_en`` stop the
-estimator, turnaround and averager registers when idle, and every SRAM
-outside its access cycles.
+estimator, turnaround and averager registers when idle, every SRAM
+outside its access cycles, and the datapath registers below in the cycles
+where they hold.
+
+Each of these gates is enabled by its registers' load condition, which the
+registers no longer repeat, so they load on every edge of the gated clock.
+None of the registers is reset. A gate sees the clock up to about 160 ps
+before the registers that launch its enable, so at the slow corner, with
+5% OCV and 30 ps of uncertainty, the enable has about 670 ps for its logic
+and wire after the gate's setup and the register's clock-to-output. Every
+new enable is a register output or one level of logic on register
+outputs.
+
+=========================================  =====  ========================================
+Gate                                       Flops  Enable
+=========================================  =====  ========================================
+``u_replay.u_lower_gate``                  64     lower beat of a word arrives
+``u_replay.g_write[m].u_word_gate``        137    upper beat of a word for macro ``m``
+                                                  arrives (``m`` = 0, 1)
+``u_replay.u_previous.u_entry_gate``       128    previous A-scan's read word arrives
+``u_replay.u_playback.u_entry_gate``       256    replayed read word arrives
+``u_mask.g_entry[e].u_entry_gate``         64     stream word ``e`` of the floor table
+                                                  arrives (``e`` = 0, 1)
+``u_mask.u_return_gate``                   160    floor word of a register access arrives
+``u_mask.u_request_gate``                  47     floor request of the register file
+``u_rotator.u_coefficient_gate``           56     ``rot_load``
+``u_estimator.u_window_gate``              22     ``beat_first``
+``u_averager.u_operand_gate``              128    sums of a last repeat are formed
+=========================================  =====  ========================================
+
+The averager's 1/N products take their operands from a copy of the sums
+behind ``u_operand_gate``, loaded in the same cycle as the sums themselves
+but only for a last repeat. The multipliers' inputs therefore hold still in
+the other repeats, whose products are never used, and the sums themselves
+drive only the accumulator write word. The input stage's context queue
+(96 flops) is left ungated, since its proof reads the unit on one clock.
 
 The SRAMs' clock gates are held out of the tree while it is built. Each gate
 is then placed at its SRAM's clock pin and fed from the tree net that passes
@@ -776,9 +812,13 @@ the east end up to 43 ps behind it. Repair after the tree
 added 3,042 hold buffers, 1,920 of them on scan shift paths and 74 at SRAM
 pins, against the 2,000 that the plan allowed for hold.
 
-The core tree is built from BUFx24 in SLVT, with up to 30 registers in a
-cluster within 60 um, and the clock gates are ICGx4 in SLVT, clustered two
-at a time within 40 um. The tree builder balances the gated branches
+The core tree is built from BUFx24 in SLVT above the register leaves and
+BUFx12f in LVT at them, with up to 30 registers in a cluster within 60 um,
+and the clock gates are ICGx4 in SLVT, clustered two at a time within
+40 um. A leaf drives about 17 fF, where BUFx12f in LVT is as fast as BUFx24
+in SLVT (22 against 25 ps at the typical corner) and takes 35 to 40% of
+its internal energy in a cycle (2.9 against 8.1 fJ at the typical
+corner). The tree builder balances the gated branches
 against the free register tree only by its own estimate, so its delay
 buffers are removed after the tree. Each branch (every clock gate, and the
 free register tree) is then padded with BUFx4 stages up to the latest

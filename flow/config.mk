@@ -63,7 +63,7 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/place_report.tcl
 # with the branch padding of the post-tree hook, this took the latest
 # register leaf at the slow corner from 591 to 430 ps. The leaves drive
 # about 17 fF each, where BUFx12f in LVT is as fast as BUFx24 in SLVT and
-# takes 46% of its internal energy a cycle. Repair runs in the post-tree
+# takes 35 to 40% of its internal energy a cycle. Repair runs in the post-tree
 # hook, after the SRAM taps, the branch padding and the axi_clk delay, from
 # constraints read against the built tree. The snapshot keeps the tree as
 # built, before the hook.
