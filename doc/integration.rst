@@ -141,8 +141,10 @@ in both modes. Sign-off adds these 20 ps as setup and hold uncertainty on
 every path between the two clocks, on top of the 30 ps (setup) and 8 ps
 (hold) of the specification. The timing models do not contain these paths,
 so a chip run with the models does not check the limit, and the chip's clock
-tree must hold it. Note that the two clock pins are about 285 um apart on
-the north edge (``clk`` at x = 331.6 um, ``s_axi_aclk`` at x = 46.5 um).
+tree must hold it. The two clock pins stand 16 um apart at the middle of
+the north edge (``clk`` at x = 177.2 um, ``s_axi_aclk`` at x = 161.3 um,
+from release 1.2 on; in releases 1.0 and 1.1 they were at 331.6 and
+46.5 um).
 
 In scan shift both clock ports carry the 100 MHz shift clock in phase.
 

@@ -784,7 +784,6 @@ Gate                                       Flops  Enable
                                                   arrives (``e`` = 0, 1)
 ``u_mask.u_return_gate``                   160    floor word of a register access arrives
 ``u_mask.u_request_gate``                  47     floor request of the register file
-``u_rotator.u_coefficient_gate``           56     ``rot_load``
 ``u_estimator.u_window_gate``              22     ``beat_first``
 ``u_averager.u_operand_gate``              128    sums of a last repeat are formed
 =========================================  =====  ========================================
@@ -795,6 +794,10 @@ but only for a last repeat. The multipliers' inputs therefore hold still in
 the other repeats, whose products are never used, and the sums themselves
 drive only the accumulator write word. The input stage's context queue
 (96 flops) is left ungated, since its proof reads the unit on one clock.
+The rotator's coefficients (56 flops) stay on the free tree: behind a gate
+they were launched about 60 ps after the rotator's product registers,
+which cost the products' paths 30 ps of setup at the slow corner for
+0.07 mW.
 
 The SRAMs' clock gates are held out of the tree while it is built. Each gate
 is then placed at its SRAM's clock pin and fed from the tree net that passes

@@ -3,7 +3,6 @@ module rotator
 (
   input  logic                         clk,
   input  logic                         rst,
-  input  logic                         test_enable,
 
   input  logic                         rot_load,
   input  logic signed [TRIG_W-1:0]     rot_cos,
@@ -27,20 +26,13 @@ module rotator
   logic signed [TRIG_W-1:0] cosine;
   logic signed [TRIG_W:0]   difference;
   logic signed [TRIG_W:0]   negative_sum;
-  logic                     coefficient_clk;
 
-  clock_gate u_coefficient_gate (
-    .clk         (clk),
-    .enable      (rot_load),
-    .test_enable (test_enable),
-    .gated_clk   (coefficient_clk)
-  );
-
-  always_ff @(posedge coefficient_clk) begin
-    cosine <= rot_cos;
-    difference <= rot_cos - rot_sin;
-    negative_sum <= -rot_cos - rot_sin;
-  end
+  always_ff @(posedge clk)
+    if (rot_load) begin
+      cosine <= rot_cos;
+      difference <= rot_cos - rot_sin;
+      negative_sum <= -rot_cos - rot_sin;
+    end
 
   // beat markers
   logic [3:0] valid_stage;

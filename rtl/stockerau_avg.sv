@@ -227,7 +227,6 @@ module stockerau_avg
   rotator u_rotator (
     .clk          (clk),
     .rst          (core_rst),
-    .test_enable  (scan_en),
     .rot_load     (rot_load),
     .rot_cos      (rot_cos),
     .rot_sin      (rot_sin),
