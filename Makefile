@@ -152,7 +152,7 @@ four-state:
 # any result other than the expected one, including a time-out.
 FORMAL_WORK = $(CURDIR)/build/formal
 FORMAL_JOBS ?= 3
-FORMAL_PROOFS = formal-turnaround formal-input formal-register-window formal-sram-gate formal-register-gate
+FORMAL_PROOFS = formal-turnaround formal-input formal-register-window formal-sram-gate formal-register-gate formal-averager-isolation
 
 .PHONY: formal $(FORMAL_PROOFS) turnaround
 
