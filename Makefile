@@ -178,10 +178,11 @@ POWER_RUN ?= $(SIGNOFF_OUT)/full
 power-breakdown:
 	python3 scripts/power_breakdown.py $(POWER_RUN)
 
-# the test command: function checks beside the flow, then the placed checks
+# the test command: function checks and proofs beside the flow, then the
+# placed checks
 ci:
-	$(MAKE) --no-print-directory --output-sync=target -j 2 function flow-ci
-	$(MAKE) --no-print-directory early check-floorplan-placed four-state formal turnaround
+	$(MAKE) --no-print-directory --output-sync=target -j 3 function flow-ci formal
+	$(MAKE) --no-print-directory early check-floorplan-placed four-state turnaround
 	@echo "ci: 7 passed, 0 failed"
 
 # The whole sign-off: the base from a clean build, the command and the

@@ -7,7 +7,9 @@ case that was shown, its severity, the change made to the plan, and the test
 or run that covers it. Bench runs are named by their ``+test`` argument.
 Later findings on the plan are added as further rows. Rows G1 to G4 come
 from the review of the SRAM clock gating, which changed the clocking of
-the plan.
+the plan, and rows P1 to P4 from the review of release 1.2's power work
+(the register leaves of the core tree, the clock ports, the register clock
+gates and the averager's operand copy).
 
 .. list-table::
    :header-rows: 1
@@ -195,3 +197,51 @@ the plan.
        cells' limit.
      - sign-off ``clocks`` (50.8 ps at TT, 0 of 8,414 clock pins over) and
        ``electrical``, run "Release build 3"
+   * - P1
+     - The power section still judged the whole run, and gave no budget for
+       the changes. Recomputed from the Liberty views, the leaf change
+       saves at most 1.85 mW and the register gates about 1.1 mW, which
+       leaves the base near 119.2 mW with under 1 mW of margin before the
+       hold buffers that the new branches need.
+     - medium
+     - The power section states the window as the rule and gives release
+       1.1's and 1.2's figures by group, each from sign-off. The operand
+       copy's share, which the recomputation left out, is measured there.
+     - sign-off ``power`` over the window on both revisions of release
+       1.2 (run "Release build 4")
+   * - P2
+     - A gated register and a free one share only the root of the tree, so
+       at FF about 21 ps of OCV falls on each path between them. A scan
+       hop from a free flop to a gated one, or one of about 425 direct
+       paths into the new gated registers, then misses hold, and the SRAM
+       data pins driven by the replay words and the floor merge lose part
+       of their 50 ps hold lead.
+     - medium
+     - No change to the tree. Hold repair after the tree, at global route
+       and in both ECO passes buffers these paths, and sign-off times hold
+       at every corner in both modes, the SRAM pins included. The cost is
+       counted in cells and power.
+     - the tree step's repair (5,458 cells added, against 3,670 in release
+       1.1) and sign-off ``slack`` and ``power`` (run "Release build 4")
+   * - P3
+     - With BUFx12f leaves the leaf delay grows faster with load, which
+       widens the register-leaf spread (74.2 ps at the tree step, against
+       the 60 ps aim), and the insertion aim of 400 ps was met by only
+       6.4 ps before the new gated branches were counted.
+     - low
+     - Leaves whose loads see over 45 ps of slew at SS after the tree go
+       back to BUFx24 in SLVT (12 in the release build). The plan gives
+       both aims with the figures measured on the routed layout, and a
+       miss stands in the list of open items.
+     - project clock report and sign-off ``clocks`` (run "Release build 4")
+   * - P4
+     - The rule that every gate enable is a register output or one level
+       of logic does not hold for the SRAM gates (the accumulators' chip
+       enables are about three levels deep) and is not what limits them.
+     - low
+     - The plan gives the enable's budget instead: about 670 ps at SS for
+       logic and wire after the gate's early clock, its setup and the
+       launching register's clock-to-output.
+     - sign-off ``slack`` (the enables are timed at the gates' enable
+       pins at every corner)
+

@@ -605,39 +605,54 @@ and are estimates. Flat synthesis merges and prunes across units.
 Power
 -----
 
-Power is measured by sign-off on the testbench's sustained workload (the
-run ``test=workload``, seed 1, over its power window of 11,474 cycles) at
-the typical corner, with the final netlist's simulated activity and
-parasitics extracted from the layout. The specification's SRAM allowance
-of 6 mW for each 256x128 macro and 3 mW for the log (81.0 mW) is added to
-the macros' Liberty power. The limit is 120 mW for each revision.
+Power is measured by sign-off over the testbench's window of sustained
+input in the workload run (``test=workload``, seed 1, from the first
+A-scan at 16,525 ns to the last output beat at 27,999 ns, as the bench
+prints them) at the typical corner, with the final netlist's simulated
+activity and parasitics extracted from the layout. The specification's
+SRAM allowance of 6 mW for each 256x128 macro and 3 mW for the log
+(81.0 mW) is added to the macros' Liberty power. The limit is 120 mW for
+each revision. Releases 1.0 and 1.1 were judged over the whole run
+(28,417 ns), which begins with about 16.5 us of reset and configuration in
+which the block is idle.
 
-================================  =============  ================  ================
-Group, in mW                      Release 1.0    Release 1.1 base  Release 1.1
-                                  base                             stepping B
-================================  =============  ================  ================
-Clock tree and clock gates        6.97           6.37              6.36
-Registers                         6.28           6.28              6.26
-Other standard cells              7.24           6.99              6.93
-SRAM macros, Liberty              39.65          6.64              6.64
-SRAM allowance                    81.00          81.00             81.00
-Total                             141.14         107.27            107.19
-================================  =============  ================  ================
+===========================  ============  ============  ============
+Group, mW, window            Release 1.1   Release 1.1   Release 1.2
+                             base          stepping B    base, before
+                                                         its ECO passes
+===========================  ============  ============  ============
+Clock tree and clock gates   7.35          7.35          5.68
+Registers                    8.71          8.68          7.85
+Other standard cells         14.83         14.66         13.88
+SRAM macros, Liberty         10.24         10.24         10.24
+SRAM allowance               81.00         81.00         81.00
+Total                        122.14        121.93        118.64
+Whole run                    107.27        107.19        not measured
+===========================  ============  ============  ============
 
-Release 1.0's figures come from its sources rebuilt to the routed base
-before the ECO passes (run "Release 1.0 rebuild"); its final layout gave
-141.24 mW (run "Release build 2"). Release 1.1's come from its clean build
-(run "Release build 3"). Nearly all of the saving is the macros' clock energy, which
-the SRAM clock gates remove in the cycles without access (Memories). That
-part rests on the typical-only macro view and is an estimate.
+Release 1.1's figures are sign-off's on its final layouts (the build of
+run "Release build 3", runs "Release 1.1, window power"), release 1.2's
+on the routed base of run "Release build 4" before its ECO passes. The
+macros' share rests on the typical-only macro view and is an estimate.
+Release 1.2 saves 3.5 mW in the window with four changes, each taken
+from a line of release 1.1's report (record "Power over the sustained
+window"):
 
-The workload run begins with about 16.5 us of reset and configuration in
-which the block is idle, and sign-off averages over the whole run. Over
-the bench's window of sustained input alone (16,525 to 27,999 ns) the
-same check gives 152.6 mW for release 1.0 and 122.0 mW for release 1.1's
-base, both on the routed base before the ECO passes (record "SRAM clock
-gating"). The limit is judged on the whole run, as release 1.0's figure
-was, so release 1.1 meets it there and is 2.0 mW over it in the window.
+* The register leaves of the core tree are BUFx12f in LVT instead of BUFx24
+  in SLVT (Clock trees). The clock tree fell from 7.14 to 5.54 mW.
+* The datapath registers that hold for many cycles are clock gated
+  (Clock trees). The replay buffer's registers fell from 1.37 to 0.84 mW
+  and the noise mask's from 0.97 to 0.58 mW.
+* The averager's 1/N multipliers take a copy of the sums that loads only
+  for a last repeat. The averager's other standard cells fell from 4.22
+  to 2.82 mW.
+* The clock ports stand at the middle of the north edge, which takes
+  three repair buffers off the clock's way to the tree root.
+
+The hold buffers that the new gated branches need take 0.40 mW of the
+saving back (0.48 to 0.88 mW). Leakage of the standard cells is about
+0.25 mW at the typical corner, so threshold voltages do not matter for
+this figure.
 
 Floorplan
 ---------
@@ -855,6 +870,20 @@ mean, and global route 449.5 ps, 74.7 ps and 29.9 ps. Sign-off reads
 428 ps, a spread of 46.7 ps and 24.5 ps on the routed layout, and the
 worst clock pin 50.8 ps at the typical corner. The branch padding took 95
 buffers against 219 in release 1.0.
+
+In release 1.2 (run "Release build 4") 12 of the 209 register leaves went
+back to BUFx24, and the 65 branches came from the tree builder between 304
+and 426 ps at the slow corner. The tree step then gives a mean leaf
+arrival of 439.9 ps, register leaves from 411.3 to 482.0 ps (spread
+70.7 ps) and the port registers within 36.9 ps of the mean, and global
+route 458.8 ps and a spread of 69.4 ps. Moving the clock ports took about
+60 ps off the way to the root, but the latest gated branch, which hangs
+from the gate tree below the root, came later than in release 1.1, and the
+free register tree took seven padding stages (about 160 ps, 328 padding
+buffers in all). The insertion aim of 400 ps is therefore missed. Tapping
+the register gates from the free tree, as the SRAM gates are, would let
+the gated branches meet the free leaves without padding the free tree,
+and is left for a later release.
 
 Scan
 ~~~~

@@ -75,10 +75,11 @@ With the limit set to 47 every run fails.
 Proofs
 ------
 
-Units whose mutants no port shows are proved in ``formal/`` with
-SymbiYosys (``make formal``, about 1 minute). Every proof uses ``abc
-pdr`` with ``aigsmt z3`` and fails on any result other than the expected
-one, including a time-out after 20 minutes. The clocks are modelled as
+Units whose mutants no port shows, and the clock gates, are proved in
+``formal/`` with SymbiYosys (``make formal``, about 5 minutes). Every
+proof but the averager's isolation uses ``abc pdr`` with ``aigsmt z3``,
+and every task fails on any result other than the expected one,
+including a time-out (20 minutes, 5 for the isolation proof). The clocks are modelled as
 built: ``s_axi_aclk`` rises with every second ``clk`` edge, and the clock
 gates are the project's model of the kit's gate. Read_slang ignores the
 ``gclk`` attribute, so each script gives the registers on the formal step
@@ -119,6 +120,31 @@ Proof, unit                            Property                             Seen
                                        high. Each unit is checked from the
                                        first edge after its reset cycle,
                                        with its inputs free.
+``register_gate.sby``, the replay      Every register gate of release 1.2   Tasks ``word_open``, ``playback_open``
+buffer and its two readers,            (Clock trees) clocks its registers   and ``window_open`` hold a gate enable
+``noise_mask``, ``phase_estimator``    exactly when its enable or           high, ``previous_closed`` and
+                                       ``test_enable`` was high, and each   ``floor_entry_closed`` hold one low, and
+                                       gated register equals a reference    ``estimator_scan`` ties the estimator's
+                                       register in the checker that is      test enable low. Each fails at the first
+                                       clocked by ``clk`` with the          edge checked (step 1, and step 3 for the
+                                       original load condition, in every    test enable).
+                                       cycle while ``test_enable`` has
+                                       stayed low. The reference starts
+                                       equal to the register, and the
+                                       floor macro's read data is left
+                                       free.
+``averager_isolation.sby``,            Release 1.1's averager, kept as      Task ``operand_closed`` holds the copy's
+``averager``                           ``averager_reference``, and the new  gate closed and ``context_late`` takes
+                                       one take the same inputs and the     the context of the current cycle for the
+                                       same macro read words. From the end  copy's load. Both fail at step 9 (bounded
+                                       of the reset cycle ``out_valid``     to 12 steps), on the invariant that the
+                                       and ``ev_incoh_sat`` are equal in    copy equals the sums at every used
+                                       every cycle, ``out_data`` whenever   capture.
+                                       ``out_valid`` is high, and every
+                                       macro pin. Proved by k-induction on
+                                       ``smtbmc z3`` with invariants on
+                                       the pipeline, and assumptions that
+                                       equal operands give equal products.
 =====================================  ===================================  =========================================
 
 The register window proof starts once each domain has come out of its
@@ -251,6 +277,13 @@ Known weaknesses
   reached in the functional mode. The bench would therefore not catch read
   data taken later than the cycle after its read. The SRAM gate proofs
   show only that every access is clocked.
+* The register gate proofs start each gated register equal to its
+  reference, since neither is reset, and take the floor macro's read data
+  as free, so they say nothing about the floor table's contents.
+* The isolation proof's planted faults fail on its invariant (the copy
+  equals the sums at a used capture), not at a port. A bounded run on the
+  ports alone did not reach the 20 or so steps that a fault needs within
+  5 minutes.
 * ``turnaround.sby`` keeps two expect-fail tasks on ``smtbmc z3``. With many
   such tasks at once, sby was seen to hang on a cancelled job, so the SRAM
   gate proofs use ``abc pdr`` for their failing tasks too.

@@ -440,3 +440,35 @@ figure.
      - -
      - -
      - -
+   * - Release 1.1, window power
+     - 3aaee4a, on the build of "Release build 3", with the limits' new window
+     - sign-off's power check alone over the window: base 122.14 mW, stepping B 121.93 mW (whole run 107.27 and 107.19)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+
+   * - Tree for power
+     - d265aa8 and df4b4f0's tree settings, on the synthesis and placement of "Release build 3" (placed again from the pin placement for the moved ports)
+     - tree step alone: BUFx12f leaves 423.6 ps mean arrival, 76.8 ps spread; with the clock ports moved 393.6 ps and 74.2 ps; BUFx16f leaves 427.0 ps and 76.0 ps
+     - +20.0
+     - 0
+     - +11.7 (SS), +9.4 (FF)
+     - -
+     - -
+     - -
+     - -
+
+   * - First 1.2 build
+     - 8ed308c
+     - tree step, then stopped: setup on the gated rotator coefficients, a 75 ps leaf (record "Power over the sustained window")
+     - -9.2
+     - -19.9
+     - +12.3 (SS), +8.9 (FF)
+     - -
+     - -
+     - -
+     - -

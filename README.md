@@ -11,6 +11,13 @@ built flat in ASAP7 at 1.0 GHz with 14 SRAM macros.
 
 ## Revisions
 
+Release 1.2, which brings power over the workload's sustained window under
+the limit, is not released yet. Its sources are commit df4b4f0 (with the
+averager's isolation proof added in ad70492), and its clean build, run
+"Release build 4", has reached the base's routed layout and its ECO
+passes. Over the window, the routed base before its ECO passes draws
+118.64 mW against 122.14 mW for release 1.1 (see Power and Status).
+
 Release 1.1 is commit 3aaee4a: the sources of bbef8e9 with the sign-off
 records of their clean build and the power breakdown script. One `make
 signoff` from a fresh clone of bbef8e9 with an empty `build/` (run
@@ -33,40 +40,57 @@ goal of 120 mW that was added after it, and its `lock` check fails in the
 project's home, because the lock now also holds the testbench and that
 goal.
 
-| Release | Revision | Verdict | Worst setup, hold (ps) | Power (mW) | Spare gates used | Base-layer XOR | Run, commit |
-| --- | --- | --- | --- | --- | --- | --- | --- |
-| 1.1 | Base (stepping A) | SIGNOFF PASS (27 passed in the build; 29 passed with `--release`) | +17.8 (func SS), +9.1 (FF) | 107.27 | none | reference | release build 3, base; bbef8e9 (release 1.1: 3aaee4a) |
-| 1.1 | Stepping B | SIGNOFF PASS (28 passed in the build; 30 passed with `--release`); no cell added, removed, resized or moved | +17.2 (func SS), +8.7 (FF) | 107.19 | change 1: 1 (g004); change 2: 9 (g018, g015, g011, g000) | empty: 17 layers, 19,584,508 shapes equal | release build 3, stepping B; bbef8e9 (release 1.1: 3aaee4a) |
-| 1.0 | Base (stepping A) | SIGNOFF PASS (27 passed in the build; 29 passed with `--release`) | +20.9 (func SS), +7.6 (FF) | 141.24 | none | reference | release build 2, base; c651911 (release 1.0: 6c7b77d) |
-| 1.0 | Stepping B | SIGNOFF PASS (28 passed in the build; 30 passed with `--release`); no cell added, removed, resized or moved | +21.0 (func SS), +8.3 (FF) | 141.17 | change 1: 1 (g004); change 2: 9 (g018, g015, g011, g000) | empty: 17 layers, 19,660,699 shapes equal | release build 2, stepping B; c651911 (release 1.0: 6c7b77d) |
+| Release | Revision | Verdict | Worst setup, hold (ps) | Power over the window (mW) | Power over the whole run (mW) | Spare gates used | Base-layer XOR | Run, commit |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| 1.1 | Base (stepping A) | SIGNOFF PASS (27 passed in the build; 29 passed with `--release`) against the limits of its time; against today's limits it misses `power_mw` over the window | +17.8 (func SS), +9.1 (FF) | 122.14 (run "Release 1.1, window power"), over the limit | 107.27 | none | reference | release build 3, base; bbef8e9 (release 1.1: 3aaee4a) |
+| 1.1 | Stepping B | SIGNOFF PASS (28 passed in the build; 30 passed with `--release`) against the limits of its time, no cell added, removed, resized or moved; misses `power_mw` over the window | +17.2 (func SS), +8.7 (FF) | 121.93 (run "Release 1.1, window power"), over the limit | 107.19 | change 1: 1 (g004); change 2: 9 (g018, g015, g011, g000) | empty: 17 layers, 19,584,508 shapes equal | release build 3, stepping B; bbef8e9 (release 1.1: 3aaee4a) |
+| 1.0 | Base (stepping A) | SIGNOFF PASS (27 passed in the build; 29 passed with `--release`) against the limits of its time | +20.9 (func SS), +7.6 (FF) | 152.56 on the routed base before its ECO passes (run "Release 1.0 rebuild"), over the limit | 141.24 | none | reference | release build 2, base; c651911 (release 1.0: 6c7b77d) |
+| 1.0 | Stepping B | SIGNOFF PASS (28 passed in the build; 30 passed with `--release`) against the limits of its time, no cell added, removed, resized or moved | +21.0 (func SS), +8.3 (FF) | not measured | 141.17 | change 1: 1 (g004); change 2: 9 (g018, g015, g011, g000) | empty: 17 layers, 19,660,699 shapes equal | release build 2, stepping B; c651911 (release 1.0: 6c7b77d) |
 
 ## Power
 
-Sign-off's power on the testbench's workload run (`test=workload`,
-averaged over the whole run of 28,417 ns) at the typical corner, by
-sign-off's groups, in mW. The specification's SRAM allowance (81.0 mW) is
+Sign-off's power over the testbench's window of sustained input in the
+workload run (`test=workload`, 16,525 to 27,999 ns of its 28,417 ns) at
+the typical corner, in mW. The specification's SRAM allowance (81.0 mW) is
 counted with the macros. SRAM figures rest on the typical-only fakeram
-views and are estimates.
+views and are estimates. Releases 1.0 and 1.1 were signed off over the
+whole run, which begins with about 16.5 us of idle reset and configuration;
+their whole-run figures are in the revision table.
 
-| Group | Release 1.0, base before the ECO passes (run "Release 1.0 rebuild") | Release 1.1, base (release build 3) | Release 1.1, stepping B (release build 3) |
+| Group | Release 1.1, base (run "Release 1.1, window power") | Release 1.1, stepping B (same) | Release 1.2, base before its ECO passes (release build 4) |
 | --- | --- | --- | --- |
-| Clock tree and clock gates | 6.97 | 6.37 | 6.36 |
-| Registers | 6.28 | 6.28 | 6.26 |
-| Other standard cells | 7.24 | 6.99 | 6.93 |
-| SRAM macros, Liberty | 39.65 | 6.64 | 6.64 |
+| Clock tree and clock gates | 7.35 | 7.35 | 5.68 |
+| Registers | 8.71 | 8.68 | 7.85 |
+| Other standard cells | 14.83 | 14.66 | 13.88 |
+| SRAM macros, Liberty | 10.24 | 10.24 | 10.24 |
 | SRAM allowance | 81.00 | 81.00 | 81.00 |
-| Total | 141.14 (141.24 on the final layout, release build 2) | 107.27 | 107.19 |
+| Total | 122.14 | 121.93 | 118.64 |
 
-`make power-breakdown` splits the same report by unit (record "SRAM
-clock gating" in `runs/`). Over the bench's window of sustained input
-alone (16,525 to 27,999 ns, which leaves out the run's idle reset and
-configuration) the same check gives 152.56 mW for release 1.0 and
-122.01 mW for release 1.1's base, both on the routed base before the ECO
-passes: 2.0 mW over the goal there (see Status).
+By unit (`make power-breakdown` on the same reports, mW over the window):
+
+| Unit | Release 1.1, base | Release 1.1, stepping B | Release 1.2, base before its ECO passes |
+| --- | --- | --- | --- |
+| Clock tree | 7.14 | 7.14 | 5.54 |
+| Averager (`u_averager`) | 11.10 | 11.09 | 9.80 |
+| Replay buffer (`u_replay`) | 7.07 | 7.05 | 6.49 |
+| Rotator (`u_rotator`) | 4.87 | 4.84 | 4.85 |
+| Top level (buffers between units) | 3.00 | 2.87 | 3.17 |
+| Noise mask (`u_mask`) | 2.97 | 2.97 | 2.56 |
+| Phase estimator (`u_estimator`) | 2.65 | 2.65 | 2.65 |
+| Turnaround (`u_turnaround`) | 1.05 | 1.04 | 0.92 |
+| Hold buffers | 0.48 | 0.48 | 0.88 |
+| Input, registers, reset, spares | 0.81 | 0.81 | 0.79 |
+| All, without the allowance | 41.14 | 40.93 | 37.64 |
+
+Release 1.2's figures for its final layouts and for stepping B are not
+measured yet (see Status). The record "Power over the sustained window"
+in `runs/` gives each change with the line of release 1.1's report that
+it answers.
 
 ## Targets and results
 Figures are from the runs named (records in `runs/`), on the RTL and flow of
-the commit given. SRAM figures rest on the typical-only fakeram views and
+the commit given. They are release 1.1's except for power; release 1.2's
+layout figures follow when its build has been signed off. SRAM figures rest on the typical-only fakeram views and
 are estimates. "Release build 3" is `make signoff` in a fresh clone of
 bbef8e9 with an empty `build/`: synthesis to GDS, two ECO passes (SLVT
 swaps, hold repair and clock-net splits; hold repair, hold-buffer removal
@@ -82,7 +106,7 @@ stepping B's are in the revision table above.
 | Clocks at port registers | 5% of the period (50 ps) in func | port skew 24.5 ps at SS in func (25.6 ps in shift, against 500 ps); core clock mean arrival 428 ps at SS, register-leaf spread 46.7 ps (review's aims: 400 ps, 60 ps) | release build 3, bbef8e9 |
 | Clock-pin slew at TT (sign-off's ASAP7 limit) | 60 ps | 50.8 ps, 0 of 8,414 pins over | release build 3, bbef8e9 |
 | Input slew | 320 ps (cell limit) | worst signal pin 313.5 ps at FF, 300.7 ps at SS | release build 3, bbef8e9 |
-| Power on the workload (sign-off, whole run, TT) | <= 120 mW | 107.27 mW (141.24 in release 1.0); over the bench's sustained window alone 122.0 mW on the base before its ECO passes (see Status) | release build 3, bbef8e9 |
+| Power over the workload's sustained window (sign-off, TT) | <= 120 mW | release 1.1: 122.14 mW, over the limit (107.27 mW over the whole run, as it was signed off); release 1.2: 118.64 mW on the routed base before its ECO passes | release 1.1: run "Release 1.1, window power" on the layout of release build 3, bbef8e9; release 1.2: release build 4, df4b4f0 |
 | A-scan interval, sustained | <= 1,040 cycles | 1,040 | release build 3 (bench), bbef8e9 |
 | First averaged bin after the final repeat's first bin | <= 1,100 cycles, constant | 1,086 in every run, spread 0 | release build 3 (bench), bbef8e9 |
 | Phase turnaround | <= 48 cycles | 48 in every A-scan of every bench run, from the sum holding the last bin to the first rotated bin | turnaround monitor on the bench (`make turnaround`), release build 3, bbef8e9 |
