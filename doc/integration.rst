@@ -211,16 +211,25 @@ Power
 
 Sign-off's power on the testbench's sustained workload (A-scans every 1,040
 cycles, 1 to 4 repeats a position) at the typical corner, with the
-specification's SRAM allowance of 81.0 mW included:
+specification's SRAM allowance of 81.0 mW included. From release 1.2 the
+limit applies over the window of sustained input (16,525 to 27,999 ns of
+the run); earlier releases were judged over the whole run, which begins
+with about 16.5 us of idle reset and configuration:
 
-==========  ===========  ===================  ==============================
-Revision    Release      Power (mW)           Run
-==========  ===========  ===================  ==============================
-A           1.0          141.24               "Release build 2"
-B           1.0          141.17               "Release build 2"
-A           1.1          107.27               "Release build 3"
-B           1.1          107.19               "Release build 3"
-==========  ===========  ===================  ==============================
+==========  ===========  ==============  ==============  ==============================
+Revision    Release      Window (mW)     Whole run (mW)  Run
+==========  ===========  ==============  ==============  ==============================
+A           1.0          152.56          141.24          "Release 1.0 rebuild" (window,
+                                                         before the ECO passes),
+                                                         "Release build 2"
+B           1.0          not measured    141.17          "Release build 2"
+A           1.1          122.14          107.27          "Release 1.1, window power",
+                                                         "Release build 3"
+B           1.1          121.93          107.19          "Release 1.1, window power",
+                                                         "Release build 3"
+A           1.2          118.64 before   not measured    "Release build 4"
+                         the ECO passes
+==========  ===========  ==============  ==============  ==============================
 
 From release 1.1 every SRAM is clocked through a clock gate in its wrapper,
 only in the cycles in which it is accessed, and in every cycle of scan
@@ -230,7 +239,10 @@ figures are estimates: with the chip's SRAM views, the clock energy of an
 idle cycle, and so the saving, may be smaller. An idle block (no input
 beats) still reads the floor table and the first words of a replay set in one
 cycle of four, so it does not fall to leakage alone. Scan shift clocks
-every macro in every cycle, as in release 1.0.
+every macro in every cycle, as in release 1.0. From release 1.2 the
+datapath registers that hold, and the operand copy of the averager's 1/N
+products, are clock gated as well (specification, Clock trees), and scan
+shift opens those gates too.
 
 Scan
 ----

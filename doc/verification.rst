@@ -171,17 +171,20 @@ checked by the bench.
 Surviving mutants
 -----------------
 
-Sign-off's draw leaves four mutants that no run of the bench catches. The
+Sign-off's draw leaves three mutants that no run of the bench catches. The
 bench sees the ports only, and the mutant runs simulate a flattened
 netlist, so the proofs above cannot count for sign-off, and sign-off still
-lists all four. The numbers are those of the draw on release 1.1's RTL
-(run "Release build 3"), which leaves the same four as release 1.0's.
+lists all three. The numbers are those of the draw on release 1.2's RTL
+(run "Release 1.2, function checks": 29 of 30 caught, control 18 of 20).
+The draws on releases 1.0 and 1.1 also left the floor request mutant in
+the last row. Release 1.2 drew no mutant in it, since the request
+registers now load on their own gated clock.
 
 ==================================================  ====================================================
 Mutant (sign-off's number)                          Covered by, and what remains
 ==================================================  ====================================================
 Turnaround gate of stage 20 held open, enable at    Caught by ``turnaround.sby`` (task ``gate20``).
-``ENA`` stuck at 1 (11)                             The open gate reloads values that no later stage
+``ENA`` stuck at 1 (10)                             The open gate reloads values that no later stage
                                                     takes, so no port shows it. That rests on reasoning
                                                     and is not proved.
 Turnaround gate of stage 5 held open,               Caught by ``turnaround.sby`` (task ``gate5``). Not
@@ -191,8 +194,8 @@ Register file's dropped-request flag, ``~answer``   Proved unseen at the ports b
 inverted in ``busy & ~answer`` (94)                 ``register_window.sby``, with the resets at their
                                                     minimum lengths.
 Floor request address taken in every cycle,         Proved unseen at the ports by
-``fl_req`` stuck at 1 as its load condition (108)   ``register_window.sby``, with the resets at their
-                                                    minimum lengths.
+``fl_req`` stuck at 1 as its load condition (108    ``register_window.sby``, with the resets at their
+in release 1.1's draw)                              minimum lengths.
 ==================================================  ====================================================
 
 Stepping B

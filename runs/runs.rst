@@ -472,3 +472,14 @@ figure.
      - -
      - -
      - -
+
+   * - Release 1.2, function checks
+     - df4b4f0 (RTL of release 1.2)
+     - sign-off's lock, design, bench, coverage and mutants: bench 15 of 15, lines 99.9%, branches 99.0%, mutants 96.7% (control 90%), survivors 10, 94 and 102
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -124,7 +124,25 @@ stepping B's are in the revision table above.
 
 ## Status
 
-Signed off. `make signoff` from a fresh clone of bbef8e9 with an empty
+Release 1.2 is not signed off yet. Against today's limits, which judge
+power over the workload's sustained window, release 1.1 misses `power_mw`
+(122.14 mW on its base, 121.93 mW on stepping B), and release 1.2's
+changes bring the routed base before its ECO passes to 118.64 mW. Its
+clean build, run "Release build 4" (`make signoff` in a fresh clone of
+df4b4f0 with an empty `build/`), STOPPOINT
+Neither revision of release 1.2 has been through sign-off in full, its
+stepping B has not been built, and `signoff run --release` and `make
+views` have not run on it.
+
+The build was also stopped once on purpose, after its clock-tree stage
+had finished: a second fresh clone of the same commit, given the same
+`build/` folder, ran `make signoff` again and started at global route
+(`make[2]: Nothing to be done for 'place'` and `'cts'`), with the earlier
+stages' results unchanged by checksum (record "Power over the sustained
+window").
+
+Release 1.1 is signed off against the limits of its time.
+`make signoff` from a fresh clone of bbef8e9 with an empty
 `build/` (run "Release build 3", 4 h 40 min 4 s, exit status
 0) built the base and stepping B to GDS with their ECOs and ran both
 sign-offs with `--record`, the own checks, change 1's logic checks, the XOR
@@ -160,34 +178,46 @@ twelve views of each revision in `build/views/A` and `build/views/B`).
 
 Open, or noticed and left:
 
-* Power over the bench's window of sustained input alone. Sign-off
-  averages the workload's activity over the whole run, which begins with
-  about 16.5 us of reset and configuration in which the block idles. Over
-  the window that the bench prints (16,525 to 27,999 ns) the same check
-  gives 122.0 mW for release 1.1's base, 2.0 mW over the goal, against
-  152.6 mW for release 1.0 (both on the routed base before the ECO passes,
-  record "SRAM clock gating"). The goal is judged on the whole run, as
-  release 1.0's 141.24 mW was. The standard cells hold most of what can
-  still move in the window (30.8 mW: the free clock tree 7.1 mW, the
-  averager 6.2 mW, the rotator 4.9 mW); none of the register, clock-tree,
-  hold-buffer or threshold-voltage reductions was tried in this release.
+* Release 1.2 is not released (above). Its power over the window on the
+  final layouts of both revisions, its slack, tree and IR figures, and its
+  spare gates and XOR are still to come from the rest of "Release build 4".
+* The core clock's insertion delay misses the review's aim of 400 ps at
+  SS. In release 1.2's build the tree step gives a mean leaf arrival of
+  439.9 ps and global route 458.8 ps (427.0 and 449.5 ps in release 1.1;
+  sign-off read 428 ps on release 1.1's routed base). Moving the clock
+  ports took about 60 ps off the way to the root, but the latest gated
+  branch sets every branch through the padding, and the free register tree
+  took seven padding stages. Tapping the register gates from the free
+  tree, as the SRAM gates are, is the fix that would bring it under 400 ps;
+  it is not made.
+* The new gated branches share only the root of the tree with the free
+  registers, so hold repair after the tree added 5,458 cells against
+  3,670 in release 1.1, and the hold buffers draw 0.88 mW in the window
+  against 0.48 mW (design review P2).
+* Left ungated: the input stage's context queue (96 flops, about 0.1 mW),
+  since its proof reads the unit on one clock; the register file's
+  configuration (about 0.15 mW with the AXI4-Lite slave), since stepping
+  B's second change patches that module and finds its registers by name;
+  and the rotator's coefficients (0.07 mW), which a gate made late on the
+  design's longest paths.
+* The accumulator writes of a position's last repeat (about 1 mW in the
+  window) are read again only when the next repeat's predecessor was cut
+  short by a framing error. They are kept, so that such a position still
+  reads the sums that release 1.1 gave it.
 * The SRAM power saving rests on the typical-only fakeram view, which
   charges its clock energy on every edge, and is an estimate.
 * With the SRAMs clocked only in their access cycles, the macro model's
   unknown output after an unused clocked cycle is no longer reached, so the
   bench would not catch read data taken a cycle late (`doc/verification.rst`).
-* The core clock's insertion delay misses the review's aim of 400 ps at
-  SS by 28 ps: sign-off reads a mean leaf arrival of 428 ps on the
-  routed base (412 ps in release 1.0). Its other aims are met there:
-  register-leaf spread 46.7 ps (aim 60 ps) and port registers within
-  24.5 ps of the mean (aim 30 ps).
-* Four mutants survive the bench, as sign-off counts them. The two
-  turnaround clock-gate mutants are caught by an own proof, and the other
-  two are proved not to reach a port (`make formal`, see
-  `doc/verification.rst`). No mutant of the sign-off draw falls on the
-  SRAM gates; their proofs catch planted faults of both kinds.
-* Hold slack at FF is +9.1 ps on the base and +8.7 ps on stepping B:
-  the review's +5 ps holds.
+* Three mutants survive the bench on release 1.2's RTL as sign-off counts
+  them (run "Release 1.2, function checks": 96.7%, control 90%). The two
+  turnaround clock-gate mutants are caught by an own proof and the third is
+  proved not to reach a port (`make formal`, see `doc/verification.rst`).
+  Release 1.1's draw had a fourth, the floor request's load condition,
+  which release 1.2's draw does not contain. No mutant of the draw falls on
+  the new gates or the operand copy; their proofs catch planted faults.
+* Hold slack at FF is +9.1 ps on release 1.1's base and +8.7 ps on its
+  stepping B: the review's +5 ps holds.
 
 The design is flat, so there is no hierarchy to time flat.
 
