@@ -871,7 +871,7 @@ mean, and global route 449.5 ps, 74.7 ps and 29.9 ps. Sign-off reads
 worst clock pin 50.8 ps at the typical corner. The branch padding took 95
 buffers against 219 in release 1.0.
 
-In release 1.2 (run "Release build 4") 12 of the 209 register leaves went
+In release 1.2 (run "Release build 4") 12 of the 184 register leaves went
 back to BUFx24, and the 65 branches came from the tree builder between 304
 and 426 ps at the slow corner. The tree step then gives a mean leaf
 arrival of 439.9 ps, register leaves from 411.3 to 482.0 ps (spread

@@ -187,3 +187,25 @@ The averager's combinational power fell from 4.22 to 2.82 mW, the replay
 buffer's registers from 1.37 to 0.84 mW and the mask's from 0.97 to
 0.58 mW. The hold buffers that the new gated branches need took 0.40 mW
 of it back.
+
+ECO passes
+----------
+
+The first pass read setup +15.5 ps and hold -4.1 ps at the routed base's
+extracted parasitics, swapped no cell to SLVT, added 38 hold buffers and
+split six clock nets, five of them leaves whose register pins saw 59.8 to
+92.1 ps of slew at SS::
+
+    [INFO FLW-0974] clknet_leaf_61_clk_regs: 15 of its loads up to 92.1 ps of slew moved to clock_split_2
+
+Its route took about an hour on 8 threads, beside the function checks
+and a CI flow run. The second pass started from setup +13.2 ps and hold
++4.6 ps, removed 43 hold buffers, added 170, swapped 2 cells to SLVT and
+moved clock buffers onto the SRAM channels' straps. After its repair, on
+the first pass's parasitics, it read setup +17.0 ps and hold +12.0 ps.
+
+The trim, its report and the GDS followed, and the run was stopped at
+18:17:07 as the base's sign-off began, with the base's final layout
+complete. Sign-off, the own checks and stepping B have not run on it yet,
+so the power of the final layouts, and that of stepping B, are not
+measured.

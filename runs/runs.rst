@@ -483,3 +483,14 @@ figure.
      - -
      - -
      - -
+
+   * - Release build 4
+     - df4b4f0, make signoff in a fresh clone with an empty build/, stopped after the tree and resumed in a second fresh clone
+     - base's final GDS after both ECO passes and the trim; stopped as its sign-off began. Tree 439.9 ps mean arrival, 70.7 ps spread; global route 458.8 ps, 69.4 ps; power over the window 118.64 mW on the routed base before the ECO passes
+     - -13.2 (global route), +17.0 (second ECO pass, estimated)
+     - -19.3 (global route)
+     - +9.3 (FF, global route), +12.0 (second ECO pass)
+     - 0
+     - 0 (router, base and both ECO routes)
+     - -
+     - -

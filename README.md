@@ -129,8 +129,12 @@ power over the workload's sustained window, release 1.1 misses `power_mw`
 (122.14 mW on its base, 121.93 mW on stepping B), and release 1.2's
 changes bring the routed base before its ECO passes to 118.64 mW. Its
 clean build, run "Release build 4" (`make signoff` in a fresh clone of
-df4b4f0 with an empty `build/`), STOPPOINT
-Neither revision of release 1.2 has been through sign-off in full, its
+df4b4f0 with an empty `build/`), built the base through both routes,
+both ECO passes and the trim to its final GDS, and was stopped when the
+base's sign-off began (18:17:07, 3 h 38 min of building). Running `make
+signoff` again on the same `build/` folder, from a fresh clone of the same
+commit or a later one that changes none of the flow's inputs, continues
+with the sign-off, the own checks and stepping B. Neither revision of release 1.2 has been through sign-off in full, its
 stepping B has not been built, and `signoff run --release` and `make
 views` have not run on it.
 
@@ -248,6 +252,15 @@ times of these builds.
 | XOR, spare count | 5 | 2 | 10 |
 | Total | 236 | 280 | about 645 |
 
+Release build 4 (release 1.2, df4b4f0) took 15 minutes to placement, 6
+for the tree, 20 for global route (with 15 of repair), 53 for detailed
+route, 10 for fill, report and GDS, and about 70 for the first ECO pass
+(its route on 8 threads beside other runs), then 38 minutes for the second
+pass (route on 14 threads) and 5 for the trim, report and GDS: 3 h 38 min
+of building from 14:33 to 18:17, less the 6 minutes between the stop after
+the tree and the resumed run. Its sign-off and stepping B have not run
+yet.
+
 Stages that don't depend on each other already run side by side: the
 base's sign-off, the own checks and stepping B's patched RTL, synthesis
 and change 1's logic checks. Where the whole run does not fit a session,
@@ -273,7 +286,12 @@ through global placement with its constraint and supply checks, sign-off's
 early check on the placed database, the project's floorplan and scan check,
 the four-state simulation, the proofs and the turnaround measurement. It
 took 17 min 50 s in a fresh clone with an empty HOME and no other
-environment (commit 8d9684f: "ci: 7 passed, 0 failed").
+environment (commit 8d9684f: "ci: 7 passed, 0 failed"). The proofs now
+run beside the function checks and the flow. At 6895ce1 the flow part
+(`make flow-ci`, `early`, `check-floorplan-placed`) passed in a fresh clone
+with an empty HOME in 19 min 19 s on 4 threads beside other runs, the
+function checks passed (run "Release 1.2, function checks") and `make
+formal` passed; the whole `make ci` has not been timed since.
 
 | Target | What it does |
 | --- | --- |
@@ -288,7 +306,7 @@ environment (commit 8d9684f: "ci: 7 passed, 0 failed").
 | `make check-floorplan-placed`, `check-floorplan` | the floorplan and scan targets on the placed or final database |
 | `make scan-shift-sim` | a shift through every chain of the final netlist |
 | `make four-state` | four-state simulation in Icarus: no control output unknown after reset |
-| `make formal` | the proofs in `formal/` (turnaround clock gates and log reads, input due spacing, register window, SRAM clock gates at the wrappers and their units) |
+| `make formal` | the proofs in `formal/` (turnaround clock gates and log reads, input due spacing, register window, SRAM clock gates at the wrappers and their units, the register clock gates, the averager's operand copy against release 1.1's averager) |
 | `make turnaround` | the bench on the RTL with the turnaround monitor bound in |
 | `make sram-activity` | the share of cycles in which each SRAM is clocked over the workload's power window, on the RTL |
 | `make power-breakdown` | power by unit and group (clock, sequential, combinational, macro) from a sign-off run's per-instance report (`POWER_RUN`, default `build/signoff/full`) |
@@ -334,7 +352,7 @@ tie cells, in 98 groups).
 | `rtl/` | SystemVerilog RTL, one module per file, top `stockerau_avg` |
 | `model/` | bit-exact reference model (SystemVerilog package) |
 | `tb/` | top-level testbench, the simulation models of the SRAM macros and the turnaround monitor |
-| `formal/` | SymbiYosys proofs of the turnaround, the input stage, the register window and the SRAM clock gates |
+| `formal/` | SymbiYosys proofs of the turnaround, the input stage, the register window, the SRAM and register clock gates and the averager's operand copy |
 | `tests/cases/` | test inputs written for this project |
 | `flow/` | ORFS configuration, constraints by mode and the flow's Tcl hooks, the ECO, the hand-off views and stepping B's make rules |
 | `eco/` | stepping B: the RTL and bench patches, and the metal-only change scripts on the base's routed database |
