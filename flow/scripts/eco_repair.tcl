@@ -101,9 +101,12 @@ utl::info FLW 973 "setup ECO: $swapped cells swapped to SLVT"
 # work from placement estimates of the whole clock net.
 set slew_limit 320.0
 # Sign-off holds register clock pins to 60 ps at TT, where this layout's
-# leaf nets read about 3% below their SS slew. A leaf net over 58 ps at SS
-# is split the same way: its slower half goes to the copy.
-set clock_pin_limit 58.0
+# leaf nets read about 3% below their SS slew. A leaf net over 55 ps at SS
+# is split the same way: the half of its sinks nearest its slowest sink
+# goes to the copy. Taken by slew alone, that half lay on both sides of
+# the driver, and the copy between them left spare flops 95 um apart on
+# one net at 59.2 ps at TT (release build 4).
+set clock_pin_limit 55.0
 set clock_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK"} {
@@ -137,8 +140,14 @@ foreach net $clock_nets {
     set sinks [lsort -real -decreasing -index 1 $sinks]
     set worst_sink [lindex $sinks 0 1]
     if {$worst_sink > $clock_pin_limit} {
+      lassign [[lindex $sinks 0 0] getAvgXY] - worst_x worst_y
+      set nearest {}
+      foreach sink $sinks {
+        lassign [[lindex $sink 0] getAvgXY] - x y
+        lappend nearest [list [lindex $sink 0] [expr {abs($x - $worst_x) + abs($y - $worst_y)}]]
+      }
       set slow {}
-      foreach sink [lrange $sinks 0 [expr {[llength $sinks] / 2 - 1}]] {
+      foreach sink [lrange [lsort -integer -index 1 $nearest] 0 [expr {[llength $sinks] / 2 - 1}]] {
         lappend slow [lindex $sink 0]
       }
       lappend splits [list $net $driver_inst $slow $worst_sink]

@@ -34,11 +34,16 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 
 # M5 ties: the pair pitch of the macro row divided into the fewest equal
-# steps that keep the rails and ties within their share of the drop (4.4 um
-# at most), phased so that one pair of ties runs up the middle of every
-# channel. A step count that puts a tie across the edge of a macro's halo is
-# skipped, because pdngen would trim that tie to a sliver.
-set tie_width 0.216
+# steps of at most 2.3 um, phased so that one pair of ties runs up the
+# middle of every channel. A step count that puts a tie across the edge of a
+# macro's halo is skipped, because pdngen would trim that tie to a sliver.
+# Steps of 4.07 um (12 to a pair, ties 0.216 um wide) left rail stubs of up
+# to 2.9 um between the last tie and a macro's halo, and the clock and hold
+# buffers placed there read 3.20 mV on VDD and 3.37 mV on VSS against the
+# rails and ties' 2.9 mV (release build 4). Ties 0.12 um wide at 22 steps
+# keep the M5 they take (10.8% of the band) and shorten those stubs to
+# about 0.7 um.
+set tie_width 0.12
 set tie_spacing 0.5
 set tie_span [expr {2 * $tie_width + $tie_spacing}]
 set halo 1.08
@@ -53,7 +58,7 @@ set first_channel [expr {([lindex $zones 0 4] + [lindex $zones 1 3]) / 2.0}]
 set pair_pitch [expr {[lindex $zones 2 3] - [lindex $zones 0 3]}]
 set core_width [expr {[[$block getCoreArea] dx] / double($dbu)}]
 
-set steps [expr {int(ceil($pair_pitch / 4.4))}]
+set steps [expr {int(ceil($pair_pitch / 2.3))}]
 while {$steps < 40} {
   set tie_pitch [expr {$pair_pitch / $steps}]
   set tie_offset [expr {fmod($first_channel - $core_x - $tie_span / 2.0, $tie_pitch)}]
