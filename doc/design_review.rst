@@ -9,7 +9,10 @@ Later findings on the plan are added as further rows. Rows G1 to G4 come
 from the review of the SRAM clock gating, which changed the clocking of
 the plan, and rows P1 to P4 from the review of release 1.2's power work
 (the register leaves of the core tree, the clock ports, the register clock
-gates and the averager's operand copy).
+gates and the averager's operand copy), and rows C1 to C8 from the review
+of the first ECO pass's leaf clock-net split as release build 5 makes it
+(threshold 55 ps at SS, the copy taking the half of the sinks nearest the
+slowest one).
 
 .. list-table::
    :header-rows: 1
@@ -244,4 +247,79 @@ gates and the averager's operand copy).
        launching register's clock-to-output.
      - sign-off ``slack`` (the enables are timed at the gates' enable
        pins at every corner)
-
+   * - C1
+     - The split reads slew once, before legalization, routing and the
+       second pass's buffer moves, and only at register and gate pins of
+       nets driven by a buffer. A copy adds a pin and wire to the net
+       above, and the SRAM clock pins behind the gates are not read.
+     - high
+     - No change to the split. Sign-off's ``clocks`` check reads every
+       register and gate clock pin of the final layout at TT against
+       60 ps, and ``electrical`` reads every pin, the SRAM clock pins
+       included, against the cells' limits at every corner in both modes.
+     - sign-off ``clocks`` and ``electrical`` (run "Release build 5")
+   * - C2
+     - One far sink (a spare flop 75 um from eight flops near the driver)
+       takes about three of the near flops with it, and the copy, placed
+       at their centre, still leaves the far flop on a long wire.
+     - medium
+     - Not changed in release build 5, which was under way. Splitting at
+       the largest gap between the sinks and placing the copy at that
+       group's median is left open; a net that stays slow shows in
+       sign-off's clock-pin slew.
+     - sign-off ``clocks`` (run "Release build 5"); listed as open in the
+       README
+   * - C3
+     - Each half's arrival moves (less load, the copy's extra branch), so
+       scan hops and functional paths across the halves lose hold margin,
+       and the second pass repairs hold before it moves channel clock
+       buffers.
+     - high
+     - No change to the order. Sign-off times hold at SS, TT and FF in both
+       modes on the final layout; the review's aim of +5 ps at FF stands,
+       and the scan shift simulation runs on the final netlist.
+     - sign-off ``slack`` (hold at FF, both modes) and ``make
+       scan-shift-sim`` (run "Release build 5")
+   * - C4
+     - When the slowest sink is a clock gate, the gate and its whole
+       gated branch move to the copy, against the free registers.
+     - medium
+     - No change. The gate's enable and its branch are timed by sign-off
+       at every corner, and the branch's arrival shows in the clock
+       report's spread.
+     - sign-off ``slack`` and ``clocks``, ``make clock-report`` (run
+       "Release build 5")
+   * - C5
+     - Sinks in two channels beside one SRAM lie close by Manhattan
+       distance, so their centre can fall on the macro or its halo, and
+       the legalizer, with every other cell locked, then puts the copy far
+       away.
+     - medium
+     - No change in release build 5. The legalized place of each copy is
+       printed (FLW 974 names the net and its loads) and its slew is
+       judged by sign-off.
+     - sign-off ``clocks`` and ``placement`` (run "Release build 5")
+   * - C6
+     - Stepping B is metal-only, so a spare flop keeps the clock arrival
+       that the split gave it.
+     - low
+     - No change. The split runs only in the base's first ECO pass;
+       stepping B's script adds, removes and moves no cell, and its hold
+       is judged by its own sign-off.
+     - stepping B's ``frozen``, ``slack`` and XOR (run "Release build 5")
+   * - C7
+     - A split of a net that carries port registers moves part of a port
+       bus's clock against the rest.
+     - low
+     - No change. Sign-off judges the port budgets and the port registers'
+       skew (50 ps) on the final layout.
+     - sign-off ``sdc`` (the port budgets) and ``clocks`` (the port
+       registers' arrivals) (run "Release build 5")
+   * - C8
+     - Odd counts, equal distances and repeated splits are not defined.
+     - low
+     - The copy takes the lower half (floor of N/2) of the sinks ordered by
+       distance, and equal distances keep their order by slew (Tcl's
+       ``lsort`` is stable); each net is split once in the pass. Routing
+       and placement repeat exactly at a fixed thread count.
+     - the script (``flow/scripts/eco_repair.tcl``)

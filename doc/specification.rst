@@ -728,9 +728,13 @@ tree.
   the 640 nm that the kit allows on M6. Most of a bump's current enters the
   macro row through the few stacks nearest its feed points, so the via
   share is met with more stacks over the macros rather than larger ones.
-* Ties: M5 pairs 0.216 um wide at a pitch of 4.07 um in the band (the pair
-  pitch of the macro row divided into 12), and one pair up the middle of
-  every channel. Over each macro, M5 straps 0.504 um wide stand every
+* Ties: M5 pairs 0.12 um wide at a pitch of 2.218 um in the band (the
+  pair pitch of the macro row divided into 22, the fewest equal steps of at
+  most 2.3 um that clear the macros' halos), and one pair up the middle of
+  every channel. Up to release build 4 the ties were 0.216 um wide at a
+  pitch of 4.07 um (12 steps), which left rail stubs of up to 2.9 um
+  between the last tie and a macro's halo; the ties now take 10.8% of M5
+  in the band, against 10.6%, and leave stubs of about 0.7 um. Over each macro, M5 straps 0.504 um wide stand every
   0.695 um, VDD and VSS alternating, and are joined to its M4 supply pins
   and stacked to M8. They cover about 70% of M5 over the macro row.
 
@@ -763,6 +767,12 @@ channel row onto that strap pair, on its own row or up to two rows above
 or below it. On the final layout of release 1.1 (run "Release build 3")
 the shares read, in mV: mesh and bumps 4.47 and 6.21, via stacks 1.28 and
 1.99, rails and ties 2.72 and 2.18, total 6.17 and 6.62 on VDD and VSS.
+On the final base of release build 4, still with ties every 4.07 um, the
+rails and ties read 3.20 mV on VDD and 3.37 mV on VSS, over their share,
+at buffers and registers on the stubs beside the macros' halos (mesh and
+bumps 4.46 and 6.23, via stacks 1.29 and 2.03, total 6.57 and 8.04 mV;
+record "Release build 4: the base signed off, two own checks missed").
+The finer ties above answer that.
 
 Clock trees
 ~~~~~~~~~~~
@@ -857,11 +867,16 @@ same report gives a mean arrival of 412.0 ps at the slow corner, register
 leaves from 392.6 to 447.6 ps (spread 54.9 ps) and the port registers
 within 24.4 ps of the mean, as sign-off reads them, against 531 ps,
 114 ps and 44.6 ps with the stock tree of the second layout. A leaf net whose
-register clock pins exceed 58 ps of slew at the slow corner after routing
-is split by the first ECO pass: in that run one net,
+register clock pins exceeded 58 ps of slew at the slow corner after routing
+was split by the first ECO pass: in that run one net,
 ``clknet_leaf_30_clk_regs``, gave 15 of its 30 loads to a copy of its
 driver, and the worst clock pin reads 49.4 ps at the typical corner
-against the 60 ps limit.
+against the 60 ps limit. Since release build 5 the threshold is 55 ps,
+and the copy takes the half of the net's register and gate clock pins
+nearest its slowest pin, placed at their centre. Taken as the slowest
+half by slew, as before, those pins lay on both sides of the driver on
+two nets of release build 4, and the worst clock pin read 59.2 ps at the
+typical corner.
 
 With the SRAM clock gates (release 1.1, run "Release build 3"), the tree
 step gives a mean leaf arrival of 427.0 ps, register leaves from 410.4 to

@@ -12,11 +12,14 @@ built flat in ASAP7 at 1.0 GHz with 14 SRAM macros.
 ## Revisions
 
 Release 1.2, which brings power over the workload's sustained window under
-the limit, is not released yet. Its sources are commit df4b4f0 (with the
-averager's isolation proof added in ad70492), and its clean build, run
-"Release build 4", has reached the base's routed layout and its ECO
-passes. Over the window, the routed base before its ECO passes draws
-118.64 mW against 122.14 mW for release 1.1 (see Power and Status).
+the limit, is not released yet. Its RTL is that of commit df4b4f0. Its
+clean build of df4b4f0, run "Release build 4", signed the base off
+(SIGNOFF PASS, 118.84 mW over the window, 104.33 mW over the whole run)
+but missed two own checks, and its stepping B was not finished (record
+"Release build 4: the base signed off, two own checks missed"). Commit
+fe6b79e changes the supply ties and the first ECO pass's clock-net splits
+for those findings, and its clean build, run "Release build 5", is under
+way (see Status).
 
 Release 1.1 is commit 3aaee4a: the sources of bbef8e9 with the sign-off
 records of their clean build and the power breakdown script. One `make
@@ -42,6 +45,8 @@ goal.
 
 | Release | Revision | Verdict | Worst setup, hold (ps) | Power over the window (mW) | Power over the whole run (mW) | Spare gates used | Base-layer XOR | Run, commit |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| 1.2, not released | Base (stepping A) | SIGNOFF PASS (27 passed in the build); two own checks failed: IR shares (rails and ties 3.20 / 3.37 mV against 2.9) and the isolation proof's 300 s time-out (passed with 1200 s in run "Isolation proof, 1200 s") | +19.0 (func SS), +5.79 (FF) | 118.84 | 104.33 (run "Release build 4, whole-run power") | none | reference | release build 4, base; df4b4f0 |
+| 1.2, not released | Stepping B | not reached: change 1's logic checks passed, the route was cut off when the machine stopped | - | - | - | - | - | release build 4; df4b4f0 |
 | 1.1 | Base (stepping A) | SIGNOFF PASS (27 passed in the build; 29 passed with `--release`) against the limits of its time; against today's limits it misses `power_mw` over the window | +17.8 (func SS), +9.1 (FF) | 122.14 (run "Release 1.1, window power"), over the limit | 107.27 | none | reference | release build 3, base; bbef8e9 (release 1.1: 3aaee4a) |
 | 1.1 | Stepping B | SIGNOFF PASS (28 passed in the build; 30 passed with `--release`) against the limits of its time, no cell added, removed, resized or moved; misses `power_mw` over the window | +17.2 (func SS), +8.7 (FF) | 121.93 (run "Release 1.1, window power"), over the limit | 107.19 | change 1: 1 (g004); change 2: 9 (g018, g015, g011, g000) | empty: 17 layers, 19,584,508 shapes equal | release build 3, stepping B; bbef8e9 (release 1.1: 3aaee4a) |
 | 1.0 | Base (stepping A) | SIGNOFF PASS (27 passed in the build; 29 passed with `--release`) against the limits of its time | +20.9 (func SS), +7.6 (FF) | 152.56 on the routed base before its ECO passes (run "Release 1.0 rebuild"), over the limit | 141.24 | none | reference | release build 2, base; c651911 (release 1.0: 6c7b77d) |
@@ -126,24 +131,34 @@ stepping B's are in the revision table above.
 
 Release 1.2 is not signed off yet. Against today's limits, which judge
 power over the workload's sustained window, release 1.1 misses `power_mw`
-(122.14 mW on its base, 121.93 mW on stepping B), and release 1.2's
-changes bring the routed base before its ECO passes to 118.64 mW. Its
-clean build, run "Release build 4" (`make signoff` in a fresh clone of
-df4b4f0 with an empty `build/`), built the base through both routes,
-both ECO passes and the trim to its final GDS, and was stopped when the
-base's sign-off began (18:17:07, 3 h 38 min of building). Running `make
-signoff` again on the same `build/` folder, from a fresh clone of the same
-commit or a later one that changes none of the flow's inputs, continues
-with the sign-off, the own checks and stepping B. Neither revision of release 1.2 has been through sign-off in full, its
-stepping B has not been built, and `signoff run --release` and `make
-views` have not run on it.
+(122.14 mW on its base, 121.93 mW on stepping B).
 
-The build was also stopped once on purpose, after its clock-tree stage
-had finished: a second fresh clone of the same commit, given the same
-`build/` folder, ran `make signoff` again and started at global route
-(`make[2]: Nothing to be done for 'place'` and `'cts'`), with the earlier
-stages' results unchanged by checksum (record "Power over the sustained
-window").
+Run "Release build 4" (`make signoff` in fresh clones of df4b4f0's
+sources with one `build/` folder, stopped on purpose twice and resumed)
+built the base to its final GDS and signed it off:
+
+    SIGNOFF PASS stockerau_avg: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+with 118.84 mW over the window (104.33 mW over the whole run), setup
++19.0 ps at SS and hold +5.79 ps at FF. Two of its own checks failed on
+that layout: the IR shares, whose rails and ties read 3.20 mV on VDD and
+3.37 mV on VSS against 2.9 mV, and the averager's isolation proof, whose
+planted late context read was undecided when its 300 s ran out (with
+1200 s, a05bc9c, it fails as planted in 140 s and the proof passes). Its
+clock-pin slew passed at 59.2 ps against 60 ps at TT. Change 1 of
+stepping B passed its logic checks; stepping B's route was cut off when
+the build machine stopped, and the machine was then replaced, taking the
+build folder and the build's records with it (record "Release build 4:
+the base signed off, two own checks missed"). Each resume started at the
+first unfinished stage: after the tree, global route; after the trim, the
+sign-off, with `Nothing to be done` for every finished stage.
+
+Commit fe6b79e makes the supply ties finer (0.12 um every 2.218 um,
+against 0.216 um every 4.07 um, for stubs of about 0.7 um beside the
+macro halos) and has the first ECO pass split a leaf clock net above
+55 ps at SS by place. Its clean build, run "Release build 5" (`make
+signoff` in a fresh clone of fe6b79e with an empty `build/`, started at
+19:36), is under way; its results come with a later commit.
 
 Release 1.1 is signed off against the limits of its time.
 `make signoff` from a fresh clone of bbef8e9 with an empty
