@@ -49,7 +49,7 @@ Port skew, func, SS                   core_clk 25.9 ps, axi_clk 2.3 ps
 Clock-pin slew at TT                  59.2 ps against 60 (``spare_g072_flop_1``),
                                       0 of 8,540 pins over
 Static IR drop (sign-off)             VDD 4.5 mV (0.643%), VSS 5.7 mV (0.814%)
-Synthesized cells, final cells        68,906; 65,017 (sign-off's size check)
+Synthesized cells                     68,906
 Cell area                             10,901 um2
 Wire                                  384,270 um
 Bench, gate-level bench               15 of 15; 22 of 22

@@ -494,3 +494,14 @@ figure.
      - 0 (router, base and both ECO routes)
      - -
      - -
+
+   * - Release build 4, sign-off
+     - df4b4f0's sources (resumed in a fresh clone of 0625db1 on the same build/)
+     - base signed off: SIGNOFF PASS, 27 passed; 118.84 mW over the window, 104.33 mW over the whole run; own checks: IR rails and ties 3.20 / 3.37 mV against 2.9 (fail), isolation proof time-out (fail; passed with 1200 s); stepping B's route cut off by the machine's stop (record "Release build 4: the base signed off, two own checks missed")
+     - +19.0
+     - 0
+     - +5.79 (FF)
+     - 0
+     - 0
+     - 68,906 (synthesized)
+     - 10,901
