@@ -728,13 +728,17 @@ tree.
   the 640 nm that the kit allows on M6. Most of a bump's current enters the
   macro row through the few stacks nearest its feed points, so the via
   share is met with more stacks over the macros rather than larger ones.
-* Ties: M5 pairs 0.12 um wide at a pitch of 2.218 um in the band (the
-  pair pitch of the macro row divided into 22, the fewest equal steps of at
-  most 2.3 um that clear the macros' halos), and one pair up the middle of
-  every channel. Up to release build 4 the ties were 0.216 um wide at a
-  pitch of 4.07 um (12 steps), which left rail stubs of up to 2.9 um
-  between the last tie and a macro's halo; the ties now take 10.8% of M5
-  in the band, against 10.6%, and leave stubs of about 0.7 um. Over each macro, M5 straps 0.504 um wide stand every
+* Ties: M5 pairs 0.12 um wide at a pitch of 2.033 um in the band (the
+  pair pitch of the macro row divided into 24: the fewest equal steps, from
+  2.3 um down, whose ties clear every macro's halo by at least 0.1 um and
+  leave no channel row more than 1.25 um from a tie of each supply), and a
+  pair up the middle of every channel, with two more beside it. Up to
+  release build 4 the ties were 0.216 um wide at a pitch of 4.07 um (12
+  steps), which left rail stubs of up to 2.9 um between the last tie and a
+  macro's halo. At 22 steps the outer ties of the narrower channels cleared
+  the halos by 4 nm, pdngen dropped them, and stubs of 2.28 um remained.
+  The ties now take 11.8% of M5 in the band, against 10.6%, and leave stubs
+  of at most 1.2 um. Over each macro, M5 straps 0.504 um wide stand every
   0.695 um, VDD and VSS alternating, and are joined to its M4 supply pins
   and stacked to M8. They cover about 70% of M5 over the macro row.
 
@@ -763,8 +767,8 @@ The routed layout put BUFx24 clock buffers at the ends of channel rows,
 where the rail runs about 3 um from the channel's strap pair to the
 macro's halo with no other feed: rails and ties read 4.48 mV on VDD and
 2.95 mV on VSS there. The second ECO pass moves every clock buffer of a
-channel row onto that strap pair, on its own row or up to two rows above
-or below it. On the final layout of release 1.1 (run "Release build 3")
+channel row that lies on such a stub, outside the channel's strap pairs,
+onto the nearest pair, on its own row or up to two rows above or below it. On the final layout of release 1.1 (run "Release build 3")
 the shares read, in mV: mesh and bumps 4.47 and 6.21, via stacks 1.28 and
 1.99, rails and ties 2.72 and 2.18, total 6.17 and 6.62 on VDD and VSS.
 On the final base of release build 4, still with ties every 4.07 um, the

@@ -7,11 +7,12 @@
 #    7,898 hold buffers.
 #  - Hold is then repaired on the first pass's routed parasitics: its clock
 #    split moves the clock of the loads that it takes over.
-#  - Clock buffers in the channels between SRAMs, where each row has one
-#    VDD and one VSS strap in the middle and dead-end rails of about 3 um on
-#    either side, are moved onto that pair of straps, and the cells there
+#  - Clock buffers in the channels between SRAMs, whose rows end in
+#    dead-end rails between the last pair of M5 straps and a macro's halo,
+#    are moved onto the nearest VDD and VSS strap pair, and the cells there
 #    make room. A BUFx24 pair at a channel's end drew 4.5 mV along such a
-#    stub, over the 2.9 mV share of rails and ties.
+#    3 um stub, over the 2.9 mV share of rails and ties. A buffer that
+#    covers the middle of a pair, or lies between two pairs, stays.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_SOURCE)/6_final.odb
@@ -186,12 +187,27 @@ foreach channel $channels {
   lassign $channel x0 x1 y0 y1
   set vdd [straps_between $block VDD $x0 $x1 $y0 $y1]
   set vss [straps_between $block VSS $x0 $x1 $y0 $y1]
-  if {[llength $vdd] != 1 || [llength $vss] != 1} {
-    utl::warn FLW 962 [format "channel %.2f to %.2f um has %d VDD and %d VSS straps; left as it is" \
+  # the strap pairs: each VSS strap with the VDD strap nearest to it, if
+  # that lies within 1 um
+  set centres {}
+  foreach x_vss $vss {
+    set nearest ""
+    foreach x_vdd $vdd {
+      if {$nearest eq "" || abs($x_vdd - $x_vss) < abs($nearest - $x_vss)} {
+        set nearest $x_vdd
+      }
+    }
+    if {$nearest ne "" && abs($nearest - $x_vss) <= $units} {
+      lappend centres [expr {($nearest + $x_vss) / 2}]
+    }
+  }
+  if {$centres eq ""} {
+    utl::warn FLW 962 [format "channel %.2f to %.2f um has %d VDD and %d VSS straps and no pair; left as it is" \
       [expr {double($x0) / $units}] [expr {double($x1) / $units}] [llength $vdd] [llength $vss]]
     continue
   }
-  set centre [expr {([lindex $vdd 0] + [lindex $vss 0]) / 2}]
+  utl::info FLW 985 [format "channel %.2f to %.2f um: %d strap pairs" \
+    [expr {double($x0) / $units}] [expr {double($x1) / $units}] [llength $centres]]
   set fixed {}
   foreach inst [$block getInsts] {
     set box [$inst getBBox]
@@ -212,7 +228,19 @@ foreach channel $channels {
     }
     if {!$clock || ![string match BUF* [[$inst getMaster] getName]]} continue
     set width [[$inst getMaster] getWidth]
-    if {[$box xMin] <= $centre - $width / 4 && [$box xMax] >= $centre + $width / 4} continue
+    set on_pair 0
+    set centre ""
+    set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+    foreach c $centres {
+      if {[$box xMin] <= $c - $width / 4 && [$box xMax] >= $c + $width / 4} {
+        set on_pair 1
+      }
+      if {$centre eq "" || abs($c - $middle) < abs($centre - $middle)} {
+        set centre $c
+      }
+    }
+    # a buffer between two pairs has its rail fed from both sides
+    if {$on_pair || ($middle > [tcl::mathfunc::min {*}$centres] && $middle < [tcl::mathfunc::max {*}$centres])} continue
     # The nearest place, from the centre out, that overlaps no fixed cell
     # (taps, row ends) and no buffer moved before: on the buffer's own row
     # first, then up to two rows above or below inside the channel, since

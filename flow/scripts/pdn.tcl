@@ -34,18 +34,21 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 
 # M5 ties: the pair pitch of the macro row divided into the fewest equal
-# steps of at most 2.3 um, phased so that one pair of ties runs up the
-# middle of every channel. A step count that puts a tie across the edge of a
-# macro's halo is skipped, because pdngen would trim that tie to a sliver.
-# Steps of 4.07 um (12 to a pair, ties 0.216 um wide) left rail stubs of up
-# to 2.9 um between the last tie and a macro's halo, and the clock and hold
-# buffers placed there read 3.20 mV on VDD and 3.37 mV on VSS against the
-# rails and ties' 2.9 mV (release build 4). Ties 0.12 um wide at 22 steps
-# keep the M5 they take (10.8% of the band) and shorten those stubs to
-# about 0.7 um.
+# steps, from 2.3 um down, whose ties clear every macro's halo by at least
+# 0.1 um and leave no channel row more than 1.25 um from a tie of each
+# supply, phased so that one pair of ties runs up the middle of the first
+# channel. A tie across a halo's edge would be trimmed to a sliver, and one
+# that clears it by a few nm is dropped by pdngen, which left 2.28 um stubs
+# at 22 steps. Steps of 4.07 um (12 to a pair, ties 0.216 um wide) left
+# rail stubs of up to 2.9 um between the last tie and a macro's halo, and
+# the clock and hold buffers placed there read 3.20 mV on VDD and 3.37 mV
+# on VSS against the rails and ties' 2.9 mV (release build 4). Ties
+# 0.12 um wide at 24 steps take 11.8% of M5 in the band (10.6% before).
 set tie_width 0.12
 set tie_spacing 0.5
 set tie_span [expr {2 * $tie_width + $tie_spacing}]
+set tie_clearance 0.1
+set stub_limit 1.25
 set halo 1.08
 set zones {}
 foreach inst [find_macros] {
@@ -63,26 +66,50 @@ while {$steps < 40} {
   set tie_pitch [expr {$pair_pitch / $steps}]
   set tie_offset [expr {fmod($first_channel - $core_x - $tie_span / 2.0, $tie_pitch)}]
   set clean 1
+  set starts {}
   for {set x [expr {$core_x + $tie_offset}]} {$x < $core_x + $core_width} {set x [expr {$x + $tie_pitch}]} {
+    lappend starts $x
     foreach zone $zones {
       lassign $zone low high
       set inside [expr {$x >= $low && $x + $tie_span <= $high}]
-      set outside [expr {$x + $tie_span <= $low || $x >= $high}]
+      set outside [expr {$x + $tie_span <= $low - $tie_clearance || $x >= $high + $tie_clearance}]
       if {!$inside && !$outside} {
         set clean 0
       }
     }
   }
-  if {$clean} break
+  # the longest stub: from a channel's edge to the nearest tie of either
+  # supply, the ties' centres lying tie_width / 2 and tie_span - tie_width / 2
+  # into each pair
+  set stub 0.0
+  foreach left [lrange $zones 0 end-1] right [lrange $zones 1 end] {
+    set low [lindex $left 1]
+    set high [lindex $right 0]
+    if {$high <= $low} continue
+    set inner {}
+    foreach x $starts {
+      if {$x >= $low && $x + $tie_span <= $high} {
+        lappend inner $x
+      }
+    }
+    if {$inner eq ""} {
+      set stub [expr {max($stub, $high - $low)}]
+      continue
+    }
+    set west [expr {[tcl::mathfunc::min {*}$inner] + $tie_span - $tie_width / 2.0 - $low}]
+    set east [expr {$high - [tcl::mathfunc::max {*}$inner] - $tie_width / 2.0}]
+    set stub [expr {max($stub, $west, $east)}]
+  }
+  if {$clean && $stub <= $stub_limit} break
   incr steps
 }
-if {!$clean} {
-  utl::error FLW 912 "no tie pitch clears the macro halos"
+if {!$clean || $stub > $stub_limit} {
+  utl::error FLW 912 "no tie pitch clears the macro halos with stubs of $stub_limit um at most"
 }
 # pdngen takes the offset to the centre line of the first strap
 set tie_offset [expr {round(($tie_offset + $tie_width / 2.0) * 1000) / 1000.0}]
 set tie_pitch [expr {round($tie_pitch * 1000) / 1000.0}]
-utl::info FLW 911 "M5 ties every $tie_pitch um, $steps to a macro pair"
+utl::info FLW 911 [format "M5 ties every %s um, %d to a macro pair, stubs of %.3f um at most" $tie_pitch $steps $stub]
 add_pdn_stripe -grid core -layer M5 -width $tie_width -spacing $tie_spacing \
   -pitch $tie_pitch -offset $tie_offset
 
