@@ -8,9 +8,10 @@ FLOW_LOGS := $(FLOW_WORK)/logs/asap7/stockerau_avg/$(FLOW_VARIANT)
 # DONT_USE_CELLS goes on the command line because the platform overwrites it.
 # DFFHQx4 has no scan twin.
 # Routing and placement results depend on the thread count: the layout in
-# the README was built with 8 threads a stage and 10 in detailed routing.
+# the README was built with 8 threads a stage and 14 in detailed routing
+# and in both ECO passes, which run alone (10 and 8 up to release build 5).
 NUM_CORES ?= 8
-ROUTE_CORES ?= 10
+ROUTE_CORES ?= 14
 ORFS_COMMON = MAKEFLAGS= $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(FLOW_WORK) \
@@ -70,7 +71,7 @@ ECO_RESULTS = $(FLOW_WORK)/results/asap7/stockerau_avg/$(ECO_VARIANT)
 ECO_FIRST_RESULTS = $(FLOW_WORK)/results/asap7/stockerau_avg/eco_pass1
 ECO_SECOND_RESULTS = $(FLOW_WORK)/results/asap7/stockerau_avg/eco_pass2
 ECO_SCRIPT ?= eco_repair.tcl
-ECO_ROUTE_CORES ?= $(NUM_CORES)
+ECO_ROUTE_CORES ?= 14
 
 .PHONY: eco eco-pass eco-trim
 eco: $(ECO_RESULTS)/6_final.gds
