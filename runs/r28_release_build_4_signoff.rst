@@ -5,13 +5,15 @@ Runs "Release build 4" (``make signoff`` from fresh clones of df4b4f0's
 sources, resumed a second time in a fresh clone of 0625db1 on the same
 ``build/`` folder), "Release build 4, whole-run power" (sign-off's power
 check alone on the final base, with the whole run as its window) and
-"Isolation proof, 1200 s" (``make formal`` in a fresh clone of a05bc9c).
+"Isolation proof, 1200 s" (``make formal`` in a fresh clone of a05bc9c),
+then "Release build 5" (fe6b79e, stopped during global route) and "Ties
+what-if, tree stage" on its tree-stage database.
 
 The build machine was replaced after these runs, and the build folder
 went with it: the reports and ``runs/signoff.csv`` rows that the build
 recorded in its clone are lost, and the figures below are those read off
-the runs' output at the time. Release build 5 rebuilds everything from
-the commit that follows.
+the runs' output at the time. Release build 6 rebuilds everything from
+an empty ``build/``.
 
 Resume
 ------
@@ -111,15 +113,49 @@ frozen, rtl: ``SIGNOFF PARTIAL`` with 6 passed, 68,543 synthesized
 cells). Stepping B's route was in its first optimization iteration when
 the machine stopped, so its layout, sign-off and XOR were not reached.
 
-Changes for release build 5 (fe6b79e)
--------------------------------------
+Changes for release builds 5 and 6
+----------------------------------
 
-* M5 ties 0.12 um wide at 22 steps to a pair of macros (2.218 um), in
-  place of 0.216 um at 12 steps: the same share of M5 (10.8% of the band,
-  against 10.6%) and about the same M3 and M4 taken by the M2 to M5 stacks,
-  with stubs of at most about 0.7 um beside the halos. A what-if on the
-  final base, ripping up and regenerating the grid with the old settings,
-  gave back 3.20 and 3.37 mV exactly; the new settings had not been read
-  there when the machine stopped, so release build 5 is their first run.
-* The first ECO pass splits a leaf net above 55 ps at SS and gives the
-  copy the half of the sinks nearest the slowest one.
+Release build 5 (fe6b79e, a fresh clone with an empty ``build/``) made
+the ties 0.12 um wide at 22 steps to a pair of macros (2.218 um) and had
+the first ECO pass split a leaf net above 55 ps at SS, giving the copy
+the half of the sinks nearest the slowest one. It was stopped during
+global route, after its tree stage, because the ties did not do what was
+meant: in the 7.34 um channels the outer ties cleared the halos by 4 nm
+and pdngen dropped them, so those channels kept one VSS stub of 2.28 um
+on the west and one VDD stub of 2.28 um on the east. A clean check that
+lets a tie pass at 4 nm is too loose.
+
+Run "Ties what-if, tree stage": the grid ripped up and made again on
+release build 5's tree-stage database (clock tree and hold repair
+done), then ``make ir-shares`` on it, at each setting. Shares in mV,
+VDD / VSS, with the pins of cells whose rails and ties share is over
+2.9 mV:
+
+=====================  ===========  ===========  ===========  ==========
+Ties                   Rails and    Pins over    Via stacks   Total
+                       ties         2.9 mV
+=====================  ===========  ===========  ===========  ==========
+0.216 um, 12 steps     5.40 / 4.72  37 / 84      1.28 / 2.03  6.99 / 9.44
+0.12 um, 22 steps      2.91 / 4.24  2 / 11       1.51 / 2.01  7.81 / 8.66
+0.12 um, 24 steps      1.36 / 1.65  0 / 0        1.31 / 2.01  5.90 / 7.16
+0.12 um, 26 steps      1.59 / 1.31  0 / 0        1.27 / 2.01  5.96 / 7.16
+=====================  ===========  ===========  ===========  ==========
+
+The mesh and bumps read 4.29 to 4.45 mV on VDD and 6.17 to 6.23 mV on
+VSS at every setting. The tree stage has not had the second ECO pass's
+moves of channel clock buffers, so the old grid reads higher here than on
+a final layout. The via stacks' worst point on VSS (78.448, 54.915), 2.01
+to 2.03 mV of 2.1, is a stack of the macro grid, which the ties do not
+change.
+
+Release build 6 (70175c9) takes, from adcaf29, the fewest steps, from
+2.3 um down, whose ties clear every halo by 0.1 um and leave no channel
+row more than 1.25 um from a tie of each supply: 24 steps (2.033 um,
+stubs of at most 1.2 um, 11.8% of M5 in the band). The second ECO pass
+moved channel clock buffers only where a channel had a single strap pair,
+and with three pairs to a channel it would have moved none; it now moves
+a clock buffer on a stub, outside the channel's pairs, to the nearest
+pair (16 buffers, each under 0.6 um, when tried on the tree-stage
+database with the 24-step grid). Detailed route and both ECO passes run
+on 14 threads, since nothing runs beside them.

@@ -505,3 +505,14 @@ figure.
      - 0
      - 68,906 (synthesized)
      - 10,901
+
+   * - Release build 5
+     - fe6b79e, make signoff in a fresh clone with an empty build/
+     - stopped during global route: at 22 steps pdngen dropped the outer M5 ties of the narrower channels; on its tree-stage database the rails and ties read 2.91 / 4.24 mV with that grid and 1.36 / 1.65 mV with 24 steps (run "Ties what-if, tree stage"; record "Release build 4: the base signed off, two own checks missed"). Tree: mean leaf arrival 442.1 ps, spread 64.8 ps at SS
+     - +15.1 (tree stage)
+     - 0
+     - +9.0 (SS), -14.2 (FF, tree stage)
+     - -
+     - -
+     - -
+     - -
