@@ -154,11 +154,19 @@ first unfinished stage: after the tree, global route; after the trim, the
 sign-off, with `Nothing to be done` for every finished stage.
 
 Commit fe6b79e makes the supply ties finer (0.12 um every 2.218 um,
-against 0.216 um every 4.07 um, for stubs of about 0.7 um beside the
-macro halos) and has the first ECO pass split a leaf clock net above
+against 0.216 um every 4.07 um, meant to shorten the rail stubs beside
+the macro halos) and has the first ECO pass split a leaf clock net above
 55 ps at SS by place. Its clean build, run "Release build 5" (`make
-signoff` in a fresh clone of fe6b79e with an empty `build/`, started at
-19:36), is under way; its results come with a later commit.
+signoff` in a fresh clone of fe6b79e with an empty `build/`), was stopped
+during global route: at 22 steps pdngen dropped the outer ties of the
+narrower channels, which left stubs of 2.28 um. adcaf29 takes 24 steps
+(2.033 um) by a clearance and stub rule, for stubs of at most 1.2 um, and
+moves channel clock buffers on a stub to the nearest strap pair (rails
+and ties 1.36 / 1.65 mV on the tree stage's database, against
+5.40 / 4.72 mV with the old ties; run "Ties what-if, tree stage"), and
+70175c9 routes on 14 threads. The clean build of these,
+run "Release build 6" (`make signoff` in a fresh clone of 70175c9 with an empty `build/`,
+started at 20:23), is under way.
 
 Release 1.1 is signed off against the limits of its time.
 `make signoff` from a fresh clone of bbef8e9 with an empty
@@ -197,9 +205,17 @@ twelve views of each revision in `build/views/A` and `build/views/B`).
 
 Open, or noticed and left:
 
-* Release 1.2 is not released (above). Its power over the window on the
-  final layouts of both revisions, its slack, tree and IR figures, and its
-  spare gates and XOR are still to come from the rest of "Release build 4".
+* Release 1.2 is not released (above). Stepping B's layout, sign-off,
+  spare gates and XOR, and the base's figures with the new ties, come from
+  "Release build 6".
+* The IR shares' via stacks on VSS read 2.01 to 2.03 mV of their 2.1 mV
+  at a stack of the macro grid (78.448, 54.915) in every run since release
+  build 4; the ties do not change it, and no margin is planned there.
+* The first ECO pass's clock-net split can leave a far sink on a long
+  wire when the copy takes near sinks with it (design review C2); the
+  clock-pin slew read 59.2 ps of 60 at TT on release build 4's base.
+* Hold slack at FF read +5.79 ps on release build 4's base: the review's
+  +5 ps aim holds with under 1 ps to spare.
 * The core clock's insertion delay misses the review's aim of 400 ps at
   SS. In release 1.2's build the tree step gives a mean leaf arrival of
   439.9 ps and global route 458.8 ps (427.0 and 449.5 ps in release 1.1;
@@ -237,6 +253,9 @@ Open, or noticed and left:
   the new gates or the operand copy; their proofs catch planted faults.
 * Hold slack at FF is +9.1 ps on release 1.1's base and +8.7 ps on its
   stepping B: the review's +5 ps holds.
+* The records of release build 4 (its `runs/signoff.csv` rows, reports and
+  pictures) went with the machine that built them; its figures here are
+  those read off its output at the time.
 
 The design is flat, so there is no hierarchy to time flat.
 
@@ -273,8 +292,11 @@ route, 10 for fill, report and GDS, and about 70 for the first ECO pass
 (its route on 8 threads beside other runs), then 38 minutes for the second
 pass (route on 14 threads) and 5 for the trim, report and GDS: 3 h 38 min
 of building from 14:33 to 18:17, less the 6 minutes between the stop after
-the tree and the resumed run. Its sign-off and stepping B have not run
-yet.
+the tree and the resumed run. Resumed in a new clone, the base's
+sign-off, the own checks and change 1's logic checks took about 30
+minutes side by side; stepping B's route had not finished its first
+optimization pass after 55 minutes when the machine stopped. From release
+build 6 on, detailed route and both ECO passes run on 14 threads.
 
 Stages that don't depend on each other already run side by side: the
 base's sign-off, the own checks and stepping B's patched RTL, synthesis
