@@ -328,7 +328,10 @@ run beside the function checks and the flow. At 6895ce1 the flow part
 (`make flow-ci`, `early`, `check-floorplan-placed`) passed in a fresh clone
 with an empty HOME in 19 min 19 s on 4 threads beside other runs, the
 function checks passed (run "Release 1.2, function checks") and `make
-formal` passed; the whole `make ci` has not been timed since.
+formal` passed. At 4e2ca6a the whole `make ci` passed in a fresh clone
+with an empty HOME in 24 min 48 s, at low priority beside release build
+6's synthesis, placement and tree ("ci: 7 passed, 0 failed"; bench 15 of
+15, floorplan check 18 of 18 on the placed database).
 
 | Target | What it does |
 | --- | --- |
