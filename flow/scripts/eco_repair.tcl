@@ -74,6 +74,16 @@ proc update_masters {masters_name} {
 
 set swapped [swap_to_slvt $masters 15.0]
 update_masters masters
+# A master swapped outside the resizer leaves its nets' parasitics invalid,
+# and with the extracted ones read from a file the resizer's next repair
+# then stops (EST-0104): release build 6 started this pass at +13.8 ps and
+# swapped two cells. The parasitics are set up again as at the start; the
+# swapped cells keep their wires. After a repair by the resizer, swaps no
+# longer upset it, as the second round below and the second pass show.
+if {$swapped > 0} {
+  estimate_parasitics -placement
+  read_spef $::env(ECO_SOURCE)/6_final.spef
+}
 
 # Hold by buffers: setup repair crashes in a session whose parasitics come
 # from a SPEF file. Sign-off read hold at FF 6 ps below this session after
