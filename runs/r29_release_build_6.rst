@@ -4,9 +4,10 @@ Release build 6: the new ties through routing, and the first ECO pass
 Runs "Release build 6" (``make signoff`` in a fresh clone of 70175c9
 with an empty ``build/``, resumed in a fresh clone of 6fe7893 on the same
 ``build/``), "ECO parasitics test" (the first ECO pass's repair, cut
-after its hold repair, on that build's routed base in a scratch folder)
-and "IR shares, routed base of release build 6" (``make ir-shares`` on
-the routed base before its ECO passes).
+after its hold repair, on that build's routed base in a scratch folder),
+"IR shares, routed base of release build 6" (``make ir-shares`` on
+the routed base before its ECO passes) and "Release build 6, routed base
+power" (sign-off's power check alone on the same database).
 
 Build
 -----
@@ -82,3 +83,34 @@ It swapped 2 cells, added 900 cells (hold buffers and clock-net copies)
 and split seven clock nets, among them ``clknet_2_3_0_clk_regs``, an
 upper net with loads up to 139.4 ps of slew at SS, and six leaves whose
 register pins read 55.4 to 97.9 ps.
+
+Power on the routed base
+------------------------
+
+Run "Release build 6, routed base power": sign-off's power check alone
+on the routed base before its ECO passes (``-D variant=base``)::
+
+    PASS  power        4 of 4 items passed, 1072 s
+    figures: power_mw=118.62
+
+``make power-breakdown`` on its report, in mW over the window:
+
+================  =====  ==========  =============  ===========  ======
+Unit              Clock  Sequential  Combinational  Macro        Total
+                                                    (Liberty)
+================  =====  ==========  =============  ===========  ======
+``u_averager``    0.05   2.02        2.79           4.93         9.77
+``u_replay``      0.04   0.83        1.35           4.34         6.56
+clock tree        5.46   0.00        0.00           0.00         5.46
+``u_rotator``     0.00   2.59        2.34           0.00         4.93
+top level         0.02   0.00        3.17           0.00         3.19
+``u_mask``        0.01   0.59        1.17           0.84         2.61
+``u_estimator``   0.01   0.97        1.60           0.00         2.57
+hold buffers      0.00   0.00        1.00           0.00         1.00
+``u_turnaround``  0.03   0.09        0.48           0.13         0.73
+others            0.00   0.78        0.04           0.00         0.81
+All               5.60   7.85        13.93          10.24        37.62
+================  =====  ==========  =============  ===========  ======
+
+With the 81.0 mW SRAM allowance: 118.62 mW, against 118.64 mW for release
+build 4's routed base before its ECO passes.
