@@ -114,3 +114,19 @@ All               5.60   7.85        13.93          10.24        37.62
 
 With the 81.0 mW SRAM allowance: 118.62 mW, against 118.64 mW for release
 build 4's routed base before its ECO passes.
+
+The first pass's route took 74 minutes on 14 threads (its first passes had
+18,803 and 1,842 violations to mend) and ended with 0 violations; with
+its repair and report the pass took 86 minutes.
+
+Second ECO pass
+---------------
+
+It read setup +21.1 ps and hold -7.1 ps on the first pass's routed
+parasitics, removed 96 hold buffers (7.0 um2), added 260, swapped no cell,
+and ended its repair at setup +16.6 ps and hold +12.0 ps. Every channel
+between SRAMs had three strap pairs (``FLW-0985``); 14 clock buffers on
+channel stubs moved to the nearest pair, each by under 0.5 um, and 274
+cells made room (28 moved in all). Its route was stopped in its first
+pass at the end of the session that ran it, so the second pass runs again
+when ``make signoff`` resumes.

@@ -16,10 +16,11 @@ the limit, is not released yet. Its RTL is that of commit df4b4f0. Its
 clean build of df4b4f0, run "Release build 4", signed the base off
 (SIGNOFF PASS, 118.84 mW over the window, 104.33 mW over the whole run)
 but missed two own checks, and its stepping B was not finished (record
-"Release build 4: the base signed off, two own checks missed"). Commit
-fe6b79e changes the supply ties and the first ECO pass's clock-net splits
-for those findings, and its clean build, run "Release build 5", is under
-way (see Status).
+"Release build 4: the base signed off, two own checks missed"). Commits
+fe6b79e to 6fe7893 change the supply ties, the first ECO pass's clock-net
+splits and its parasitics after SLVT swaps for those findings; their
+clean build, run "Release build 6", has reached the base's second ECO
+pass (see Status).
 
 Release 1.1 is commit 3aaee4a: the sources of bbef8e9 with the sign-off
 records of their clean build and the power breakdown script. One `make
@@ -62,33 +63,35 @@ views and are estimates. Releases 1.0 and 1.1 were signed off over the
 whole run, which begins with about 16.5 us of idle reset and configuration;
 their whole-run figures are in the revision table.
 
-| Group | Release 1.1, base (run "Release 1.1, window power") | Release 1.1, stepping B (same) | Release 1.2, base before its ECO passes (release build 4) |
-| --- | --- | --- | --- |
-| Clock tree and clock gates | 7.35 | 7.35 | 5.68 |
-| Registers | 8.71 | 8.68 | 7.85 |
-| Other standard cells | 14.83 | 14.66 | 13.88 |
-| SRAM macros, Liberty | 10.24 | 10.24 | 10.24 |
-| SRAM allowance | 81.00 | 81.00 | 81.00 |
-| Total | 122.14 | 121.93 | 118.64 |
+| Group | Release 1.1, base (run "Release 1.1, window power") | Release 1.1, stepping B (same) | Release 1.2, base before its ECO passes (release build 4) | Release 1.2, base before its ECO passes, 24-step ties (run "Release build 6, routed base power") |
+| --- | --- | --- | --- | --- |
+| Clock tree and clock gates | 7.35 | 7.35 | 5.68 | 5.60 |
+| Registers | 8.71 | 8.68 | 7.85 | 7.85 |
+| Other standard cells | 14.83 | 14.66 | 13.88 | 13.93 |
+| SRAM macros, Liberty | 10.24 | 10.24 | 10.24 | 10.24 |
+| SRAM allowance | 81.00 | 81.00 | 81.00 | 81.00 |
+| Total | 122.14 | 121.93 | 118.64 | 118.62 |
 
 By unit (`make power-breakdown` on the same reports, mW over the window):
 
-| Unit | Release 1.1, base | Release 1.1, stepping B | Release 1.2, base before its ECO passes |
-| --- | --- | --- | --- |
-| Clock tree | 7.14 | 7.14 | 5.54 |
-| Averager (`u_averager`) | 11.10 | 11.09 | 9.80 |
-| Replay buffer (`u_replay`) | 7.07 | 7.05 | 6.49 |
-| Rotator (`u_rotator`) | 4.87 | 4.84 | 4.85 |
-| Top level (buffers between units) | 3.00 | 2.87 | 3.17 |
-| Noise mask (`u_mask`) | 2.97 | 2.97 | 2.56 |
-| Phase estimator (`u_estimator`) | 2.65 | 2.65 | 2.65 |
-| Turnaround (`u_turnaround`) | 1.05 | 1.04 | 0.92 |
-| Hold buffers | 0.48 | 0.48 | 0.88 |
-| Input, registers, reset, spares | 0.81 | 0.81 | 0.79 |
-| All, without the allowance | 41.14 | 40.93 | 37.64 |
+| Unit | Release 1.1, base | Release 1.1, stepping B | Release 1.2, base before its ECO passes (release build 4) | Same, release build 6 |
+| --- | --- | --- | --- | --- |
+| Clock tree | 7.14 | 7.14 | 5.54 | 5.46 |
+| Averager (`u_averager`) | 11.10 | 11.09 | 9.80 | 9.77 |
+| Replay buffer (`u_replay`) | 7.07 | 7.05 | 6.49 | 6.56 |
+| Rotator (`u_rotator`) | 4.87 | 4.84 | 4.85 | 4.93 |
+| Top level (buffers between units) | 3.00 | 2.87 | 3.17 | 3.19 |
+| Noise mask (`u_mask`) | 2.97 | 2.97 | 2.56 | 2.61 |
+| Phase estimator (`u_estimator`) | 2.65 | 2.65 | 2.65 | 2.57 |
+| Turnaround (`u_turnaround`) | 1.05 | 1.04 | 0.92 | 0.73 |
+| Hold buffers | 0.48 | 0.48 | 0.88 | 1.00 |
+| Input, registers, reset, spares | 0.81 | 0.81 | 0.79 | 0.81 |
+| All, without the allowance | 41.14 | 40.93 | 37.64 | 37.62 |
 
 Release 1.2's figures for its final layouts and for stepping B are not
-measured yet (see Status). The record "Power over the sustained window"
+measured yet (see Status); release build 4's final base read 118.84 mW
+over the window and 104.33 mW over the whole run, by the total only (its
+per-unit report went with the machine). The record "Power over the sustained window"
 in `runs/` gives each change with the line of release 1.1's report that
 it answers.
 
@@ -164,9 +167,24 @@ narrower channels, which left stubs of 2.28 um. adcaf29 takes 24 steps
 moves channel clock buffers on a stub to the nearest strap pair (rails
 and ties 1.36 / 1.65 mV on the tree stage's database, against
 5.40 / 4.72 mV with the old ties; run "Ties what-if, tree stage"), and
-70175c9 routes on 14 threads. The clean build of these,
-run "Release build 6" (`make signoff` in a fresh clone of 70175c9 with an empty `build/`,
-started at 20:23), is under way.
+70175c9 routes on 14 threads. The clean build of these, run "Release
+build 6" (`make signoff` in a fresh clone of 70175c9 with an empty
+`build/`, started at 20:23), routed the base with 0 violations; on that
+routed base the rails and ties read 1.56 / 1.77 mV and power over the
+window 118.62 mW. Its first ECO pass stopped on EST-0104 after two SLVT
+swaps; 6fe7893 sets the parasitics up again after such swaps, and the
+build, resumed in a fresh clone of 6fe7893 on the same `build/` (nothing
+to be done for placement, tree and route; only the flow's GDS merge,
+whose rule has a phony prerequisite, ran again), completed the first ECO pass
+(setup +20.7 ps and hold +12.0 ps before its route, 0 violations after
+it; record "Release build 6: the new ties through routing, and the first
+ECO pass"). The second ECO pass was stopped during its route, before the
+end of the session that ran it. Running `make signoff` again on a
+`build/` folder that holds those results, from a fresh clone of this
+commit, continues with the second ECO pass, the trim, the base's sign-off
+and own checks, and stepping B; from an empty `build/` it would take about
+7 h 30 min on this machine by release build 6's stage times, more than
+one session allows (see Build time).
 
 Release 1.1 is signed off against the limits of its time.
 `make signoff` from a fresh clone of bbef8e9 with an empty
@@ -205,9 +223,16 @@ twelve views of each revision in `build/views/A` and `build/views/B`).
 
 Open, or noticed and left:
 
-* Release 1.2 is not released (above). Stepping B's layout, sign-off,
-  spare gates and XOR, and the base's figures with the new ties, come from
-  "Release build 6".
+* Release 1.2 is not released (above). "Release build 6" holds the
+  base through its first ECO pass; the second pass, the trim, the base's
+  sign-off and own checks with the new ties, stepping B with its
+  sign-off, spare gates and XOR, `signoff run --release` on both
+  revisions and `make views` are still to run. `runs/signoff.csv` still
+  holds release 1.1's rows.
+* A whole `make signoff` from an empty `build/` takes about 7 h 30 min by
+  release build 6's stage times, more than a session's six hours, so a
+  clean build needs one resume; the ECO passes each rerun the full
+  detailed route.
 * The IR shares' via stacks on VSS read 2.01 to 2.03 mV of their 2.1 mV
   at a stack of the macro grid (78.448, 54.915) in every run since release
   build 4; the ties do not change it, and no margin is planned there.
@@ -297,6 +322,19 @@ sign-off, the own checks and change 1's logic checks took about 30
 minutes side by side; stepping B's route had not finished its first
 optimization pass after 55 minutes when the machine stopped. From release
 build 6 on, detailed route and both ECO passes run on 14 threads.
+
+Release build 6 (70175c9, 24-step ties) took 25 minutes to placement
+(with `make ci` beside it), 11 for the tree, 31 for global route, 69 for
+detailed route on 14 threads, 7 for fill, report and GDS (2 h 22 min to
+the routed base), then, resumed, 86 minutes for the first ECO pass (74 of
+them its route). The finer ties slowed both routers: global route by 11
+minutes and detailed route by 16 against release build 4, on more
+threads. Adding the second pass (about 80 minutes), the trim, the
+sign-off and stepping B at the times seen, a whole `make signoff` takes
+about 7 h 30 min, so it needs one resume across sessions on the same
+`build/` folder. Routing only the nets that an ECO pass touched, in
+place of a full detailed route after each pass, is the change that would
+cut it most; it is not made.
 
 Stages that don't depend on each other already run side by side: the
 base's sign-off, the own checks and stepping B's patched RTL, synthesis
