@@ -776,7 +776,10 @@ rails and ties read 3.20 mV on VDD and 3.37 mV on VSS, over their share,
 at buffers and registers on the stubs beside the macros' halos (mesh and
 bumps 4.46 and 6.23, via stacks 1.29 and 2.03, total 6.57 and 8.04 mV;
 record "Release build 4: the base signed off, two own checks missed").
-The finer ties above answer that.
+With the finer ties above, the routed base of release build 6, before
+its ECO passes, read mesh and bumps 4.35 and 6.19, via stacks 1.30 and
+2.01, rails and ties 1.56 and 1.77, total 5.99 and 7.05 mV (run "IR
+shares, routed base of release build 6").
 
 Clock trees
 ~~~~~~~~~~~
