@@ -10,7 +10,7 @@ from the review of the SRAM clock gating, which changed the clocking of
 the plan, and rows P1 to P4 from the review of release 1.2's power work
 (the register leaves of the core tree, the clock ports, the register clock
 gates and the averager's operand copy), and rows C1 to C8 from the review
-of the first ECO pass's leaf clock-net split as release build 5 makes it
+of the first ECO pass's leaf clock-net split as release builds 5 and 6 make it
 (threshold 55 ps at SS, the copy taking the half of the sinks nearest the
 slowest one).
 
@@ -211,7 +211,8 @@ slowest one).
        1.1's and 1.2's figures by group, each from sign-off. The operand
        copy's share, which the recomputation left out, is measured there.
      - sign-off ``power`` over the window on both revisions of release
-       1.2 (run "Release build 4")
+       1.2: the base in run "Release build 4" (118.84 mW); stepping B not
+       run yet
    * - P2
      - A gated register and a free one share only the root of the tree, so
        at FF about 21 ps of OCV falls on each path between them. A scan
@@ -257,17 +258,17 @@ slowest one).
        register and gate clock pin of the final layout at TT against
        60 ps, and ``electrical`` reads every pin, the SRAM clock pins
        included, against the cells' limits at every corner in both modes.
-     - sign-off ``clocks`` and ``electrical`` (run "Release build 5")
+     - sign-off ``clocks`` and ``electrical`` (release build 6; not run yet)
    * - C2
      - One far sink (a spare flop 75 um from eight flops near the driver)
        takes about three of the near flops with it, and the copy, placed
        at their centre, still leaves the far flop on a long wire.
      - medium
-     - Not changed in release build 5, which was under way. Splitting at
+     - Not changed in release builds 5 and 6, which were under way. Splitting at
        the largest gap between the sinks and placing the copy at that
        group's median is left open; a net that stays slow shows in
        sign-off's clock-pin slew.
-     - sign-off ``clocks`` (run "Release build 5"); listed as open in the
+     - sign-off ``clocks`` (release build 6; not run yet); listed as open in the
        README
    * - C3
      - Each half's arrival moves (less load, the copy's extra branch), so
@@ -279,7 +280,7 @@ slowest one).
        modes on the final layout; the review's aim of +5 ps at FF stands,
        and the scan shift simulation runs on the final netlist.
      - sign-off ``slack`` (hold at FF, both modes) and ``make
-       scan-shift-sim`` (run "Release build 5")
+       scan-shift-sim`` (release build 6; not run yet)
    * - C4
      - When the slowest sink is a clock gate, the gate and its whole
        gated branch move to the copy, against the free registers.
@@ -287,18 +288,18 @@ slowest one).
      - No change. The gate's enable and its branch are timed by sign-off
        at every corner, and the branch's arrival shows in the clock
        report's spread.
-     - sign-off ``slack`` and ``clocks``, ``make clock-report`` (run
-       "Release build 5")
+     - sign-off ``slack`` and ``clocks``, ``make clock-report`` (release
+       build 6; not run yet)
    * - C5
      - Sinks in two channels beside one SRAM lie close by Manhattan
        distance, so their centre can fall on the macro or its halo, and
        the legalizer, with every other cell locked, then puts the copy far
        away.
      - medium
-     - No change in release build 5. The legalized place of each copy is
+     - No change in release builds 5 and 6. The legalized place of each copy is
        printed (FLW 974 names the net and its loads) and its slew is
        judged by sign-off.
-     - sign-off ``clocks`` and ``placement`` (run "Release build 5")
+     - sign-off ``clocks`` and ``placement`` (release build 6; not run yet)
    * - C6
      - Stepping B is metal-only, so a spare flop keeps the clock arrival
        that the split gave it.
@@ -306,7 +307,7 @@ slowest one).
      - No change. The split runs only in the base's first ECO pass;
        stepping B's script adds, removes and moves no cell, and its hold
        is judged by its own sign-off.
-     - stepping B's ``frozen``, ``slack`` and XOR (run "Release build 5")
+     - stepping B's ``frozen``, ``slack`` and XOR (release build 6; not run yet)
    * - C7
      - A split of a net that carries port registers moves part of a port
        bus's clock against the rest.
@@ -314,7 +315,7 @@ slowest one).
      - No change. Sign-off judges the port budgets and the port registers'
        skew (50 ps) on the final layout.
      - sign-off ``sdc`` (the port budgets) and ``clocks`` (the port
-       registers' arrivals) (run "Release build 5")
+       registers' arrivals) (release build 6; not run yet)
    * - C8
      - Odd counts, equal distances and repeated splits are not defined.
      - low
