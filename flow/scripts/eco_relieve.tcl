@@ -1,5 +1,8 @@
 # Second ECO pass on the routed database: hold repair, area and supply
 # relief, with one routing after it.
+#  - Register leaf nets whose clock pins still read over 55 ps at SS get a
+#    copy of their driver for the cluster of their slowest sink, ahead of
+#    the hold work below.
 #  - Hold buffers whose paths keep more hold slack at FF than they need are
 #    removed, one at a time, while the slack through each stays above a
 #    floor. Hold repair after the tree worked on placement estimates, and
@@ -13,8 +16,6 @@
 #    make room. A BUFx24 pair at a channel's end drew 4.5 mV along such a
 #    3 um stub, over the 2.9 mV share of rails and ties. A buffer that
 #    covers the middle of a pair, or lies between two pairs, stays.
-#  - Register leaf nets whose clock pins still read over 55 ps at SS get a
-#    copy of their driver for the cluster of their slowest sink.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_SOURCE)/6_final.odb
@@ -37,6 +38,136 @@ report_worst_slack -min -digits 1
 set places [dict create]
 foreach inst [$block getInsts] {
   dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Register leaf nets still over 55 ps of clock-pin slew at SS on the first
+# pass's routed parasitics get a copy of their driver. Sign-off holds
+# register clock pins to 60 ps at TT, which reads about 1 ps below SS on
+# these wire-bound nets. The first pass gives the copy the half of a net's
+# sinks nearest its slowest sink; where the sinks lie in more than one
+# cluster, a far cluster can stay on the driver's long wire (release build
+# 6: seven rotator flops 55 to 64 um west of their driver read 77 ps at
+# TT). Here the sinks are parted into two clusters by location (two-means,
+# seeded with the slowest sink and the sink farthest from it), and the
+# copy, fed from the driver's input and placed at the centroid, takes the
+# cluster of the slowest sink. This comes first, so that the hold repair
+# below works on the copies' arrivals (release build 6: made after the
+# repair, the copies left three spare flops' scan inputs 0.2 to 7.1 ps
+# short of hold at FF). The session's parasitics are then set up again,
+# placement estimates for the new nets and the routed SPEF for the rest,
+# since the resizer stops on a netlist edited outside it (EST-0104).
+set leaf_limit [expr {[info exists ::env(RELIEVE_LEAF_SLEW)] ? $::env(RELIEVE_LEAF_SLEW) : 55.0}]
+proc two_means {points seed_a seed_b} {
+  set centres [list $seed_a $seed_b]
+  set groups {}
+  for {set round 0} {$round < 10} {incr round} {
+    set groups [list {} {}]
+    foreach point $points {
+      lassign $point - x y
+      set best 0
+      set best_distance ""
+      foreach centre $centres k {0 1} {
+        lassign $centre cx cy
+        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+        if {$best_distance eq "" || $distance < $best_distance} {
+          set best $k
+          set best_distance $distance
+        }
+      }
+      lset groups $best [concat [lindex $groups $best] [list $point]]
+    }
+    set new_centres {}
+    foreach group $groups centre $centres {
+      if {[llength $group] == 0} {
+        lappend new_centres $centre
+        continue
+      }
+      set sx 0
+      set sy 0
+      foreach point $group {
+        lassign $point - x y
+        incr sx $x
+        incr sy $y
+      }
+      lappend new_centres [list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]]
+    }
+    if {$new_centres eq $centres} break
+    set centres $new_centres
+  }
+  return [list $groups $centres]
+}
+set leaf_splits {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set driver_inst [$driver getInst]
+  if {![string match BUF* [[$driver_inst getMaster] getName]]} continue
+  set points {}
+  set worst 0.0
+  set worst_point ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {![$master isSequential] && ![string match ICG* [$master getName]]} continue
+    lassign [$iterm getAvgXY] - x y
+    set point [list $iterm $x $y]
+    lappend points $point
+    if {![$master isSequential]} continue
+    set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+    if {$slew ne "" && $slew > $worst} {
+      set worst $slew
+      set worst_point $point
+    }
+  }
+  if {[llength $points] < 4 || $worst <= $leaf_limit} continue
+  lassign $worst_point - wx wy
+  set far_point $worst_point
+  set far_distance -1
+  foreach point $points {
+    lassign $point - x y
+    set distance [expr {abs($x - $wx) + abs($y - $wy)}]
+    if {$distance > $far_distance} {
+      set far_distance $distance
+      set far_point $point
+    }
+  }
+  lassign [two_means $points [lrange $worst_point 1 2] [lrange $far_point 1 2]] groups centres
+  set k [expr {[lsearch -exact [lindex $groups 0] $worst_point] >= 0 ? 0 : 1}]
+  set group [lindex $groups $k]
+  if {[llength $group] < 2 || [llength $group] == [llength $points]} {
+    utl::warn FLW 987 [format "%s: %.1f ps, its sinks form one cluster; left as it is" [$net getName] $worst]
+    continue
+  }
+  lappend leaf_splits [list $net $driver_inst $group [lindex $centres $k] $worst [llength $points]]
+}
+set leaf_split_count 0
+foreach split $leaf_splits {
+  lassign $split net driver_inst group centre worst total
+  set name clock_leaf_split_$leaf_split_count
+  set clone [odb::dbInst_create $block [$driver_inst getMaster] $name]
+  set branch [odb::dbNet_create $block ${name}_net]
+  $branch setSigType CLOCK
+  [$clone findITerm A] connect [[$driver_inst findITerm A] getNet]
+  [$clone findITerm Y] connect $branch
+  foreach point $group {
+    set iterm [lindex $point 0]
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  lassign $centre cx cy
+  $clone setLocation $cx $cy
+  $clone setPlacementStatus PLACED
+  utl::info FLW 986 [format "%s: %d of its %d clock sinks, up to %.1f ps at SS, moved to %s at (%.1f, %.1f) um" \
+    [$net getName] [llength $group] $total $worst $name \
+    [expr {double($cx) / $units}] [expr {double($cy) / $units}]]
+  incr leaf_split_count
+}
+if {$leaf_split_count > 0} {
+  estimate_parasitics -placement
+  read_spef $::env(ECO_SOURCE)/6_final.spef
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
 }
 
 # Hold buffers, most hold slack first. A buffer goes while the hold slack
@@ -132,7 +263,7 @@ set swapped [swap_to_slvt $places 15.0]
 repair_timing -hold -hold_margin 12 -verbose
 incr swapped [swap_to_slvt $places 15.0]
 repair_timing -hold -hold_margin 12
-utl::info FLW 967 "setup ECO: $swapped cells swapped to SLVT, [expr {[llength [$block getInsts]] - [dict size $places] + $removed}] hold buffers added"
+utl::info FLW 967 "setup ECO: $swapped cells swapped to SLVT, [expr {[llength [$block getInsts]] - [dict size $places] + $removed - $leaf_split_count}] hold buffers added"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_checks -path_delay max -group_path_count 3 -digits 1 -fields {slew cap fanout}
@@ -288,125 +419,6 @@ foreach channel $channels {
     $inst setLocation $x $y
     lappend moved $inst
   }
-}
-
-# Register leaf nets still over 55 ps of clock-pin slew at SS on the first
-# pass's routed parasitics get a copy of their driver. Sign-off holds
-# register clock pins to 60 ps at TT, which reads about 1 ps below SS on
-# these wire-bound nets. The first pass gives the copy the half of a net's
-# sinks nearest its slowest sink; where the sinks lie in more than one
-# cluster, a far cluster can stay on the driver's long wire (release build
-# 6: seven rotator flops 55 to 64 um west of their driver read 77 ps at
-# TT). Here the sinks are parted into two clusters by location (two-means,
-# seeded with the slowest sink and the sink farthest from it), and the
-# copy, fed from the driver's input and placed at the centroid, takes the
-# cluster of the slowest sink. Nothing after this step uses the resizer.
-set leaf_limit [expr {[info exists ::env(RELIEVE_LEAF_SLEW)] ? $::env(RELIEVE_LEAF_SLEW) : 55.0}]
-proc two_means {points seed_a seed_b} {
-  set centres [list $seed_a $seed_b]
-  set groups {}
-  for {set round 0} {$round < 10} {incr round} {
-    set groups [list {} {}]
-    foreach point $points {
-      lassign $point - x y
-      set best 0
-      set best_distance ""
-      foreach centre $centres k {0 1} {
-        lassign $centre cx cy
-        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
-        if {$best_distance eq "" || $distance < $best_distance} {
-          set best $k
-          set best_distance $distance
-        }
-      }
-      lset groups $best [concat [lindex $groups $best] [list $point]]
-    }
-    set new_centres {}
-    foreach group $groups centre $centres {
-      if {[llength $group] == 0} {
-        lappend new_centres $centre
-        continue
-      }
-      set sx 0
-      set sy 0
-      foreach point $group {
-        lassign $point - x y
-        incr sx $x
-        incr sy $y
-      }
-      lappend new_centres [list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]]
-    }
-    if {$new_centres eq $centres} break
-    set centres $new_centres
-  }
-  return [list $groups $centres]
-}
-set leaf_splits {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} continue
-  set driver_inst [$driver getInst]
-  if {![string match BUF* [[$driver_inst getMaster] getName]]} continue
-  set points {}
-  set worst 0.0
-  set worst_point ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set master [[$iterm getInst] getMaster]
-    if {![$master isSequential] && ![string match ICG* [$master getName]]} continue
-    lassign [$iterm getAvgXY] - x y
-    set point [list $iterm $x $y]
-    lappend points $point
-    if {![$master isSequential]} continue
-    set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
-    if {$slew ne "" && $slew > $worst} {
-      set worst $slew
-      set worst_point $point
-    }
-  }
-  if {[llength $points] < 4 || $worst <= $leaf_limit} continue
-  lassign $worst_point - wx wy
-  set far_point $worst_point
-  set far_distance -1
-  foreach point $points {
-    lassign $point - x y
-    set distance [expr {abs($x - $wx) + abs($y - $wy)}]
-    if {$distance > $far_distance} {
-      set far_distance $distance
-      set far_point $point
-    }
-  }
-  lassign [two_means $points [lrange $worst_point 1 2] [lrange $far_point 1 2]] groups centres
-  set k [expr {[lsearch -exact [lindex $groups 0] $worst_point] >= 0 ? 0 : 1}]
-  set group [lindex $groups $k]
-  if {[llength $group] < 2 || [llength $group] == [llength $points]} {
-    utl::warn FLW 987 [format "%s: %.1f ps, its sinks form one cluster; left as it is" [$net getName] $worst]
-    continue
-  }
-  lappend leaf_splits [list $net $driver_inst $group [lindex $centres $k] $worst [llength $points]]
-}
-set leaf_split_count 0
-foreach split $leaf_splits {
-  lassign $split net driver_inst group centre worst total
-  set name clock_leaf_split_$leaf_split_count
-  set clone [odb::dbInst_create $block [$driver_inst getMaster] $name]
-  set branch [odb::dbNet_create $block ${name}_net]
-  $branch setSigType CLOCK
-  [$clone findITerm A] connect [[$driver_inst findITerm A] getNet]
-  [$clone findITerm Y] connect $branch
-  foreach point $group {
-    set iterm [lindex $point 0]
-    $iterm disconnect
-    $iterm connect $branch
-  }
-  lassign $centre cx cy
-  $clone setLocation $cx $cy
-  $clone setPlacementStatus PLACED
-  utl::info FLW 986 [format "%s: %d of its %d clock sinks, up to %.1f ps at SS, moved to %s at (%.1f, %.1f) um" \
-    [$net getName] [llength $group] $total $worst $name \
-    [expr {double($cx) / $units}] [expr {double($cy) / $units}]]
-  incr leaf_split_count
 }
 
 # The moved clock buffers are held where they were put, and so is every
