@@ -264,12 +264,19 @@ slowest one).
        takes about three of the near flops with it, and the copy, placed
        at their centre, still leaves the far flop on a long wire.
      - medium
-     - Not changed in release builds 5 and 6, which were under way. Splitting at
-       the largest gap between the sinks and placing the copy at that
-       group's median is left open; a net that stays slow shows in
-       sign-off's clock-pin slew.
-     - sign-off ``clocks`` (release build 6; not run yet); listed as open in the
-       README
+     - Confirmed by release build 6: the first pass's split of
+       ``clknet_leaf_62_clk_regs`` left seven rotator flops 55 to 64 um
+       from their driver, and sign-off's ``clocks`` failed with 9 pins up
+       to 77.0 ps at TT. The first pass's split is not changed (that would
+       run both passes again); since 130218a and 0bedf0d the second pass
+       parts the sinks of every register leaf net still over 55 ps at SS
+       on the routed parasitics into two clusters by location and gives
+       the cluster of the slowest sink a copy at its centroid, ahead of
+       its hold repair.
+     - sign-off ``clocks`` (release build 6, first base sign-off: failed);
+       own probe of the clock pins at TT on the layout with the new
+       split (every register leaf net at 47.9 ps or less); sign-off of
+       release build 6 at 0bedf0d (running)
    * - C3
      - Each half's arrival moves (less load, the copy's extra branch), so
        scan hops and functional paths across the halves lose hold margin,

@@ -885,6 +885,20 @@ half by slew, as before, those pins lay on both sides of the driver on
 two nets of release build 4, and the worst clock pin read 59.2 ps at the
 typical corner.
 
+In release build 6 that rule left seven rotator flops of one net 55 to
+64 um from its driver, and sign-off read 77.0 ps there at the typical
+corner. The second ECO pass therefore reads every register leaf net on
+the first pass's routed parasitics, and one whose register clock pins
+still exceed 55 ps at the slow corner gets a further copy of its driver:
+its register and gate clock pins are parted into two clusters by
+location (two-means, seeded with the slowest pin and the pin farthest
+from it), and the copy, fed from the driver's input, is placed at the
+centroid of the slowest pin's cluster. This comes before the pass's
+hold repair, which then works on the copies' arrivals. In release build
+6 it took four nets (58.6 to 80.3 ps) and left every register leaf net
+at 47.9 ps or less at the typical corner (own probe on the layout of
+the resume at 130218a, whose split came after the hold repair).
+
 With the SRAM clock gates (release 1.1, run "Release build 3"), the tree
 step gives a mean leaf arrival of 427.0 ps, register leaves from 410.4 to
 476.8 ps (spread 66.5 ps) and the port registers within 29.7 ps of the

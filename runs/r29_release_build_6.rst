@@ -130,3 +130,93 @@ channel stubs moved to the nearest pair, each by under 0.5 um, and 274
 cells made room (28 moved in all). Its route was stopped in its first
 pass at the end of the session that ran it, so the second pass runs again
 when ``make signoff`` resumes.
+
+Resumed at bd7cd71: the base's sign-off fails on clock-pin slew
+-------------------------------------------------------------------
+
+The build was resumed in a fresh clone of bd7cd71 (only documents changed
+since 6fe7893) on the same ``build/`` at 01:36: ``Nothing to be done``
+for ``place``, ``cts`` and ``route``, the flow's GDS merge ran again (its
+phony prerequisite), the first ECO pass was not run again, and the second
+pass started anew. Its repair gave the same figures as before (96 hold
+buffers removed, 260 added, 14 clock buffers moved, setup +16.6 ps and
+hold +12.0 ps estimated); its route took 61 min 5 s on 14 threads (0
+violations, peak 37.7 GB), the trim 6 min 24 s (2 cells for hold). Then
+sign-off with ``--record`` on the final base::
+
+    FAIL  clocks       14 of 16 items passed, 1284 s
+            fail slew/func/TT: 77.007 ps (at most 60), u_rotator.bin[0].real_middle[24]$_DFF_P_/CLK; 9 of 8540 pins over
+            fail slew/shift/TT: 77.007 ps (at most 60), u_rotator.bin[0].real_middle[24]$_DFF_P_/CLK; 9 of 8540 pins over
+    figures: ... power_mw=118.88 ... setup_slack_ns=0.021955 hold_slack_ns=0.006303 ...
+    SIGNOFF FAIL stockerau_avg (not signed off): 26 passed; failed: clocks; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Every other check passed, and so did the own checks on that layout
+(floorplan and scan 18 of 18 with 81,578 cells, utilization 54.76%,
+spares 2.34%, SLVT 11.9%; scan shift simulation of 10 chains over 1,054
+cycles; four-state; IR shares VDD 4.39 / 1.32 / 1.56 mV and VSS 6.19 /
+2.01 / 1.86 mV for mesh, via stacks and rails and ties; the proofs; the
+turnaround at 48 cycles). Slack in ns, setup and hold: func SS +0.0220 /
++0.0129, TT +0.2409 / +0.0169, FF +0.3104 / +0.0063; shift SS +4.728 /
++0.0129, TT +4.784 / +0.0169, FF +4.810 / +0.0063. Power over the window
+118.88 mW (``make power-breakdown``: clock tree 5.66, hold buffers 1.08,
+all standard cells and macro Liberty 37.88 mW). Stepping B's change 1
+passed its logic checks; its route had just begun when the build was
+stopped (03:44), since it would be made on a base that is to change.
+
+The nine pins (own probe on sign-off's layout and parasitics, one corner
+a session) all hang on ``clknet_leaf_62_clk_regs``: its BUFx24 driver
+stands at (236, 94) um and seven rotator flops at x = 172 to 180 um, 55
+to 64 um west of it, read 74.8 to 77.0 ps at TT (78.1 ps at SS; the
+wire sets the slew, so the corners differ by about 1 ps). The first ECO
+pass had split that net (97.9 ps) by giving the copy the half of its
+sinks nearest the slowest sink; the 15 sinks that it kept lie from 172
+to 215 um along x, and the western group stayed on the driver's long
+wire, as design review C2 had warned.
+Three other leaf nets read 56.4 to 57.5 ps at TT (59.0 to 60.1 ps at SS),
+under the limit with little room; the upper nets into the clock gates of
+the SRAMs read up to 104.2 ps at an ICG's clock pin, which sign-off does
+not hold to the register limit.
+
+130218a adds a step to the second ECO pass: every register leaf net whose
+register clock pins read over 55 ps at SS on the first pass's routed
+parasitics gets a copy of its driver, fed from the driver's input and
+placed at the centroid of the cluster of its slowest sink, the sinks
+being parted into two clusters by location (two-means, seeded with the
+slowest sink and the sink farthest from it). On the first pass's routed
+database it takes four nets (own test of the step alone):
+``clknet_leaf_75_clk_regs`` (7 of 30 sinks, 58.6 ps at SS),
+``clknet_leaf_62_clk_regs`` (8 of 15, 80.3 ps), ``clknet_leaf_61_clk_regs``
+(7 of 15, 56.1 ps) and ``clknet_leaf_35_clk_regs`` (3 of 13, 59.5 ps).
+The first pass's own split is not changed, since that would run both
+passes again. The build was resumed in a fresh clone of 130218a on the
+same ``build/`` at 03:58, from the second ECO pass.
+
+Resumed at 130218a: clock slew mended, hold short at three spare flops
+-----------------------------------------------------------------------
+
+``Nothing to be done`` again up to the first ECO pass, which did not run
+again. The second pass repaired as before and then split the four nets
+named above; its route took 65 min 6 s on 14 threads (0 violations, peak
+36.8 GB). The trim then read setup +11.2 ps and hold -11.8 ps at once
+(against +22.0 and +6.1 ps on the layout without the splits) and swapped
+113 cells for hold, ending at -7.2 ps in its own view. An own probe on
+that database (FF alone in the session, the flow's SPEF) read hold -7.10,
+-2.71 and -0.16 ps at the scan inputs of three spare flops,
+``spare_g020_flop_0``, ``spare_g021_flop_1`` and ``spare_g019_flop_1``,
+all on ``clock_split_1_net`` (the first pass's copy for
+``clknet_leaf_62_clk_regs``), and no other endpoint under +5 ps. The new
+copy for the same net hangs on the same input net, whose added wire and
+load make the first copy's clock later; the hold repair had run before
+the split, so nothing mended it. A probe of the clock pins at TT on the
+same database read every register leaf net at 47.9 ps or less (the nets
+into the SRAMs' clock gates aside, which hold no register). The build
+was stopped in the base's sign-off at 05:26 (no check had finished), as
+it would fail on hold.
+
+0bedf0d moves the split to the start of the second pass: the copies are
+made on the first pass's routed parasitics, the session's parasitics are
+set up again (placement estimates for the new nets, the routed SPEF for
+the rest, as the first pass does after its swaps), and the hold-buffer
+removal and the hold repair then work on the copies' arrivals. The build
+was resumed in a fresh clone of 0bedf0d on the same ``build/`` at 05:28,
+from the second ECO pass.

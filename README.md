@@ -17,10 +17,13 @@ clean build of df4b4f0, run "Release build 4", signed the base off
 (SIGNOFF PASS, 118.84 mW over the window, 104.33 mW over the whole run)
 but missed two own checks, and its stepping B was not finished (record
 "Release build 4: the base signed off, two own checks missed"). Commits
-fe6b79e to 6fe7893 change the supply ties, the first ECO pass's clock-net
-splits and its parasitics after SLVT swaps for those findings; their
-clean build, run "Release build 6", has reached the base's second ECO
-pass (see Status).
+fe6b79e to 0bedf0d change the supply ties, the ECO passes' clock-net
+splits and their parasitics for those findings and for what release build
+6 found. Run "Release build 6", the clean build of these (started at
+70175c9 and resumed at 6fe7893, bd7cd71, 130218a and 0bedf0d on the same
+`build/`), failed its first base sign-off on clock-pin slew (9 register
+clock pins up to 77.0 ps against 60 at TT) with power at 118.88 mW over
+the window, and is in its second ECO pass's route again (see Status).
 
 Release 1.1 is commit 3aaee4a: the sources of bbef8e9 with the sign-off
 records of their clean build and the power breakdown script. One `make
@@ -46,6 +49,7 @@ goal.
 
 | Release | Revision | Verdict | Worst setup, hold (ps) | Power over the window (mW) | Power over the whole run (mW) | Spare gates used | Base-layer XOR | Run, commit |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| 1.2, not released | Base (stepping A) | SIGNOFF FAIL (26 passed, `clocks` failed: 9 register clock pins up to 77.0 ps against 60 at TT); own checks passed on that layout | +22.0 (func SS), +6.3 (FF) | 118.88 | not measured | none | reference | release build 6, first base sign-off; 6fe7893 (flow), resumed at bd7cd71 |
 | 1.2, not released | Base (stepping A) | SIGNOFF PASS (27 passed in the build); two own checks failed: IR shares (rails and ties 3.20 / 3.37 mV against 2.9) and the isolation proof's 300 s time-out (passed with 1200 s in run "Isolation proof, 1200 s") | +19.0 (func SS), +5.79 (FF) | 118.84 | 104.33 (run "Release build 4, whole-run power") | none | reference | release build 4, base; df4b4f0 |
 | 1.2, not released | Stepping B | not reached: change 1's logic checks passed, the route was cut off when the machine stopped | - | - | - | - | - | release build 4; df4b4f0 |
 | 1.1 | Base (stepping A) | SIGNOFF PASS (27 passed in the build; 29 passed with `--release`) against the limits of its time; against today's limits it misses `power_mw` over the window | +17.8 (func SS), +9.1 (FF) | 122.14 (run "Release 1.1, window power"), over the limit | 107.27 | none | reference | release build 3, base; bbef8e9 (release 1.1: 3aaee4a) |
@@ -173,18 +177,36 @@ build 6" (`make signoff` in a fresh clone of 70175c9 with an empty
 routed base the rails and ties read 1.56 / 1.77 mV and power over the
 window 118.62 mW. Its first ECO pass stopped on EST-0104 after two SLVT
 swaps; 6fe7893 sets the parasitics up again after such swaps, and the
-build, resumed in a fresh clone of 6fe7893 on the same `build/` (nothing
-to be done for placement, tree and route; only the flow's GDS merge,
-whose rule has a phony prerequisite, ran again), completed the first ECO pass
-(setup +20.7 ps and hold +12.0 ps before its route, 0 violations after
-it; record "Release build 6: the new ties through routing, and the first
-ECO pass"). The second ECO pass was stopped during its route, before the
-end of the session that ran it. Running `make signoff` again on a
-`build/` folder that holds those results, from a fresh clone of this
-commit, continues with the second ECO pass, the trim, the base's sign-off
-and own checks, and stepping B; from an empty `build/` it would take about
-7 h 30 min on this machine by release build 6's stage times, more than
-one session allows (see Build time).
+build, resumed in a fresh clone of 6fe7893 on the same `build/`,
+completed the first ECO pass (setup +20.7 ps and hold +12.0 ps before its
+route, 0 violations after it). The second pass was stopped during its
+route at the end of that session.
+
+Resumed in a fresh clone of bd7cd71 (documents only) on the same
+`build/`, the build ran the second pass again, the trim and the base's
+sign-off:
+
+    SIGNOFF FAIL stockerau_avg (not signed off): 26 passed; failed: clocks; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Nine register clock pins read up to 77.0 ps against 60 ps at TT, all on
+one leaf net whose first-pass split had left seven rotator flops 55 to 64
+um from their driver (design review C2). Every other check passed, power
+over the window read 118.88 mW, setup +22.0 ps at SS and hold +6.3 ps at
+FF, and the own checks passed on that layout (record "Release build 6:
+the new ties through routing, and the first ECO pass"). 130218a has the
+second pass give every register leaf net still over 55 ps at SS a driver
+copy for the cluster of its slowest sink; resumed at 130218a, that
+brought every register leaf net to 47.9 ps or less at TT (own probe), but
+the copies, made after the pass's hold repair, left three spare flops'
+scan inputs up to 7.1 ps short of hold at FF, and the build was stopped
+before its sign-off. 0bedf0d makes the split first and repairs hold
+after it; resumed at 0bedf0d at 05:28, the second pass's repair ended at
+setup +20.4 ps and hold +12.0 ps (estimated), and its route was running
+when this commit was made. Running `make signoff` again on a `build/`
+folder that holds those results, from a fresh clone of this commit,
+continues from the second ECO pass's route; from an empty `build/` it
+takes about 7 h 30 min on this machine by release build 6's stage times,
+more than one session allows (see Build time).
 
 Release 1.1 is signed off against the limits of its time.
 `make signoff` from a fresh clone of bbef8e9 with an empty
@@ -224,9 +246,9 @@ twelve views of each revision in `build/views/A` and `build/views/B`).
 Open, or noticed and left:
 
 * Release 1.2 is not released (above). "Release build 6" holds the
-  base through its first ECO pass; the second pass, the trim, the base's
-  sign-off and own checks with the new ties, stepping B with its
-  sign-off, spare gates and XOR, `signoff run --release` on both
+  base through its first ECO pass, and its second pass runs again at
+  0bedf0d; the trim, the base's sign-off and own checks, stepping B with
+  its sign-off, spare gates and XOR, `signoff run --release` on both
   revisions and `make views` are still to run. `runs/signoff.csv` still
   holds release 1.1's rows.
 * A whole `make signoff` from an empty `build/` takes about 7 h 30 min by
@@ -237,8 +259,13 @@ Open, or noticed and left:
   at a stack of the macro grid (78.448, 54.915) in every run since release
   build 4; the ties do not change it, and no margin is planned there.
 * The first ECO pass's clock-net split can leave a far sink on a long
-  wire when the copy takes near sinks with it (design review C2); the
-  clock-pin slew read 59.2 ps of 60 at TT on release build 4's base.
+  wire when the copy takes near sinks with it (design review C2): it did
+  so in release build 6 (77.0 ps at TT, sign-off failed). The second
+  pass now splits such nets again by cluster; the first pass's rule is
+  unchanged. The nets into the SRAMs' clock gates, which hold no
+  register, read up to 104.2 ps at a gate's clock pin at TT; sign-off
+  judges register clock pins against 60 ps and every pin against the
+  cells' 320 ps limit, and these are left.
 * Hold slack at FF read +5.79 ps on release build 4's base: the review's
   +5 ps aim holds with under 1 ps to spare.
 * The core clock's insertion delay misses the review's aim of 400 ps at
@@ -375,7 +402,7 @@ with an empty HOME in 24 min 48 s, at low priority beside release build
 | --- | --- |
 | `make bench` | the testbench runs on the RTL, through sign-off |
 | `make synth`, `floorplan`, `place`, `cts`, `global-route`, `route`, `finish` | the flow, one stage at a time |
-| `make eco` | on the routed database with its extracted parasitics, two passes each routed again: slow paths swapped to SLVT, hold repaired, and clock nets over the cells' slew limit or with register clock pins over 58 ps at SS split; then hold repaired once more, hold buffers that the routed layout doesn't need removed and clock buffers moved onto the SRAM channels' straps (up to two rows from their own). Then a threshold-voltage trim (slew drivers to SLVT, short hold paths to slower masters) with no new wires, the final report and the GDS |
+| `make eco` | on the routed database with its extracted parasitics, two passes each routed again: slow paths swapped to SLVT, hold repaired, and clock nets over the cells' slew limit or with register clock pins over 55 ps at SS split; then register leaf nets still over 55 ps at SS on the routed parasitics split again by cluster, hold repaired once more, hold buffers that the routed layout doesn't need removed and clock buffers moved onto the SRAM channels' straps (up to two rows from their own). Then a threshold-voltage trim (slew drivers to SLVT, short hold paths to slower masters) with no new wires, the final report and the GDS |
 | `make layout` | placement to the GDS after the ECO |
 | `make signoff` | the layout from a clean build, `signoff run` in full with `--record`, the own checks and stepping B's preparation side by side, then stepping B with its own recorded sign-off, the XOR and the spare count (4 h 40 min on this machine in the run "Release build 3", outside CI; see Build time) |
 | `make own-checks` | the own checks on the final layout |
