@@ -377,6 +377,22 @@ wherever a later commit changed one of its inputs. With the budget above,
 the first session of a slower machine ends in the second ECO pass, and
 the second session finishes the run in about five and a half hours.
 
+Release build 6 exercised the resume four times, each in a fresh clone
+with `build/` linked to the same folder: after the first ECO pass failed
+(resumed at 6fe7893), after a stop in the second pass's route at the end
+of a session (resumed at bd7cd71, whose changes since 6fe7893 were
+documents only), after the first base sign-off failed (130218a), and
+after the trim, at the start of the base's sign-off (0bedf0d). Each time the log shows `Nothing to be done`
+for `place`, `cts` and `route`, the first ECO pass did not run again
+after it had finished, and the stage whose script had changed (or that
+had been stopped) ran from its start; the flow's GDS merge of the routed
+base ran again on every resume (16 to 26 s), since its rule in the
+flow's Makefile has a phony prerequisite. The second pass's repair gave
+the same figures in its stopped run and in the resumed one at bd7cd71
+(96 hold buffers removed, 260 added, setup +16.6 ps and hold +12.0 ps,
+14 clock buffers moved, 28 cells moved in all), and its route again
+ended with 0 violations.
+
 ## Building and testing
 
 The test command, which CI runs, is
