@@ -275,8 +275,9 @@ slowest one).
        its hold repair.
      - sign-off ``clocks`` (release build 6, first base sign-off: failed);
        own probe of the clock pins at TT on the layout with the new
-       split (every register leaf net at 47.9 ps or less); sign-off of
-       release build 6 at 0bedf0d (running)
+       split (every register leaf net at 47.9 ps or less); the sign-off
+       of a layout with the new split is not run yet (the one built at
+       0bedf0d misses hold, row C3)
    * - C3
      - Each half's arrival moves (less load, the copy's extra branch), so
        scan hops and functional paths across the halves lose hold margin,
@@ -287,7 +288,10 @@ slowest one).
        modes on the final layout; the review's aim of +5 ps at FF stands,
        and the scan shift simulation runs on the final netlist.
      - sign-off ``slack`` (hold at FF, both modes) and ``make
-       scan-shift-sim`` (release build 6; not run yet)
+       scan-shift-sim`` (release build 6; not run yet). Confirmed for the
+       second pass's copies at 0bedf0d: own probe at FF read -9.59 to
+       -3.93 ps at seven spare flops' scan inputs behind them, which the
+       pass's hold repair had estimated at +12 ps or more; open
    * - C4
      - When the slowest sink is a clock gate, the gate and its whole
        gated branch move to the copy, against the free registers.

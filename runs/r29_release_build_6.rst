@@ -220,3 +220,35 @@ the rest, as the first pass does after its swaps), and the hold-buffer
 removal and the hold repair then work on the copies' arrivals. The build
 was resumed in a fresh clone of 0bedf0d on the same ``build/`` at 05:28,
 from the second ECO pass.
+
+Resumed at 0bedf0d: hold short again at seven spare flops
+----------------------------------------------------------
+
+The second pass made the same four copies first; with the parasitics set
+up again it read setup +16.8 ps and hold -16.2 ps (against +21.1 and
+-7.1 ps before the copies), removed 145 hold buffers (10.6 um2), added
+305 and ended its repair at setup +20.4 ps and hold +12.0 ps, as its
+session estimated them. Its route took 72 min 27 s on 14 threads (0
+violations, peak 37.4 GB). The trim then read setup +22.6 ps and hold
+-21.5 ps on the routed layout, swapped 52 cells for hold and ended at
+-12.6 ps in its own view (both corners in one session). An own probe on
+the final database (FF alone in the session, the flow's SPEF) read hold
+from -9.59 to -3.93 ps at seven endpoints, all scan inputs of spare
+flops: five on ``clock_leaf_split_2_net`` (the new copy for
+``clknet_leaf_61_clk_regs``: ``spare_g043_flop_1``, ``spare_g044_flop_1``,
+``spare_g043_flop_0``, ``spare_g042_flop_1``, ``spare_g045_flop_0``) and
+two on ``clock_split_1_net`` (``spare_g020_flop_0``,
+``spare_g021_flop_1``); no other endpoint was under +5 ps. The build was
+stopped at 07:05 during the final report, before the base's sign-off,
+at the end of the session's working time.
+
+The pass's hold repair read these paths about 20 ps better than the
+routed layout does. In its session the copies' nets had placement
+estimates and every other net the first pass's SPEF, which holds no
+node for a copy's input pin on the driver's input net and keeps the
+moved sinks' wire on the old leaf net; the copies' arrivals were
+therefore not the routed ones. Not yet decided: where the repair should
+read those arrivals from (for instance, estimating the changed clock
+nets as well, or repairing hold on the spare flops' scan hops with a
+margin of their own), or whether the copies should be made in the first
+pass, whose hold is repaired again by the second on routed parasitics.

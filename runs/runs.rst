@@ -519,7 +519,7 @@ figure.
 
    * - Release build 6
      - 70175c9, make signoff in a fresh clone with an empty build/, resumed in fresh clones of 6fe7893, bd7cd71, 130218a and 0bedf0d
-     - routed base with 24-step ties (IR rails and ties 1.56 / 1.77 mV, run "IR shares, routed base of release build 6"); first ECO pass stopped on EST-0104 after two SLVT swaps, mended in 6fe7893 and run again; first base sign-off at bd7cd71: SIGNOFF FAIL, clocks (9 register clock pins up to 77.0 ps at TT; setup +22.0 ps SS, hold +6.3 ps FF, 118.88 mW over the window, own checks passed); at 130218a slew mended, hold -7.1 ps at three spare scan inputs (stopped before sign-off); second pass again at 0bedf0d (record "Release build 6: the new ties through routing, and the first ECO pass")
+     - routed base with 24-step ties (IR rails and ties 1.56 / 1.77 mV, run "IR shares, routed base of release build 6"); first ECO pass stopped on EST-0104 after two SLVT swaps, mended in 6fe7893 and run again; first base sign-off at bd7cd71: SIGNOFF FAIL, clocks (9 register clock pins up to 77.0 ps at TT; setup +22.0 ps SS, hold +6.3 ps FF, 118.88 mW over the window, own checks passed); at 130218a slew mended, hold -7.1 ps at three spare scan inputs (stopped before sign-off); at 0bedf0d hold -9.59 ps at FF at seven spare scan inputs (own probe; trim view -12.6 ps), stopped before sign-off (record "Release build 6: the new ties through routing, and the first ECO pass")
      - -20.1 (global route), +20.7 (first ECO pass, estimated)
      - -30.2 (global route)
      - +10.2 (SS), +9.5 (FF, global route); +12.0 (first ECO pass)

@@ -23,7 +23,8 @@ splits and their parasitics for those findings and for what release build
 70175c9 and resumed at 6fe7893, bd7cd71, 130218a and 0bedf0d on the same
 `build/`), failed its first base sign-off on clock-pin slew (9 register
 clock pins up to 77.0 ps against 60 at TT) with power at 118.88 mW over
-the window, and is in its second ECO pass's route again (see Status).
+the window; at 0bedf0d the slew is mended but hold at FF is short at
+seven spare flops' scan inputs (see Status).
 
 Release 1.1 is commit 3aaee4a: the sources of bbef8e9 with the sign-off
 records of their clean build and the power breakdown script. One `make
@@ -200,13 +201,18 @@ brought every register leaf net to 47.9 ps or less at TT (own probe), but
 the copies, made after the pass's hold repair, left three spare flops'
 scan inputs up to 7.1 ps short of hold at FF, and the build was stopped
 before its sign-off. 0bedf0d makes the split first and repairs hold
-after it; resumed at 0bedf0d at 05:28, the second pass's repair ended at
-setup +20.4 ps and hold +12.0 ps (estimated), and its route was running
-when this commit was made. Running `make signoff` again on a `build/`
-folder that holds those results, from a fresh clone of this commit,
-continues from the second ECO pass's route; from an empty `build/` it
-takes about 7 h 30 min on this machine by release build 6's stage times,
-more than one session allows (see Build time).
+after it; resumed at 0bedf0d, the second pass's repair ended at setup
++20.4 ps and hold +12.0 ps as its session estimated them, but on the
+routed layout the trim read hold -21.5 ps and ended at -12.6 ps, and an
+own probe at FF read -9.59 to -3.93 ps at seven spare flops' scan inputs
+behind the copies (record "Release build 6: the new ties through
+routing, and the first ECO pass"). The build was stopped before the
+base's sign-off at the end of this session's working time. The
+second pass's hold repair does not read the copies' arrivals as routed;
+that is the next change, and the second pass, the trim, both sign-offs
+and stepping B are still to run. From an empty `build/` a whole `make
+signoff` takes about 7 h 30 min on this machine by release build 6's
+stage times, more than one session allows (see Build time).
 
 Release 1.1 is signed off against the limits of its time.
 `make signoff` from a fresh clone of bbef8e9 with an empty
@@ -246,10 +252,12 @@ twelve views of each revision in `build/views/A` and `build/views/B`).
 Open, or noticed and left:
 
 * Release 1.2 is not released (above). "Release build 6" holds the
-  base through its first ECO pass, and its second pass runs again at
-  0bedf0d; the trim, the base's sign-off and own checks, stepping B with
-  its sign-off, spare gates and XOR, `signoff run --release` on both
-  revisions and `make views` are still to run. `runs/signoff.csv` still
+  base through its first ECO pass; its second pass at 0bedf0d leaves hold
+  at FF short by up to 9.6 ps at seven spare flops' scan inputs (own
+  probe and the trim's view; no sign-off was run on that layout). A
+  change to the second pass's hold repair, the base's sign-off and own
+  checks, stepping B with its sign-off, spare gates and XOR, `signoff run
+  --release` on both revisions and `make views` are still to run. `runs/signoff.csv` still
   holds release 1.1's rows.
 * A whole `make signoff` from an empty `build/` takes about 7 h 30 min by
   release build 6's stage times, more than a session's six hours, so a
