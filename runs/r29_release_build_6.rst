@@ -238,7 +238,10 @@ flops: five on ``clock_leaf_split_2_net`` (the new copy for
 ``clknet_leaf_61_clk_regs``: ``spare_g043_flop_1``, ``spare_g044_flop_1``,
 ``spare_g043_flop_0``, ``spare_g042_flop_1``, ``spare_g045_flop_0``) and
 two on ``clock_split_1_net`` (``spare_g020_flop_0``,
-``spare_g021_flop_1``); no other endpoint was under +5 ps. The build was
+``spare_g021_flop_1``); no other endpoint was under +5 ps. A probe of the
+clock pins at TT on the same database read every register leaf net at
+46.6 ps or less; the nets into the SRAMs' clock gates read up to
+110.0 ps at a gate's clock pin. The build was
 stopped at 07:05 during the final report, before the base's sign-off,
 at the end of the session's working time.
 
@@ -247,8 +250,11 @@ routed layout does. In its session the copies' nets had placement
 estimates and every other net the first pass's SPEF, which holds no
 node for a copy's input pin on the driver's input net and keeps the
 moved sinks' wire on the old leaf net; the copies' arrivals were
-therefore not the routed ones. Not yet decided: where the repair should
-read those arrivals from (for instance, estimating the changed clock
-nets as well, or repairing hold on the spare flops' scan hops with a
-margin of their own), or whether the copies should be made in the first
-pass, whose hold is repaired again by the second on routed parasitics.
+therefore not the routed ones. A copy whose input pin has no
+node in the SPEF takes its input net's arrival without that net's wire
+to it, so its sinks looked earlier than they are, and hold into them
+looked better. Not yet decided: reading the SPEF without the sections of
+the nets whose pins changed, so that those nets get placement estimates
+with the clock's wire setting; repairing hold on the spare flops' scan
+hops with a margin of their own; or making the copies in the first pass,
+whose hold the second pass repairs again on routed parasitics.

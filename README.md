@@ -205,7 +205,8 @@ after it; resumed at 0bedf0d, the second pass's repair ended at setup
 +20.4 ps and hold +12.0 ps as its session estimated them, but on the
 routed layout the trim read hold -21.5 ps and ended at -12.6 ps, and an
 own probe at FF read -9.59 to -3.93 ps at seven spare flops' scan inputs
-behind the copies (record "Release build 6: the new ties through
+behind the copies, while every register leaf net read 46.6 ps or less
+at TT (record "Release build 6: the new ties through
 routing, and the first ECO pass"). The build was stopped before the
 base's sign-off at the end of this session's working time. The
 second pass's hold repair does not read the copies' arrivals as routed;
@@ -271,7 +272,8 @@ Open, or noticed and left:
   so in release build 6 (77.0 ps at TT, sign-off failed). The second
   pass now splits such nets again by cluster; the first pass's rule is
   unchanged. The nets into the SRAMs' clock gates, which hold no
-  register, read up to 104.2 ps at a gate's clock pin at TT; sign-off
+  register, read up to 104.2 ps (110.0 ps at 0bedf0d) at a gate's clock
+  pin at TT; sign-off
   judges register clock pins against 60 ps and every pin against the
   cells' 320 ps limit, and these are left.
 * Hold slack at FF read +5.79 ps on release build 4's base: the review's
