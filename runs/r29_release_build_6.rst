@@ -142,7 +142,8 @@ pass started anew. Its repair gave the same figures as before (96 hold
 buffers removed, 260 added, 14 clock buffers moved, setup +16.6 ps and
 hold +12.0 ps estimated); its route took 61 min 5 s on 14 threads (0
 violations, peak 37.7 GB), the trim 6 min 24 s (2 cells for hold). Then
-sign-off with ``--record`` on the final base::
+sign-off with ``--record`` on the final base (run "Release build 6,
+first base sign-off")::
 
     FAIL  clocks       14 of 16 items passed, 1284 s
             fail slew/func/TT: 77.007 ps (at most 60), u_rotator.bin[0].real_middle[24]$_DFF_P_/CLK; 9 of 8540 pins over

@@ -68,33 +68,36 @@ views and are estimates. Releases 1.0 and 1.1 were signed off over the
 whole run, which begins with about 16.5 us of idle reset and configuration;
 their whole-run figures are in the revision table.
 
-| Group | Release 1.1, base (run "Release 1.1, window power") | Release 1.1, stepping B (same) | Release 1.2, base before its ECO passes (release build 4) | Release 1.2, base before its ECO passes, 24-step ties (run "Release build 6, routed base power") |
-| --- | --- | --- | --- | --- |
-| Clock tree and clock gates | 7.35 | 7.35 | 5.68 | 5.60 |
-| Registers | 8.71 | 8.68 | 7.85 | 7.85 |
-| Other standard cells | 14.83 | 14.66 | 13.88 | 13.93 |
-| SRAM macros, Liberty | 10.24 | 10.24 | 10.24 | 10.24 |
-| SRAM allowance | 81.00 | 81.00 | 81.00 | 81.00 |
-| Total | 122.14 | 121.93 | 118.64 | 118.62 |
+| Group | Release 1.1, base (run "Release 1.1, window power") | Release 1.1, stepping B (same) | Release 1.2, base before its ECO passes (release build 4) | Release 1.2, base before its ECO passes, 24-step ties (run "Release build 6, routed base power") | Release 1.2, final base of release build 6 at bd7cd71, failed `clocks` (run "Release build 6, first base sign-off") |
+| --- | --- | --- | --- | --- | --- |
+| Clock tree and clock gates | 7.35 | 7.35 | 5.68 | 5.60 | 5.79 |
+| Registers | 8.71 | 8.68 | 7.85 | 7.85 | 7.84 |
+| Other standard cells | 14.83 | 14.66 | 13.88 | 13.93 | 14.01 |
+| SRAM macros, Liberty | 10.24 | 10.24 | 10.24 | 10.24 | 10.24 |
+| SRAM allowance | 81.00 | 81.00 | 81.00 | 81.00 | 81.00 |
+| Total | 122.14 | 121.93 | 118.64 | 118.62 | 118.88 |
 
 By unit (`make power-breakdown` on the same reports, mW over the window):
 
-| Unit | Release 1.1, base | Release 1.1, stepping B | Release 1.2, base before its ECO passes (release build 4) | Same, release build 6 |
-| --- | --- | --- | --- | --- |
-| Clock tree | 7.14 | 7.14 | 5.54 | 5.46 |
-| Averager (`u_averager`) | 11.10 | 11.09 | 9.80 | 9.77 |
-| Replay buffer (`u_replay`) | 7.07 | 7.05 | 6.49 | 6.56 |
-| Rotator (`u_rotator`) | 4.87 | 4.84 | 4.85 | 4.93 |
-| Top level (buffers between units) | 3.00 | 2.87 | 3.17 | 3.19 |
-| Noise mask (`u_mask`) | 2.97 | 2.97 | 2.56 | 2.61 |
-| Phase estimator (`u_estimator`) | 2.65 | 2.65 | 2.65 | 2.57 |
-| Turnaround (`u_turnaround`) | 1.05 | 1.04 | 0.92 | 0.73 |
-| Hold buffers | 0.48 | 0.48 | 0.88 | 1.00 |
-| Input, registers, reset, spares | 0.81 | 0.81 | 0.79 | 0.81 |
-| All, without the allowance | 41.14 | 40.93 | 37.64 | 37.62 |
+| Unit | Release 1.1, base | Release 1.1, stepping B | Release 1.2, base before its ECO passes (release build 4) | Same, release build 6 | Same, final base at bd7cd71 |
+| --- | --- | --- | --- | --- | --- |
+| Clock tree | 7.14 | 7.14 | 5.54 | 5.46 | 5.66 |
+| Averager (`u_averager`) | 11.10 | 11.09 | 9.80 | 9.77 | 9.76 |
+| Replay buffer (`u_replay`) | 7.07 | 7.05 | 6.49 | 6.56 | 6.56 |
+| Rotator (`u_rotator`) | 4.87 | 4.84 | 4.85 | 4.93 | 4.93 |
+| Top level (buffers between units) | 3.00 | 2.87 | 3.17 | 3.19 | 3.24 |
+| Noise mask (`u_mask`) | 2.97 | 2.97 | 2.56 | 2.61 | 2.53 |
+| Phase estimator (`u_estimator`) | 2.65 | 2.65 | 2.65 | 2.57 | 2.57 |
+| Turnaround (`u_turnaround`) | 1.05 | 1.04 | 0.92 | 0.73 | 0.74 |
+| Hold buffers | 0.48 | 0.48 | 0.88 | 1.00 | 1.08 |
+| Input, registers, reset, spares | 0.81 | 0.81 | 0.79 | 0.81 | 0.81 |
+| All, without the allowance | 41.14 | 40.93 | 37.64 | 37.62 | 37.88 |
 
-Release 1.2's figures for its final layouts and for stepping B are not
-measured yet (see Status); release build 4's final base read 118.84 mW
+Release 1.2's figures for a signed-off base and for stepping B are not
+measured yet (see Status). The last column is the final base of release
+build 6 at bd7cd71, whose sign-off failed on clock-pin slew alone; the
+second ECO pass's later copies add four BUFx24 clock buffers to it.
+Release build 4's final base read 118.84 mW
 over the window and 104.33 mW over the whole run, by the total only (its
 per-unit report went with the machine). The record "Power over the sustained window"
 in `runs/` gives each change with the line of release 1.1's report that
