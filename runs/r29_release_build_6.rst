@@ -164,6 +164,19 @@ all standard cells and macro Liberty 37.88 mW). Stepping B's change 1
 passed its logic checks; its route had just begun when the build was
 stopped (03:44), since it would be made on a base that is to change.
 
+Sign-off's clock figures on that base: mean arrival of ``core_clk`` at
+its registers 389.0 ps at SS, 302.4 ps at TT and 257.3 ps at FF
+(``axi_clk`` 411.4 ps at SS); port registers within 43.0 ps of the mean
+at SS (``spare_g086_flop_0``; limit 50 ps; 36.4 ps at TT, 33.3 ps at FF).
+The project's clock report was not run on it, so the gap between these
+and the tree step's 437.9 ps (both corners in one session) is not
+explained here. Clock cells of the final base by kind and master (own
+count, ``scripts/tree_count.tcl``): 545 BUFx24 SLVT
+in the tree's upper levels, 172 BUFx12f LVT and 12 BUFx24 SLVT as
+register leaves, 289 BUFx4 SLVT padding, 9 BUFx24 SLVT and 13 BUFx4 LVT
+delay buffers, 7 BUFx24 SLVT copies of the first ECO pass, and 78 ICGx4
+SLVT clock gates.
+
 The nine pins (own probe on sign-off's layout and parasitics, one corner
 a session) all hang on ``clknet_leaf_62_clk_regs``: its BUFx24 driver
 stands at (236, 94) um and seven rotator flops at x = 172 to 180 um, 55

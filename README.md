@@ -490,7 +490,7 @@ tie cells, in 98 groups).
 | `tests/cases/` | test inputs written for this project |
 | `flow/` | ORFS configuration, constraints by mode and the flow's Tcl hooks, the ECO, the hand-off views and stepping B's make rules |
 | `eco/` | stepping B: the RTL and bench patches, and the metal-only change scripts on the base's routed database |
-| `scripts/` | the project's own checks (floorplan and scan targets, scan shift simulation, four-state simulation, turnaround simulation, IR shares, base-layer XOR), the SRAM activity simulation, the power breakdown and the commit-time step of `make layout` |
+| `scripts/` | the project's own checks (floorplan and scan targets, scan shift simulation, four-state simulation, turnaround simulation, IR shares, base-layer XOR), the SRAM activity simulation, the power breakdown, the clock-cell count (`tree_count.tcl`) and the commit-time step of `make layout` |
 | `signoff/` | sign-off configurations of the base and stepping B, their shared settings, the specification's limits and the pending list |
 | `doc/` | specification, interface, integration notes, design review and verification |
 | `runs/` | table of runs, records of the runs that decided something, layout pictures, the spare-cell map |
