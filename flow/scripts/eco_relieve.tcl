@@ -163,9 +163,31 @@ foreach split $leaf_splits {
     [expr {double($cx) / $units}] [expr {double($cy) / $units}]]
   incr leaf_split_count
 }
+# The routed SPEF holds no node for a copy's input pin and keeps the moved
+# sinks' wire on the old leaf net, so the copies' sinks would read about
+# 25 ps early at FF and hold into them too good (release build 6 at
+# 0bedf0d: -9.6 ps on the routed layout where the repair read +12 ps).
+# The nets whose pins changed are left out of the SPEF and take
+# placement estimates with the clock's wire setting. In a session of the
+# split alone at FF on release build 6's first-pass database, the spare
+# flops behind the first pass's copy of leaf 62 then read their clock
+# about 12 ps later than the layout routed at 0bedf0d, against about
+# 23 ps earlier with the whole SPEF: on the safe side for hold.
 if {$leaf_split_count > 0} {
+  set changed {}
+  foreach split $leaf_splits {
+    lassign $split net driver_inst
+    lappend changed [$net getName] [[[$driver_inst findITerm A] getNet] getName]
+  }
+  set names_file $::env(RESULTS_DIR)/6_eco_split_nets.txt
+  set names [open $names_file w]
+  puts $names [join [lsort -unique $changed] \n]
+  close $names
+  set split_spef $::env(RESULTS_DIR)/6_eco_split.spef
+  utl::info FLW 988 [exec python3 [file join [file dirname [info script]] spef_without_nets.py] \
+    $::env(ECO_SOURCE)/6_final.spef $names_file $split_spef]
   estimate_parasitics -placement
-  read_spef $::env(ECO_SOURCE)/6_final.spef
+  read_spef $split_spef
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
 }
