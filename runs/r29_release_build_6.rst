@@ -267,8 +267,17 @@ moved sinks' wire on the old leaf net; the copies' arrivals were
 therefore not the routed ones. A copy whose input pin has no
 node in the SPEF takes its input net's arrival without that net's wire
 to it, so its sinks looked earlier than they are, and hold into them
-looked better. Not yet decided: reading the SPEF without the sections of
-the nets whose pins changed, so that those nets get placement estimates
-with the clock's wire setting; repairing hold on the spare flops' scan
-hops with a margin of their own; or making the copies in the first pass,
-whose hold the second pass repairs again on routed parasitics.
+looked better. Own test ("Split arrivals test"): the step alone, at FF only, on the
+first pass's routed database, with the clock arrival of the spare flops
+behind the first pass's copy of ``clknet_leaf_62_clk_regs``
+(``spare_g020_flop_0``, ``spare_g021_flop_1``) compared with the layout
+routed at 0bedf0d (317.8 and 313.1 ps): with the whole SPEF 294.5 and
+290.1 ps (about 23 ps early); with the SPEF less the four nets whose
+pins changed, estimated from placement, 330.0 and 325.3 ps (about 12 ps
+late). At FF alone only two nets exceed 55 ps, so the copies of
+``clknet_leaf_61_clk_regs`` and ``clknet_leaf_75_clk_regs`` were not in
+that test. 7d22822 takes the second way into the pass (the SPEF copy is
+written by ``flow/scripts/spef_without_nets.py``, which fails unless it
+finds every named net); it reads hold about 12 ps worse than routed
+behind the copies, which adds hold buffers there, and has not yet run in
+the flow.

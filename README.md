@@ -212,9 +212,14 @@ behind the copies, while every register leaf net read 46.6 ps or less
 at TT (record "Release build 6: the new ties through
 routing, and the first ECO pass"). The build was stopped before the
 base's sign-off at the end of this session's working time. The
-second pass's hold repair does not read the copies' arrivals as routed;
-that is the next change, and the second pass, the trim, both sign-offs
-and stepping B are still to run. From an empty `build/` a whole `make
+second pass's hold repair read the copies' sinks about 23 ps early at FF,
+since the routed SPEF has no node for a copy's input pin. 7d22822 leaves
+the nets whose pins the copies changed out of that SPEF, so that they
+are estimated from placement (about 12 ps late in an own test of the step
+at FF, on the safe side for hold); it has not run in the flow yet. The
+second pass, the trim, both sign-offs and stepping B are still to run:
+`make signoff` in a fresh clone of this commit on a `build/` folder that
+holds release build 6's results starts at the second ECO pass. From an empty `build/` a whole `make
 signoff` takes about 7 h 30 min on this machine by release build 6's
 stage times, more than one session allows (see Build time).
 
@@ -258,8 +263,9 @@ Open, or noticed and left:
 * Release 1.2 is not released (above). "Release build 6" holds the
   base through its first ECO pass; its second pass at 0bedf0d leaves hold
   at FF short by up to 9.6 ps at seven spare flops' scan inputs (own
-  probe and the trim's view; no sign-off was run on that layout). A
-  change to the second pass's hold repair, the base's sign-off and own
+  probe and the trim's view; no sign-off was run on that layout).
+  7d22822 changes the second pass's hold repair for it and has not run
+  in the flow; the second pass with it, the base's sign-off and own
   checks, stepping B with its sign-off, spare gates and XOR, `signoff run
   --release` on both revisions and `make views` are still to run. `runs/signoff.csv` still
   holds release 1.1's rows.
