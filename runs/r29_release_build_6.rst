@@ -6,8 +6,12 @@ with an empty ``build/``, resumed in a fresh clone of 6fe7893 on the same
 ``build/``), "ECO parasitics test" (the first ECO pass's repair, cut
 after its hold repair, on that build's routed base in a scratch folder),
 "IR shares, routed base of release build 6" (``make ir-shares`` on
-the routed base before its ECO passes) and "Release build 6, routed base
-power" (sign-off's power check alone on the same database).
+the routed base before its ECO passes), "Release build 6, routed base
+power" (sign-off's power check alone on the same database), "Release
+build 6, first base sign-off" (``signoff run --record`` in ``make
+signoff`` at bd7cd71) and "Split arrivals test" (the second pass's split
+alone, in a scratch session, with clock arrivals read at FF). The build
+was later resumed in fresh clones of bd7cd71, 130218a and 0bedf0d.
 
 Build
 -----
