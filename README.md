@@ -17,9 +17,9 @@ clean build of df4b4f0, run "Release build 4", signed the base off
 (SIGNOFF PASS, 118.84 mW over the window, 104.33 mW over the whole run)
 but missed two own checks, and its stepping B was not finished (record
 "Release build 4: the base signed off, two own checks missed"). Commits
-fe6b79e to 0bedf0d change the supply ties, the ECO passes' clock-net
+fe6b79e to 7d22822 change the supply ties, the ECO passes' clock-net
 splits and their parasitics for those findings and for what release build
-6 found. Run "Release build 6", the clean build of these (started at
+6 found (7d22822 has not run in the flow yet). Run "Release build 6", the clean build of these (started at
 70175c9 and resumed at 6fe7893, bd7cd71, 130218a and 0bedf0d on the same
 `build/`), failed its first base sign-off on clock-pin slew (9 register
 clock pins up to 77.0 ps against 60 at TT) with power at 118.88 mW over
