@@ -60,16 +60,20 @@ layout:
 # pass also splits clock nets over the slew limit, which moves the clock of
 # the loads that it splits off, so the second pass repairs hold again; it
 # also removes hold buffers that the routed layout doesn't need and moves
-# clock buffers off the dead-end rails of the SRAM channels. The trim at
+# clock buffers off the dead-end rails of the SRAM channels. The third pass
+# repairs hold once more on the second pass's routed parasitics alone,
+# since the second pass repairs on estimates of the nets that its own clock
+# split changes (release build 7: 13 endpoints short at FF). The trim at
 # the end changes threshold voltages only (slew and the hold target at FF),
-# so the second pass's wires stay and only the GDS is new. The first pass
+# so the third pass's wires stay and only the GDS is new. The first pass
 # routes on 8 threads, as the layout in the README was built; the second
-# on 14, since nothing else runs beside it. Each pass is a file target, so
+# and third on 14, since nothing else runs beside them. Each pass is a file target, so
 # a run that was stopped resumes after the last pass that finished.
 ECO_VARIANT = eco
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/stockerau_avg/$(ECO_VARIANT)
 ECO_FIRST_RESULTS = $(FLOW_WORK)/results/asap7/stockerau_avg/eco_pass1
 ECO_SECOND_RESULTS = $(FLOW_WORK)/results/asap7/stockerau_avg/eco_pass2
+ECO_THIRD_RESULTS = $(FLOW_WORK)/results/asap7/stockerau_avg/eco_pass3
 ECO_SCRIPT ?= eco_repair.tcl
 ECO_ROUTE_CORES ?= 14
 
@@ -85,7 +89,11 @@ $(ECO_SECOND_RESULTS)/6_final.odb: $(ECO_FIRST_RESULTS)/6_final.odb flow/scripts
 	$(MAKE) --no-print-directory eco-pass ECO_PASS=eco_pass2 ECO_FROM=$(ECO_FIRST_RESULTS) \
 	  ECO_SCRIPT=eco_relieve.tcl ECO_ROUTE_CORES=14
 
-$(ECO_RESULTS)/6_final.gds: $(ECO_SECOND_RESULTS)/6_final.odb flow/scripts/eco_trim.tcl
+$(ECO_THIRD_RESULTS)/6_final.odb: $(ECO_SECOND_RESULTS)/6_final.odb flow/scripts/eco_hold.tcl
+	$(MAKE) --no-print-directory eco-pass ECO_PASS=eco_pass3 ECO_FROM=$(ECO_SECOND_RESULTS) \
+	  ECO_SCRIPT=eco_hold.tcl ECO_ROUTE_CORES=14
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_THIRD_RESULTS)/6_final.odb flow/scripts/eco_trim.tcl
 	$(MAKE) --no-print-directory eco-trim
 
 eco-pass:
@@ -98,7 +106,7 @@ eco-pass:
 
 eco-trim:
 	mkdir -p $(ECO_RESULTS)
-	$(ORFS_COMMON) FLOW_VARIANT=$(ECO_VARIANT) ECO_SOURCE=$(ECO_SECOND_RESULTS) \
+	$(ORFS_COMMON) FLOW_VARIANT=$(ECO_VARIANT) ECO_SOURCE=$(ECO_THIRD_RESULTS) \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_trim.tcl RUN_LOG_NAME_STEM=6_eco_trim run
 	$(ORFS_COMMON) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
