@@ -8,7 +8,12 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_SOURCE)/6_final.odb
-read_spef $::env(ECO_SOURCE)/6_final.spef
+# The SPEF is read for each of the flow's corners: read once in a session of two corners,
+# the fast corner's hold read up to 12 ps better than sign-off's (release
+# build 7 at a6722e3: +15.3 against +3.06 ps at u_mask.merged[123]/SI).
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_SOURCE)/6_final.spef
+}
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
