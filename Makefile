@@ -65,10 +65,10 @@ layout:
 # since the second pass repairs on estimates of the nets that its own clock
 # split changes (release build 7: 13 endpoints short at FF). The trim at
 # the end changes threshold voltages only (slew and the hold target at FF),
-# so the third pass's wires stay and only the GDS is new. The first pass
-# routes on 8 threads, as the layout in the README was built; the second
-# and third on 14, since nothing else runs beside them. Each pass is a file target, so
-# a run that was stopped resumes after the last pass that finished.
+# so the third pass's wires stay and only the GDS is new. Every pass
+# routes on 14 threads (ECO_ROUTE_CORES), since nothing else runs beside
+# it. Each pass is a file target, so a run that was stopped resumes after
+# the last pass that finished.
 ECO_VARIANT = eco
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/stockerau_avg/$(ECO_VARIANT)
 ECO_FIRST_RESULTS = $(FLOW_WORK)/results/asap7/stockerau_avg/eco_pass1

@@ -147,10 +147,26 @@ eco_connect $gate A $flag_n
 eco_connect $gate B $read_select_n
 eco_connect $gate Y $read_flag
 
+# request_addr[2] is an axi_clk register and the read data register a
+# core_clk one, timed together with 28 ps of inter-clock hold uncertainty.
+# Straight into the AO22 below, that input read hold -15.2 ps at FF in
+# release build 7, so it comes through three spare buffers of the STATUS
+# register's groups (about 10 ps each at FF, and the wire to g001).
+set addr_2_delayed $addr_2_n
+set stage 0
+foreach name {spare_g000_buf_0 spare_g000_buf_1 spare_g001_buf_0} {
+  set delayed [eco_net eco_incoh_sat_addr_2_n_$stage]
+  set gate [spare_take $name]
+  eco_connect $gate A $addr_2_delayed
+  eco_connect $gate Y $delayed
+  set addr_2_delayed $delayed
+  incr stage
+}
+
 set read_next [eco_net eco_incoh_sat_read_next]
 set gate [spare_take spare_g000_mux2_1]
 eco_connect $gate A1 $read_flag
-eco_connect $gate A2 $addr_2_n
+eco_connect $gate A2 $addr_2_delayed
 eco_connect $gate B1 $read_bit_next
 eco_connect $gate B2 $read_bit_next
 eco_connect $gate Y $read_next

@@ -23,8 +23,12 @@ set db [ord::get_db]
 
 # The two margins in ps: the hold target of the specification's review
 # (+5 ps at FF) with 3 ps for what a master change moves in the neighbours'
-# delays, and the setup slack that a cell must keep after a swap.
-set hold_target [expr {[info exists ::env(TRIM_HOLD_TARGET)] ? $::env(TRIM_HOLD_TARGET) : 8.0}]
+# delays and 4 ps for stepping B, which routes the whole layout again
+# without changing a cell (release build 7: the AXI slave's request
+# registers into the noise mask read 8.2 ps at FF on the base and 2.9 to
+# 4.9 ps on stepping B), and the setup slack that a cell must keep after
+# a swap.
+set hold_target [expr {[info exists ::env(TRIM_HOLD_TARGET)] ? $::env(TRIM_HOLD_TARGET) : 12.0}]
 set setup_keep [expr {[info exists ::env(TRIM_SETUP_KEEP)] ? $::env(TRIM_SETUP_KEEP) : 30.0}]
 set slew_limit 320.0
 
