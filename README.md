@@ -11,6 +11,16 @@ built flat in ASAP7 at 1.0 GHz with 14 SRAM macros.
 
 ## Revisions
 
+Release build 7 is in progress (record "Release build 7: both
+revisions from one clean build, with a third ECO pass"): `make signoff`
+from a clean build of 2bf36f5, resumed at a6722e3, 4559036 and 5381bea
+on the same `build/`. At 5381bea the base gave SIGNOFF PASS with setup
++17.0 ps at SS, hold +9.0 ps at FF and 119.06 mW over the window (run
+"Release build 7, base sign-off"); stepping B's route and sign-off at
+5381bea were running when this was written (at 4559036 stepping B had
+failed on one hold path of its second change, -15.2 ps at FF). The text
+below still describes the state before release build 7.
+
 Release 1.2, which brings power over the workload's sustained window under
 the limit, is not released yet. Its RTL is that of commit df4b4f0. Its
 clean build of df4b4f0, run "Release build 4", signed the base off
