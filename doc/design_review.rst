@@ -211,8 +211,9 @@ slowest one).
        1.1's and 1.2's figures by group, each from sign-off. The operand
        copy's share, which the recomputation left out, is measured there.
      - sign-off ``power`` over the window on both revisions of release
-       1.2: the base in run "Release build 4" (118.84 mW); stepping B not
-       run yet
+       1.2: run "Release build 7, base sign-off" (119.06 mW) and "Release
+       build 7, stepping B sign-off" (118.85    mW); earlier the base in
+       run "Release build 4" (118.84 mW)
    * - P2
      - A gated register and a free one share only the root of the tree, so
        at FF about 21 ps of OCV falls on each path between them. A scan
@@ -258,7 +259,9 @@ slowest one).
        register and gate clock pin of the final layout at TT against
        60 ps, and ``electrical`` reads every pin, the SRAM clock pins
        included, against the cells' limits at every corner in both modes.
-     - sign-off ``clocks`` and ``electrical`` (release build 6; not run yet)
+     - sign-off ``clocks`` and ``electrical`` (run "Release build 7, base
+       sign-off": register clock pins 50.0 ps at most at TT, 0 pins over
+       any limit)
    * - C2
      - One far sink (a spare flop 75 um from eight flops near the driver)
        takes about three of the near flops with it, and the copy, placed
@@ -275,9 +278,9 @@ slowest one).
        its hold repair.
      - sign-off ``clocks`` (release build 6, first base sign-off: failed);
        own probe of the clock pins at TT on the layout with the new
-       split (every register leaf net at 47.9 ps or less); the sign-off
-       of a layout with the new split is not run yet (the one built at
-       0bedf0d misses hold, row C3)
+       split (every register leaf net at 47.9 ps or less); sign-off
+       ``clocks`` on the layout with the new split (run "Release build 7,
+       base sign-off": 50.0 ps at most, passed)
    * - C3
      - Each half's arrival moves (less load, the copy's extra branch), so
        scan hops and functional paths across the halves lose hold margin,
@@ -288,10 +291,17 @@ slowest one).
        modes on the final layout; the review's aim of +5 ps at FF stands,
        and the scan shift simulation runs on the final netlist.
      - sign-off ``slack`` (hold at FF, both modes) and ``make
-       scan-shift-sim`` (release build 6; not run yet). Confirmed for the
-       second pass's copies at 0bedf0d: own probe at FF read -9.59 to
-       -3.93 ps at seven spare flops' scan inputs behind them, which the
-       pass's hold repair had estimated at +12 ps or more; open
+       scan-shift-sim``. Confirmed for the second pass's copies at
+       0bedf0d (own probe at FF: -9.59 to -3.93 ps at seven spare flops'
+       scan inputs behind them, estimated at +12 ps or more) and at
+       2bf36f5 (run "Release build 7, first base sign-off": -16.9 ps at FF
+       at 13 endpoints; run "ECO view test": the estimated input net of
+       the copies read the capture clock about 45 ps early). Since a6722e3
+       a third ECO pass repairs hold on the routed parasitics, and since
+       4559036 the trim reads them for each corner (and aims at 12 ps
+       since 5381bea): run "Release build 7, base sign-off" reads hold
+       +9.0 ps at FF in both modes, and the scan shift simulation passes
+       on that layout
    * - C4
      - When the slowest sink is a clock gate, the gate and its whole
        gated branch move to the copy, against the free registers.
@@ -299,8 +309,9 @@ slowest one).
      - No change. The gate's enable and its branch are timed by sign-off
        at every corner, and the branch's arrival shows in the clock
        report's spread.
-     - sign-off ``slack`` and ``clocks``, ``make clock-report`` (release
-       build 6; not run yet)
+     - sign-off ``slack`` and ``clocks`` (run "Release build 7, base
+       sign-off"), ``make clock-report`` on that layout (spread 87.7 ps at
+       SS)
    * - C5
      - Sinks in two channels beside one SRAM lie close by Manhattan
        distance, so their centre can fall on the macro or its halo, and
@@ -310,7 +321,8 @@ slowest one).
      - No change in release builds 5 and 6. The legalized place of each copy is
        printed (FLW 974 names the net and its loads) and its slew is
        judged by sign-off.
-     - sign-off ``clocks`` and ``placement`` (release build 6; not run yet)
+     - sign-off ``clocks`` and ``placement`` (run "Release build 7, base
+       sign-off", passed)
    * - C6
      - Stepping B is metal-only, so a spare flop keeps the clock arrival
        that the split gave it.
@@ -318,7 +330,8 @@ slowest one).
      - No change. The split runs only in the base's first ECO pass;
        stepping B's script adds, removes and moves no cell, and its hold
        is judged by its own sign-off.
-     - stepping B's ``frozen``, ``slack`` and XOR (release build 6; not run yet)
+     - stepping B's ``frozen``, ``slack`` and XOR (run "Release build 7,
+       stepping B sign-off": no cell added, removed, resized or moved; hold +5.1 ps at FF)
    * - C7
      - A split of a net that carries port registers moves part of a port
        bus's clock against the rest.
@@ -326,7 +339,8 @@ slowest one).
      - No change. Sign-off judges the port budgets and the port registers'
        skew (50 ps) on the final layout.
      - sign-off ``sdc`` (the port budgets) and ``clocks`` (the port
-       registers' arrivals) (release build 6; not run yet)
+       registers' arrivals) (run "Release build 7, base sign-off": port
+       registers within 47.0 ps of the mean at SS, passed)
    * - C8
      - Odd counts, equal distances and repeated splits are not defined.
      - low

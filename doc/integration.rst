@@ -227,8 +227,12 @@ A           1.1          122.14          107.27          "Release 1.1, window po
                                                          "Release build 3"
 B           1.1          121.93          107.19          "Release 1.1, window power",
                                                          "Release build 3"
-A           1.2          118.64 before   not measured    "Release build 4"
-                         the ECO passes
+A           1.2          119.06          104.47          "Release build 7, base sign-off",
+                                                         "Release build 7, whole-run
+                                                         power"
+B           1.2          118.85          104.38          "Release build 7, stepping B
+                                                         sign-off", "Release build 7,
+                                                         whole-run power"
 ==========  ===========  ==============  ==============  ==============================
 
 From release 1.1 every SRAM is clocked through a clock gate in its wrapper,

@@ -616,27 +616,30 @@ each revision. Releases 1.0 and 1.1 were judged over the whole run
 (28,417 ns), which begins with about 16.5 us of reset and configuration in
 which the block is idle.
 
-===========================  ============  ============  ============
-Group, mW, window            Release 1.1   Release 1.1   Release 1.2
-                             base          stepping B    base, before
-                                                         its ECO passes
-===========================  ============  ============  ============
-Clock tree and clock gates   7.35          7.35          5.68
-Registers                    8.71          8.68          7.85
-Other standard cells         14.83         14.66         13.88
-SRAM macros, Liberty         10.24         10.24         10.24
-SRAM allowance               81.00         81.00         81.00
-Total                        122.14        121.93        118.64
-Whole run                    107.27        107.19        not measured
-===========================  ============  ============  ============
+===========================  ============  ============  ============  ============
+Group, mW, window            Release 1.1   Release 1.1   Release 1.2   Release 1.2
+                             base          stepping B    base          stepping B
+===========================  ============  ============  ============  ============
+Clock tree and clock gates   7.35          7.35          5.92          5.92
+Registers                    8.71          8.68          7.83          7.80
+Other standard cells         14.83         14.66         14.07         13.90
+SRAM macros, Liberty         10.24         10.24         10.24         10.24
+SRAM allowance               81.00         81.00         81.00         81.00
+Total                        122.14        121.93        119.06        118.85
+Whole run                    107.27        107.19        104.47        104.38
+===========================  ============  ============  ============  ============
 
 Release 1.1's figures are sign-off's on its final layouts (the build of
 run "Release build 3", runs "Release 1.1, window power"), release 1.2's
-on the routed base of run "Release build 4" before its ECO passes. The
+on the final layouts of run "Release build 7" (runs "Release build 7,
+base sign-off" and "Release build 7, stepping B sign-off" over the
+window, "Release build 7, whole-run power" over the whole run). The
 macros' share rests on the typical-only macro view and is an estimate.
-Release 1.2 saves 3.5 mW in the window with four changes, each taken
+
+Release 1.2 saves 3.1 mW on the base in the window with four changes, each taken
 from a line of release 1.1's report (record "Power over the sustained
-window"):
+window"; the unit figures below are on the routed base of release
+build 4, before its ECO passes):
 
 * The register leaves of the core tree are BUFx12f in LVT instead of BUFx24
   in SLVT (Clock trees). The clock tree fell from 7.14 to 5.54 mW.
@@ -650,7 +653,8 @@ window"):
   three repair buffers off the clock's way to the tree root.
 
 The hold buffers that the new gated branches need take 0.40 mW of the
-saving back (0.48 to 0.88 mW). Leakage of the standard cells is about
+saving back (0.48 to 0.88 mW); on the final base of release build 7,
+after three ECO passes, they draw 1.14 mW and the clock tree 5.78 mW. Leakage of the standard cells is about
 0.25 mW at the typical corner, so threshold voltages do not matter for
 this figure.
 
@@ -916,10 +920,20 @@ route 458.8 ps and a spread of 69.4 ps. Moving the clock ports took about
 60 ps off the way to the root, but the latest gated branch, which hangs
 from the gate tree below the root, came later than in release 1.1, and the
 free register tree took seven padding stages (about 160 ps, 328 padding
-buffers in all). The insertion aim of 400 ps is therefore missed. Tapping
-the register gates from the free tree, as the SRAM gates are, would let
-the gated branches meet the free leaves without padding the free tree,
-and is left for a later release.
+buffers in all). The insertion aim of 400 ps is therefore missed at the
+tree step. Tapping the register gates from the free tree, as the SRAM
+gates are, would let the gated branches meet the free leaves without
+padding the free tree, and is left for a later release.
+
+On the routed final base of release 1.2 (run "Release build 7"), after
+three ECO passes, sign-off and the project's clock report read a mean
+register arrival of 390.9 ps at the slow corner, within the aim of
+400 ps, register leaves from 359.0 to 446.6 ps (spread 87.7 ps, over the
+aim of 60 ps), the port registers within 47.0 ps of the mean and the
+worst register clock pin at 50.0 ps at the typical corner. The tree
+holds 545 BUFx24 in SLVT in its upper levels, 172 BUFx12f in LVT and 16
+BUFx24 in SLVT as register leaves, 7 BUFx24 copies of the first ECO
+pass, 289 BUFx4 padding buffers, 22 delay buffers and 78 clock gates.
 
 Scan
 ~~~~

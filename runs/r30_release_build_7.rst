@@ -1,5 +1,5 @@
 Release build 7: both revisions from one clean build, with a third ECO pass
-==========================================================================
+===========================================================================
 
 Runs "Release build 7" (``make signoff`` in a fresh clone of 2bf36f5
 with an empty ``build/``, stopped on purpose after the first ECO pass and
@@ -323,3 +323,69 @@ same as at 4559036, and sign-off's clock figures (port registers within
 47.0 ps of the mean at SS, worst register clock pin 50.0 ps at TT) and
 IR drop (4.65 / 4.77 mV) did not change. The own checks passed again,
 with the same figures as above.
+
+Stepping B at 5381bea
+---------------------
+
+Change 1's logic checks passed again beside the base's sign-off. Change 2
+now takes ``request_addr[2]`` through ``spare_g000_buf_0``,
+``spare_g000_buf_1`` and ``spare_g001_buf_0``; the route of both changes
+took 40 min 30 s on 12 threads (37 nets touched, 0 violations, peak
+38.3 GB), the report and GDS 5 minutes, the sign-off 27 minutes (run
+"Release build 7, stepping B sign-off")::
+
+    figures: ... synth_cells=68636 ... cell_area_um2=10965 wire_length_um=3.902e+05 power_mw=118.85 period_ns=1 setup_slack_ns=0.019083 hold_slack_ns=0.005114 timed_endpoints=37928 ...
+    SIGNOFF PASS stockerau_avg_b: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+Slack in ps: func SS +19.1 / +12.6, TT +235.1 / +19.3, FF +278.3 / +5.1;
+shift SS +4,730.4 / +12.6, TT +4,786.6 / +19.3, FF +4,812.8 / +5.1 (setup
+/ hold). Change 2's path from ``request_addr[2]`` reads +34.4 ps at FF.
+The worst hold path at FF ends at ``u_mask.request_data[28]/D`` from
+``u_regs.u_slave.request_wdata[28]``: +21.0 ps on the base, +5.1 ps here,
+so the whole layout routed again took 16 ps off one path; the review's
++5 ps holds with 0.1 ps to spare. The XOR of every layer below M1::
+
+    xor: PASS, 17 base layers and 19631963 shapes equal
+
+and the spare gates: change 1 ``spare_g004_nor2_0`` (1); change 2 12
+(``spare_g018_mux2_0``, ``spare_g015_buf_0``, ``spare_g011_buf_0``,
+``spare_g000_flop_0``, ``spare_g000_mux2_0``, ``spare_g000_aoi22_0``,
+``spare_g000_nand2_0``, ``spare_g000_nor2_0``, ``spare_g000_buf_0``,
+``spare_g000_buf_1``, ``spare_g001_buf_0``, ``spare_g000_mux2_1``).
+``make signoff`` at 5381bea ended without an error at about 19:57 (1 h
+48 min after the resume).
+
+``make power-breakdown`` on stepping B's report, mW over the window:
+
+================  =====  ==========  =============  ===========  ======
+Unit              Clock  Sequential  Combinational  Macro        Total
+                                                    (Liberty)
+================  =====  ==========  =============  ===========  ======
+``u_averager``    0.04   2.02        2.78           4.93         9.76
+``u_replay``      0.04   0.83        1.35           4.34         6.55
+clock tree        5.78   0.00        0.00           0.00         5.78
+``u_rotator``     0.00   2.55        2.33           0.00         4.88
+top level         0.02   0.00        3.13           0.00         3.15
+``u_estimator``   0.01   0.97        1.60           0.00         2.57
+``u_mask``        0.01   0.59        1.08           0.84         2.52
+hold buffers      0.00   0.00        1.14           0.00         1.14
+``u_turnaround``  0.03   0.08        0.46           0.13         0.70
+others            0.00   0.77        0.03           0.00         0.80
+All               5.92   7.80        13.90          10.24        37.86
+================  =====  ==========  =============  ===========  ======
+
+With the 81.0 mW allowance: 118.85 mW (121.93 mW on release 1.1's
+stepping B). Over the whole run (run "Release build 7, whole-run
+power", sign-off's power check alone with release 1.1's limits, which
+count the whole run): base 104.47 mW, stepping B 104.38 mW.
+
+Working time of a straight run
+------------------------------
+
+Adding the stages as they ran, without the stops, the failed sign-offs
+and the stepping B built at 4559036: synthesis to placement 13 min, tree
+6, global route 19, detailed route 32, fill and report 6, the three ECO
+passes 43, 40 and 34, the trim 8, the base's sign-off with the own
+checks and stepping B's preparation 26, stepping B's route, report and
+GDS 46, its sign-off 27 and the XOR and spare count 3: 303 minutes
+(5 h 3 min) on this machine.

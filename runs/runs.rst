@@ -527,3 +527,113 @@ figure.
      - 0 (router, base)
      - -
      - -
+
+   * - Release build 7
+     - 2bf36f5, make signoff in a fresh clone with an empty build/, stopped after the first ECO pass and resumed in a fresh clone of 2bf36f5; resumed in fresh clones of a6722e3, 4559036 and 5381bea
+     - both revisions to GDS with three ECO passes and the trim; resume checked by SHA-1 of every stage's results (record "Release build 7: both revisions from one clean build, with a third ECO pass")
+     - +21.1 (second ECO pass, estimated), +14.8 (third pass, estimated)
+     - 0
+     - +12.0 (second pass, estimated), +12.0 (third pass, estimated)
+     - 0
+     - 0 (router, base and all three ECO routes)
+     - 68,906 (synthesized)
+     - -
+
+   * - Release build 7, first base sign-off
+     - 2bf36f5
+     - SIGNOFF FAIL, slack: hold -16.9 ps at FF at 13 spare flops' scan inputs behind the ECO passes' clock copies (-0.3 ps at TT); every other check passed, 119 mW over the window; stepping B built on it failed the same way (-15.4 ps)
+     - +22.0
+     - 0
+     - -16.9 (FF)
+     - 0
+     - 0
+     - 68,906 (synthesized)
+     - -
+
+   * - ECO view test
+     - 2bf36f5's build, own probe
+     - the second ECO pass's view read +30.1 ps at spare_g020_flop_0/SI at FF, the routed layout -16.8 ps: the copies' estimated input net read 18.2 ps where routed reads 64.8 ps, the capture clock about 45 ps early
+     - -
+     - -
+     - +30.1 / -16.8 (FF, one endpoint)
+     - -
+     - -
+     - -
+     - -
+
+   * - Release build 7, second base sign-off
+     - a6722e3 (third ECO pass)
+     - SIGNOFF PASS, 27 passed; hold at FF +3.06 ps at u_mask.merged[123]/SI, under the review's +5 ps; 119.07 mW over the window
+     - +17.0
+     - 0
+     - +3.06 (FF)
+     - 0
+     - 0
+     - 68,906 (synthesized)
+     - 10,965
+
+   * - SPEF corner test
+     - a6722e3's final base, own probe
+     - u_mask.merged[123]/SI at FF: +15.28 ps with the SPEF read once in a session of two corners, +3.0571 ps with it read for each corner (sign-off's figure)
+     - -
+     - -
+     - +15.28 / +3.06 (FF, one endpoint)
+     - -
+     - -
+     - -
+     - -
+
+   * - Release build 7, base sign-off at 4559036
+     - 4559036 (trim reads the SPEF per corner)
+     - SIGNOFF PASS, 27 passed; 119.07 mW over the window; own checks passed; clock: mean arrival 390.9 ps, spread 87.7 ps, port registers 47.0 ps at SS
+     - +17.0
+     - 0
+     - +12.8 (SS), +17.2 (TT), +8.2 (FF)
+     - 0
+     - 0
+     - 68,906 (synthesized)
+     - 10,965
+
+   * - Release build 7, stepping B sign-off at 4559036
+     - 4559036
+     - SIGNOFF FAIL, slack: hold -15.2 ps at FF from request_addr[2] through change 2's spare AO22 into the STATUS read data; three AXI request paths into the noise mask +2.9 to +4.9 ps; XOR empty; spare gates 1 and 9; 118.86 mW over the window
+     - +21.8
+     - 0
+     - -15.2 (FF)
+     - 0
+     - 0
+     - 68,636 (synthesized)
+     - 10,965
+
+   * - Release build 7, base sign-off
+     - 5381bea (trim aims at 12 ps at FF)
+     - SIGNOFF PASS, 27 passed; 119.06 mW over the window; own checks passed
+     - +17.0
+     - 0
+     - +12.8 (SS), +18.7 (TT), +9.0 (FF)
+     - 0
+     - 0
+     - 68,906 (synthesized)
+     - 10,965
+
+   * - Release build 7, stepping B sign-off
+     - 5381bea (change 2 through three spare buffers)
+     - SIGNOFF PASS, 28 passed; hold +5.1 ps at FF (u_mask.request_data[28], +21.0 on the base), change 2's path +34.4 ps; 118.85 mW over the window; XOR empty; spare gates 1 and 12
+     - +19.1
+     - 0
+     - +12.6 (SS), +19.3 (TT), +5.1 (FF)
+     - 0
+     - 0
+     - 68,636    (synthesized)
+     - 10,965
+
+   * - Release build 7, whole-run power
+     - 5381bea's final layouts, sign-off's power check alone with release 1.1's whole-run limits
+     - base 104.47    mW, stepping B 104.38    mW over the whole workload run
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -3,33 +3,33 @@ stockerau_avg,bench_ascan_cycles,1040
 stockerau_avg,bench_latency_cycles,1086
 stockerau_avg,bench_workload_from_ns,16525
 stockerau_avg,bench_workload_to_ns,27999
-stockerau_avg,cell_area_um2,10771.5
+stockerau_avg,cell_area_um2,10965.1
 stockerau_avg,core_area_um2,55142.9
 stockerau_avg,die_area_um2,57318.2
 stockerau_avg,excepted_endpoints,0
 stockerau_avg,exceptions,4
-stockerau_avg,hold_slack_ns,0.009117
+stockerau_avg,hold_slack_ns,0.008997
 stockerau_avg,latency_spread_cycles,0
 stockerau_avg,period_ns,1
-stockerau_avg,power_mw,107.275
-stockerau_avg,setup_slack_ns,0.017812
-stockerau_avg,synth_cells,70266
-stockerau_avg,timed_endpoints,37396
-stockerau_avg,wire_length_um,382080
+stockerau_avg,power_mw,119.063
+stockerau_avg,setup_slack_ns,0.017033
+stockerau_avg,synth_cells,68906
+stockerau_avg,timed_endpoints,37926
+stockerau_avg,wire_length_um,389662
 stockerau_avg_b,bench_ascan_cycles,1040
 stockerau_avg_b,bench_latency_cycles,1086
 stockerau_avg_b,bench_workload_from_ns,16525
 stockerau_avg_b,bench_workload_to_ns,27999
-stockerau_avg_b,cell_area_um2,10771.5
+stockerau_avg_b,cell_area_um2,10965.1
 stockerau_avg_b,core_area_um2,55142.9
 stockerau_avg_b,die_area_um2,57318.2
 stockerau_avg_b,excepted_endpoints,0
 stockerau_avg_b,exceptions,4
-stockerau_avg_b,hold_slack_ns,0.008656
+stockerau_avg_b,hold_slack_ns,0.005114
 stockerau_avg_b,latency_spread_cycles,0
 stockerau_avg_b,period_ns,1
-stockerau_avg_b,power_mw,107.19
-stockerau_avg_b,setup_slack_ns,0.017222
-stockerau_avg_b,synth_cells,70327
-stockerau_avg_b,timed_endpoints,37398
-stockerau_avg_b,wire_length_um,382654
+stockerau_avg_b,power_mw,118.855
+stockerau_avg_b,setup_slack_ns,0.019083
+stockerau_avg_b,synth_cells,68636
+stockerau_avg_b,timed_endpoints,37928
+stockerau_avg_b,wire_length_um,390203
