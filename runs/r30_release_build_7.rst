@@ -389,3 +389,20 @@ passes 43, 40 and 34, the trim 8, the base's sign-off with the own
 checks and stepping B's preparation 26, stepping B's route, report and
 GDS 46, its sign-off 27 and the XOR and spare count 3: 303 minutes
 (5 h 3 min) on this machine.
+
+Release 1.2
+-----------
+
+b0cc459 records the build's figures in ``runs/signoff.csv`` with the
+documents. ``signoff run --release`` then ran on each revision from the
+project's home, with ``build/`` linked to the build's folder and each
+run in an output folder of its own (runs "Release 1.2, base" and
+"Release 1.2, stepping B", side by side on 7 threads each, 31 and 35
+minutes)::
+
+    SIGNOFF PASS stockerau_avg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS stockerau_avg_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``lock`` and ``record`` passed on both (19 of 19 recorded figures each).
+``make views`` then built the twelve views of each revision in 3 min
+49 s (run "Release 1.2, views").

@@ -637,3 +637,36 @@ figure.
      - -
      - -
      - -
+
+   * - Release 1.2, base
+     - b0cc459, signoff run --release from the project's home on release build 7's layout
+     - SIGNOFF PASS, 29 passed (lock and record passed; record 19 of 19)
+     - +17.0
+     - 0
+     - +9.0 (FF)
+     - 0
+     - 0
+     - 68,906 (synthesized)
+     - 10,965
+
+   * - Release 1.2, stepping B
+     - b0cc459, signoff run --release from the project's home on release build 7's layout
+     - SIGNOFF PASS, 30 passed (lock, frozen and record passed)
+     - +19.1
+     - 0
+     - +5.1 (FF)
+     - 0
+     - 0
+     - 68,636 (synthesized)
+     - 10,965
+
+   * - Release 1.2, views
+     - b0cc459, make views on release build 7's layouts
+     - twelve views of each revision (GDS, LEF, Liberty and SPEF at SS, TT and FF, netlists with and without physical cells, SDC of each mode) in 3 min 49 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

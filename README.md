@@ -11,7 +11,7 @@ built flat in ASAP7 at 1.0 GHz with 14 SRAM macros.
 
 ## Revisions
 
-Release 1.2 is the commit that brings this text: the sources of 5381bea with the
+Release 1.2 is commit b0cc459: the sources of 5381bea with the
 sign-off records of their build. It brings power over the workload's
 sustained window under the limit of 120 mW on both revisions (119.06 mW
 on the base, 118.85 mW on stepping B, against 122.14 and 121.93 mW in
@@ -37,9 +37,12 @@ AXI address register into the STATUS read data; 5381bea takes that path
 through three spare buffers and aims the trim at 12 ps. From 5381bea the
 build signed off both revisions (record
 "Release build 7: both revisions from one clean build, with a third ECO
-pass"). `signoff run --release` on each revision and `make views`, from
-the project's home on that build, are run on this commit once it is
-made; the commit after it gives their results and this commit's name.
+pass"). `signoff run --release` then passed on each revision from the
+project's home on that build, at b0cc459 (runs "Release 1.2, base" and
+"Release 1.2, stepping B"):
+
+    SIGNOFF PASS stockerau_avg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS stockerau_avg_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 Release 1.1 is commit 3aaee4a: the sources of bbef8e9 with the sign-off
 records of their clean build and the power breakdown script. One `make
@@ -66,8 +69,8 @@ goal.
 
 | Release | Revision | Verdict | Worst setup, hold (ps) | Power over the window (mW) | Power over the whole run (mW) | Spare gates used | Base-layer XOR | Run, commit |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- |
-| 1.2 | Base (stepping A) | SIGNOFF PASS (27 passed in the build) | +17.0 (func SS), +9.0 (FF) | 119.06 | 104.47 (run "Release build 7, whole-run power") | none | reference | release build 7, base; 5381bea (release 1.2: this commit) |
-| 1.2 | Stepping B | SIGNOFF PASS (28 passed in the build), no cell added, removed, resized or moved | +19.1 (func SS), +5.1 (FF) | 118.85 | 104.38 (run "Release build 7, whole-run power") | change 1: 1 (g004); change 2: 12 (g018, g015, g011, g000, g001) | empty: 17 layers, 19,631,963 shapes equal | release build 7, stepping B; 5381bea (release 1.2: this commit) |
+| 1.2 | Base (stepping A) | SIGNOFF PASS (27 passed in the build; 29 passed with `--release`) | +17.0 (func SS), +9.0 (FF) | 119.06 | 104.47 (run "Release build 7, whole-run power") | none | reference | release build 7, base; 5381bea (release 1.2: b0cc459) |
+| 1.2 | Stepping B | SIGNOFF PASS (28 passed in the build; 30 passed with `--release`), no cell added, removed, resized or moved | +19.1 (func SS), +5.1 (FF) | 118.85 | 104.38 (run "Release build 7, whole-run power") | change 1: 1 (g004); change 2: 12 (g018, g015, g011, g000, g001) | empty: 17 layers, 19,631,963 shapes equal | release build 7, stepping B; 5381bea (release 1.2: b0cc459) |
 | 1.1 | Base (stepping A) | SIGNOFF PASS (27 passed in the build; 29 passed with `--release`) against the limits of its time; against today's limits it misses `power_mw` over the window | +17.8 (func SS), +9.1 (FF) | 122.14 (run "Release 1.1, window power"), over the limit | 107.27 | none | reference | release build 3, base; bbef8e9 (release 1.1: 3aaee4a) |
 | 1.1 | Stepping B | SIGNOFF PASS (28 passed in the build; 30 passed with `--release`) against the limits of its time, no cell added, removed, resized or moved; misses `power_mw` over the window | +17.2 (func SS), +8.7 (FF) | 121.93 (run "Release 1.1, window power"), over the limit | 107.19 | change 1: 1 (g004); change 2: 9 (g018, g015, g011, g000) | empty: 17 layers, 19,584,508 shapes equal | release build 3, stepping B; bbef8e9 (release 1.1: 3aaee4a) |
 | 1.0 | Base (stepping A) | SIGNOFF PASS (27 passed in the build; 29 passed with `--release`) against the limits of its time | +20.9 (func SS), +7.6 (FF) | 152.56 on the routed base before its ECO passes (run "Release 1.0 rebuild"), over the limit | 141.24 | none | reference | release build 2, base; c651911 (release 1.0: 6c7b77d) |
@@ -166,8 +169,9 @@ third ECO pass").
 Release 1.2 is signed off: both revisions give SIGNOFF PASS with power
 over the window under 120 mW from one `make signoff` of a clean build
 (run "Release build 7", resumed as the record says), the XOR of stepping
-B against the base is empty and `signoff/pending` is empty; `signoff
-run --release` on both revisions runs on this commit next. In the build, at
+B against the base is empty, `signoff/pending` is empty, and `signoff
+run --release` passed on both revisions at b0cc459 (29 and 30 passed;
+see Revisions). In the build, at
 5381bea (`lock` is not applicable in a clone outside the project's home,
 and `record` has nothing to compare against while it records):
 
@@ -190,8 +194,12 @@ proofs (with every planted fault failing as planted) and the turnaround
 measurement (48 cycles in every run). Change 1 of stepping B passed its
 logic checks (size, structure, crossings, equiv, frozen, rtl), its two
 changes used 1 and 12 spare gates (at most 30 each), and the XOR of every layer below M1 was
-empty (17 base layers, 19,631,963 shapes equal). `make views` runs on this commit next, on
-that build.
+empty (17 base layers, 19,631,963 shapes equal). `make views` built every view of both
+revisions from that build at b0cc459 (run "Release 1.2, views", 3 min
+49 s after the `--release` runs: GDS, LEF, Liberty and SPEF at SS, TT
+and FF, the netlist with and without the physical cells, and the SDC of
+each mode, twelve views of each revision in `build/views/A` and
+`build/views/B`).
 
 The clock tree of the final base (sign-off, and the project's clock
 report at SS on the base at 4559036, whose trim differs only in data
