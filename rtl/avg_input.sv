@@ -17,6 +17,7 @@ module avg_input
   input  logic [3:0]  cfg_power_shift,
   output logic        phase_ref_taken,
 
+  output logic        start_next,
   output logic        beat_valid,
   output logic        beat_first,
   output logic [9:0]  beat_index,
@@ -62,6 +63,7 @@ module avg_input
 
   assign start_accepted = in_valid & in_first & cfg_enable;
   assign start_new = start_accepted & ~queue_full;
+  assign start_next = start_new;
   assign start_merged = start_accepted & queue_full;
   assign beat_continues = in_valid & burst_open & (~in_first | start_merged);
   assign beat_last = beat_continues & (beat_index == 10'(BEATS - 2));

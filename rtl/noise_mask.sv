@@ -5,6 +5,7 @@ module noise_mask
   input  logic        rst,
   input  logic        test_enable,
 
+  input  logic        start_next,
   input  logic        beat_valid,
   input  logic        beat_first,
   input  logic [9:0]  beat_index,
@@ -89,24 +90,33 @@ module noise_mask
   always_ff @(posedge clk)
     shift_stage <= held_shift;
 
-  // The floor stream reads in every stream slot. While a burst streams, it
-  // reads the word after the one of the beat in the input register, which
-  // lands after the last use of the word before it in the same entry and
-  // before its own first use. The beats are contiguous while streaming, as a
-  // gap ends the burst. Otherwise word 0 is read again, so that a floor
-  // written in a gap reaches the next burst.
-  logic       active;
-  logic       streaming;
+  // The floor stream reads in every stream slot. While an A-scan is open, it
+  // reads the word after the one of the beat in the input register, or of
+  // the last beat in a gap, which lands after the last use of the word
+  // before it in the same entry and before its own first use. After the
+  // last beat it reads word 0 again, so that a floor written in a gap
+  // reaches the next burst. A first beat on the port takes the next access
+  // whatever its slot, because it needs word 0 two cycles later and a gap
+  // may have left other words in both entries.
+  logic       open;
+  logic       stream_access;
   logic [7:0] stream_address;
-
-  assign streaming = beat_valid && (beat_first || active);
-  assign stream_address = streaming ? beat_index[9:2] + 8'd1 : 8'd0;
 
   always_ff @(posedge clk)
     if (rst)
-      active <= 1'b0;
+      open <= 1'b0;
     else
-      active <= streaming;
+      open <= starting || (open && !(beat_valid && beat_index == 10'(BEATS - 1)));
+
+  assign stream_access = stream_slot || start_next;
+
+  always_comb
+    if (start_next)
+      stream_address = 8'd0;
+    else if (starting || open)
+      stream_address = beat_index[9:2] + 8'd1;
+    else
+      stream_address = 8'd0;
 
   // register accesses, a write as read and merged write-back
   logic        read_needed;
@@ -119,8 +129,8 @@ module noise_mask
   logic        register_write;
   logic        request_clk;
 
-  assign register_read = !stream_slot && read_needed;
-  assign register_write = !stream_slot && write_needed;
+  assign register_read = !stream_access && read_needed;
+  assign register_write = !stream_access && write_needed;
 
   clock_gate u_request_gate (
     .clk         (clk),
@@ -147,11 +157,11 @@ module noise_mask
     if (rst)
       ce <= 1'b0;
     else
-      ce <= stream_slot || register_read || register_write;
+      ce <= stream_access || register_read || register_write;
 
   always_ff @(posedge clk) begin
     we <= register_write;
-    address <= stream_slot ? stream_address : request_address[9:2];
+    address <= stream_access ? stream_address : request_address[9:2];
   end
 
   sram_256x128 u_floor (
@@ -165,15 +175,19 @@ module noise_mask
   );
 
   // read returns, two cycles after the issue
+  logic [1:0]        stream_flight;
   logic [1:0]        stream_entry;
   logic [1:0]        register_flight;
   logic [1:0][127:0] floor_entry;
 
   always_ff @(posedge clk)
-    if (rst)
+    if (rst) begin
+      stream_flight <= '0;
       register_flight <= '0;
-    else
+    end else begin
+      stream_flight <= {stream_flight[0], stream_access};
       register_flight <= {register_flight[0], register_read};
+    end
 
   always_ff @(posedge clk)
     stream_entry <= {stream_entry[0], stream_address[0]};
@@ -183,7 +197,7 @@ module noise_mask
 
     clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      ((slot == SLOT_STREAM + 2'd2) && (stream_entry[1] == 1'(e))),
+      .enable      (stream_flight[1] && (stream_entry[1] == 1'(e))),
       .test_enable (test_enable),
       .gated_clk   (entry_clk)
     );

@@ -28,6 +28,7 @@ module replay_buffer
   localparam logic [1:0] SLOT_WRITE = 2'd0;
   localparam logic [1:0] SLOT_PREVIOUS = 2'd1;
   localparam logic [1:0] SLOT_PLAYBACK = 2'd2;
+  localparam logic [1:0] SLOT_PREVIOUS_SECOND = 2'd3;
 
   logic [1:0] slot;
 
@@ -90,30 +91,36 @@ module replay_buffer
         write_pending[m] <= (forming[m] || write_pending[m]) && !write_issue[m];
   end
 
+  // word 0 of macro 0 of the arriving A-scan, for the start word
+  logic start_written;
+
+  assign start_written = write_issue[0] && (write_target[0][7:0] == 8'd0);
+
   // read streams
   logic [1:0][127:0] pair_rdata;
-  logic              previous_issue;
-  logic              previous_set;
+  logic [1:0]        previous_issue;
+  logic [1:0]        previous_set;
   logic [1:0][7:0]   previous_address;
   logic              playback_issue;
   logic              playback_set;
   logic [1:0][7:0]   playback_address;
 
   replay_previous_reader u_previous (
-    .clk          (clk),
-    .rst          (rst),
-    .test_enable  (test_enable),
-    .slot_open    (slot == SLOT_PREVIOUS),
-    .beat_valid   (beat_valid),
-    .beat_first   (beat_first),
-    .beat_index   (beat_index),
-    .start_set    (start_ctx.set),
-    .pair_rdata   (pair_rdata),
-    .issue        (previous_issue),
-    .read_set     (previous_set),
-    .read_address (previous_address),
-    .prev_valid   (prev_valid),
-    .prev_data    (prev_data)
+    .clk           (clk),
+    .rst           (rst),
+    .test_enable   (test_enable),
+    .slot_open     ((slot == SLOT_PREVIOUS) || (slot == SLOT_PREVIOUS_SECOND)),
+    .beat_valid    (beat_valid),
+    .beat_first    (beat_first),
+    .beat_index    (beat_index),
+    .start_set     (start_ctx.set),
+    .start_written (start_written),
+    .pair_rdata    (pair_rdata),
+    .issue         (previous_issue),
+    .read_set      (previous_set),
+    .read_address  (previous_address),
+    .prev_valid    (prev_valid),
+    .prev_data     (prev_data)
   );
 
   replay_playback_reader u_playback (
@@ -146,7 +153,7 @@ module replay_buffer
         ce[0][m] <= 1'b0;
       else
         ce[0][m] <= (write_issue[m] && !write_target[m][8])
-                  || (previous_issue && !previous_set)
+                  || (previous_issue[m] && !previous_set[m])
                   || (playback_issue && !playback_set);
 
     always_ff @(posedge clk)
@@ -154,15 +161,15 @@ module replay_buffer
         ce[1][m] <= 1'b0;
       else
         ce[1][m] <= (write_issue[m] && write_target[m][8])
-                  || (previous_issue && previous_set)
+                  || (previous_issue[m] && previous_set[m])
                   || (playback_issue && playback_set);
 
     always_ff @(posedge clk) begin
       we[m] <= write_issue[m];
       case (slot)
         SLOT_WRITE:    address[m] <= write_target[m][7:0];
-        SLOT_PREVIOUS: address[m] <= previous_address[m];
-        default:       address[m] <= playback_address[m];
+        SLOT_PLAYBACK: address[m] <= playback_address[m];
+        default:       address[m] <= previous_address[m];
       endcase
     end
 

@@ -10,6 +10,7 @@ module reset_control (
 );
 
   logic       core_sync;
+  logic       axi_sync;
   logic [4:0] core_delay;
 
   reset_sync u_core_sync (
@@ -23,8 +24,14 @@ module reset_control (
     .clk       (s_axi_aclk),
     .rst_in_n  (s_axi_aresetn),
     .scan_mode (scan_mode),
-    .rst_out   (axi_rst)
+    .rst_out   (axi_sync)
   );
+
+  // The slave's handshake registers also clear on the first edge that sees
+  // the raw AXI reset, because BVALID and RVALID must be low during reset.
+  // The synchronizer still holds the slave in reset for two edges after the
+  // release.
+  assign axi_rst = axi_sync | ~s_axi_aresetn;
 
   // The AXI side sees the request four cycles before the core enters reset,
   // so that it stops accepting before the logic behind it is cleared. Both

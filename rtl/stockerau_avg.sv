@@ -84,6 +84,7 @@ module stockerau_avg
   logic [7:0]  log_next;
 
   // input beat stream
+  logic        start_next;
   logic        beat_valid;
   logic        beat_first;
   logic [9:0]  beat_index;
@@ -132,6 +133,7 @@ module stockerau_avg
     .cfg_floor_shift    (cfg_floor_shift),
     .cfg_power_shift    (cfg_power_shift),
     .phase_ref_taken    (phase_ref_taken),
+    .start_next         (start_next),
     .beat_valid         (beat_valid),
     .beat_first         (beat_first),
     .beat_index         (beat_index),
@@ -148,6 +150,7 @@ module stockerau_avg
     .clk         (clk),
     .rst         (core_rst),
     .test_enable (scan_en),
+    .start_next  (start_next),
     .beat_valid  (beat_valid),
     .beat_first  (beat_first),
     .beat_index  (beat_index),
