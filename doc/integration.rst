@@ -178,11 +178,16 @@ the same for every bin, every position and every repeat count, so the chip's
 scan controller maps the outputs to galvo positions by counting cycles.
 
 The scan controller counts from the cycle in which ``in_valid`` and
-``in_first`` are high for the last repeat of a position. That is the
-A-scan that carries ``in_last_repeat``, or the 16th repeat if no mark came
-before it. A framing error does not move the offset, because each position
-still gives one burst at D (specification, Framing errors). The schedule
-behind D is given in the specification (Schedule and latency).
+``in_first`` are high for the last repeat of a position. That is the A-scan
+that carries ``in_last_repeat``, or the 16th repeat if no mark came before it.
+A framing error does not move the offset, and each position still gives one
+burst at D, which an early start can cut short (specification, Framing
+errors). There are two exceptions. A start 9 cycles or less after that of the
+last repeat leaves the burst with no beats. After a queue overflow the
+last-repeat mark of a merged start is ORed into the newest queued A-scan, so
+that burst comes D after the newest A-scan's first beat, not D after the
+marked first beat that the scan controller counts from. The schedule behind D
+is given in the specification (Schedule and latency).
 
 Supply
 ------

@@ -53,7 +53,9 @@ Output stream
 At the last repeat of each position the block sends one burst of 1,024 beats
 on consecutive cycles. Its first beat is on the port exactly 1,086 cycles
 after the first beat of that repeat was on the input port. Between bursts
-``out_valid`` is low and ``out_data`` holds no defined value.
+``out_valid`` is low and ``out_data`` holds no defined value. A framing
+error can shorten or empty a burst, or close a position at an earlier
+A-scan (specification, Framing errors).
 
 Registers
 ---------
@@ -92,18 +94,23 @@ set.
 STATUS.REPEAT_OVERFLOW is set when the 16th repeat of a position carries no
 last-repeat mark. The 16th repeat still closes the position.
 
-STATUS: each bit is set by its event and cleared by writing 1 to it. An event
-in the same cycle as the clearing write leaves the bit set.
+STATUS: each bit is set by its event and cleared by writing 1 to it. A
+register write acts in the first ``clk`` cycle after the ``s_axi_aclk`` edge
+that accepts it. An event in the same cycle as the clearing write leaves the
+bit set. With cycle 0 as the cycle in which the named beat or idle cycle is on
+the input port, FRAMING is set in cycle 2 after the stray beat, the first beat
+that makes the error, or the first idle cycle of a gap. REPEAT_OVERFLOW is set
+in cycle 2 of the 16th repeat, and QUEUE_OVERFLOW in cycle 1 after the merged
+first beat.
 
 STATUS.INCOH_SAT (stepping B) is set when the incoherent sum of either bin of
 a replayed beat saturates as it is written (``S + T >= 2^22``, see the
 specification's Averaging section). The sums of replay beat ``j`` are written
 in cycle 1,082 + ``j`` of their A-scan, counted from its first beat on the
-input port. A register write acts in the first ``clk`` cycle after the
-``s_axi_aclk`` edge that accepts it, so a clearing write accepted on the edge
-that ends cycle 1,081 + ``j`` meets the event of beat ``j``, and the bit stays
-set. The core reset clears the bit, also against an event in the same cycle.
-An AXI reset alone leaves it as it is.
+input port, so a clearing write accepted on the edge that ends cycle
+1,081 + ``j`` meets the event of beat ``j``, and the bit stays set. The core
+reset clears the bit, also against an event in the same cycle. An AXI reset
+alone leaves it as it is.
 
 Log entry
 ~~~~~~~~~
@@ -130,14 +137,17 @@ AXI4-Lite behaviour
 ~~~~~~~~~~~~~~~~~~~
 
 The slave serves one access at a time. AWREADY and WREADY are high while the
-slave is idle. ARREADY rises in the cycle after ARVALID is seen, so a read
-takes one cycle more than a write. A write needs both its address and its
-data, which may arrive in either order or together. A write counts as begun as soon as either of
-its channels is offered, and a begun write is served before a read, also
-when the read was offered first while the slave was busy. An access is
-accepted when its last channel is taken. Each
-access completes with its response before the next one is accepted. A
-response is held unchanged until the master takes it.
+slave is idle and ARREADY is low. ARREADY rises in the cycle after ARVALID
+is seen without AWVALID or WVALID, so a read takes one cycle more than a
+write. AWREADY and WREADY are low in the cycle in which ARREADY is high, and
+a write begun in that cycle is served after that read. A write needs both
+its address and its data, which may arrive in either order or together. A
+write counts as begun as soon as either of its channels is offered, and a
+write begun in any other cycle is served before a waiting read, also when
+the read was offered first while the slave was busy. An access is accepted
+when its last channel is taken. Each access completes with its response
+before the next one is accepted. A response is held unchanged until the
+master takes it.
 
 ``bresp`` and ``rresp`` are OKAY (0) except in these cases, which give SLVERR
 (2) and read data 0:
@@ -171,9 +181,10 @@ Floor write to other bins during a burst           Applies to the running A-scan
                                                    next. The order is free.
 Log read of the entry being written                Returns the old or the new entry. Reading an
                                                    entry as two words is not atomic.
-Read and write at the same time                    The write is served first.
-INCOH_SAT event and its clearing write in one      The bit stays set (stepping B).
-cycle
+Read and write at the same time                    The write is served first, unless it begins
+                                                   in the cycle in which ARREADY is high (AXI4-Lite
+                                                   behaviour).
+STATUS event and its clearing write in one cycle   The bit stays set.
 Core reset and INCOH_SAT                           Cleared, also against an event in the same
                                                    cycle. A replay that the reset cuts sets it
                                                    no more.

@@ -282,31 +282,36 @@ bit FRAMING. Beats that arrive while no A-scan is open (before the first
 ``in_first``, or after the 1,024th beat) are ignored and also set FRAMING.
 While CTRL.ENABLE is 0 every input beat is ignored without an error.
 
-Every accepted ``in_first`` starts a new A-scan and every last-repeat mark
-closes its position, so each position still gives one output burst at the
-offset ``D`` and later positions stay in step. Beat indices count accepted
-beats from the first beat. A gap delays the following beats, and their
-products join the correlation sum only if they reach it by cycle 1,030. The
-sums of a position with a framing error are undefined.
+Every accepted ``in_first`` that is not merged (below) starts a new A-scan and
+every last-repeat mark closes its position, so later positions stay in step.
+Each position gives one output burst at the offset ``D`` from the first beat
+of the A-scan that closes it, shorter or empty when its replay is cut short.
+Beat indices count accepted beats from the first beat. A gap delays the
+following beats, and their products join the correlation sum only if they
+reach it by cycle 1,030. The sums of a position with a framing error are
+undefined.
 
 The context of each started A-scan waits in a queue of four entries until
-cycle 1,030, when the turnaround takes it. Four starts within any 1,030 cycles
-are handled as described. A start that finds the queue full is merged into
-the newest queued A-scan: it does not start an A-scan, its beats continue that
+cycle 1,030, when the turnaround takes it. A start in cycle 1,030 of the
+oldest queued A-scan finds its entry free. Four starts within any 1,030 cycles
+are handled as described. A start that finds the queue full is merged into the
+newest queued A-scan: it does not start an A-scan, its beats continue that
 A-scan's beat count, its last-repeat mark is ORed into that A-scan's context,
 and the sticky bit QUEUE_OVERFLOW is set.
 
 A replay runs for 1,024 beats, or is cut short when the next A-scan starts
 less than 1,033 cycles after it, so a replay that the next one would overlap
 never runs into it. A burst cut short in this way has ``s - 9`` beats, where
-``s`` is the spacing of the two starts in cycles.
+``s`` is the spacing of the two starts in cycles. With ``s`` of 9 or less
+the burst has no beats.
 
 Further rules of the input stage:
 
 * CTRL.ENABLE is read with the first beat at the port (cycle 0), the window,
   the shifts and CTRL.PHASE_RESET in cycle 1.
-* A burst whose first beat came while ENABLE was 0 is ignored up to its next
-  idle cycle, without FRAMING, even if ENABLE is set during it.
+* A burst whose first beat came while ENABLE was 0 is ignored, without
+  FRAMING, up to its next idle cycle or up to a first beat while ENABLE is
+  1, which starts an A-scan.
 * A first beat while ENABLE is 0 ends the open A-scan without an error.
 * A gap sets FRAMING once and the A-scan stays open across it. A burst cut
   short stays open until the next first beat, which then also counts as a
