@@ -246,8 +246,8 @@ shift (``scan_en`` high). The macros' clock energy, which their typical-only
 Liberty view charges on every edge, is most of the difference, so the
 figures are estimates: with the chip's SRAM views, the clock energy of an
 idle cycle, and so the saving, may be smaller. An idle block (no input
-beats) still reads the floor table and the first words of a replay set in one
-cycle of four, so it does not fall to leakage alone. Scan shift clocks
+beats) still reads the floor table in one cycle of four, so it does not fall
+to leakage alone. Scan shift clocks
 every macro in every cycle, as in release 1.0. From release 1.2 the
 datapath registers that hold, and the operand copy of the averager's 1/N
 products, are clock gated as well (specification, Clock trees), and scan

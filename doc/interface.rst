@@ -199,10 +199,13 @@ Core reset alone                                   Ready signals fall before the
                                                    ends. Configuration, repeat count, running
                                                    phase and log index return to their reset
                                                    values.
-AXI reset alone                                    The slave returns to idle and drops its
-                                                   request. An access in flight may or may not
-                                                   take effect in the core. The core keeps its
-                                                   configuration and keeps averaging.
+AXI reset alone                                    BVALID, RVALID and the ready signals are low
+                                                   from the first ``s_axi_aclk`` edge that samples
+                                                   ``s_axi_aresetn`` low, and no response rises
+                                                   during the reset. The slave returns to idle and
+                                                   drops its request. An access in flight may or
+                                                   may not take effect in the core. The core keeps
+                                                   its configuration and keeps averaging.
 Both resets together                               Both of the above.
 First access after a reset ends                    Served normally.
 Framing error                                      See the specification, Framing errors.

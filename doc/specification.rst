@@ -320,11 +320,10 @@ Further rules of the input stage:
   A-scan, and restarts the count of the 1,040-cycle spacing.
 * A product of the beat in the input register in cycle ``t`` joins the sum
   of its A-scan when ``t + 5`` is before the A-scan's due cycle.
-* The correlation reads of the previous A-scan and the floor reads need 5
-  idle cycles (``in_valid`` low) before a first beat to have their first
-  words ready. With 1 to 4, which is already a framing error, bins of beats
-  0 to 3 are compared and correlated with undefined values, and with none,
-  bins of beats 0 to 5.
+* A first beat needs no idle cycles before it. Bins of its beats 0 to 3 are
+  correlated with undefined values when the previous A-scan has fewer than
+  4 beats, or when the fourth beat of the previous A-scan was on the port
+  less than 12 cycles before.
 
 Memories
 --------
@@ -356,18 +355,29 @@ writes the accumulator bank ``r mod 2`` (ping for even ``r``) and reads the
 other bank.
 
 Each replay macro serves three streams in a fixed wheel of four cycles, each
-stream in a slot of its own: the write of the arriving A-scan (slot 0), the
-correlation read for the arriving A-scan (slot 1) and the replay read (slot
-2). Slot 3 is unused. Streams start at any phase of the wheel, so each has a
-one-word buffer for every macro. Because every stream owns its slot, no two
-can collide, whatever the sets or framing errors. The floor table is read by
-the stream one cycle in four and is free for register accesses in the others.
-While the input is idle, the correlation stream and the floor stream read
-their first words again in every slot of their own, because a burst gives no
-warning and a floor write made in a gap must apply to the next A-scan. A
-floor write applies to an A-scan whose first beat is on the port 2 or more
-cycles after the floor access is acknowledged in the core. The log takes one
-write per A-scan in cycle 1,051 and serves register reads in between.
+in slots of its own: the write of the arriving A-scan (slot 0), the
+correlation read for the arriving A-scan (slots 1 and 3) and the replay read
+(slot 2). Streams start at any phase of the wheel, so each has a one-word
+buffer for every macro. Because every stream owns its slots, no two can
+collide, whatever the sets or framing errors. The correlation stream reads a
+macro's word once, when the macro's next beat after the one in the input
+register, or after the last one in a gap, moves into it. With two slots in
+four the word arrives before its first beat after any gap, and never before
+the last beat of the word that it replaces. Because a first beat comes
+without warning, beats 0 and 1 of the previous A-scan are held in a start
+word, read again once the arriving A-scan has written them, and beats 2 and
+3 are read at the first beat.
+
+The floor table is read by the stream one cycle in four and is free for
+register accesses in the others. While an A-scan is open, also across a gap,
+the stream reads the word after that of the beat in the input register, or
+of the last beat. While the input is idle after the last beat it reads word
+0 again, and an accepted first beat on the input port takes the next access
+of the floor table whatever its slot, to read word 0, so a register access
+may wait one cycle more. A floor write applies to an A-scan whose first beat
+is on the port 2 or more cycles after the floor access is acknowledged in
+the core. The log takes one write per A-scan in cycle 1,051 and serves
+register reads in between.
 
 Each wrapper clocks its macro through a clock gate of its own, because the
 macro's Liberty view charges 1.345 pJ at the typical corner on each rising
@@ -385,7 +395,7 @@ the output in such a cycle.
 The macros are clocked in these shares of the cycles. The last column is
 measured over the testbench's power window of the sustained workload (four
 positions of 4, 2, 3 and 1 repeats, 11,474 cycles) by ``make sram-activity``
-(run "SRAM clock gating, RTL"):
+(run "SRAM activity, gap mend"):
 
 ===================================  ==================================  ========
 Macros                               Clocked cycles                      Workload
@@ -394,16 +404,17 @@ Macros                               Clocked cycles                      Workloa
 ``u_acc_pong_0..3``                  the bank that is written and, from  0.134
                                      the second repeat on, on the bank
                                      that is read
-``u_replay_s0_m0`` .. ``s1_m1``      one in four while its set is        0.337 to
-                                     written, two in four while it is    0.361
-                                     read for correlation and replay
-``u_floor``                          one in four, and in register        0.250
-                                     accesses
+``u_replay_s0_m0`` .. ``s1_m1``      one in four while its set is        0.336
+                                     written, and one in four beats
+                                     each for the correlation and the
+                                     replay while its set is read
+``u_floor``                          one in four, at each first beat,    0.251
+                                     and in register accesses
 ``u_log``                            once per A-scan, and in register    0.001
                                      reads
 ===================================  ==================================  ========
 
-On average 3.07 of the 14 macros are clocked in a cycle, against all 14
+On average 3.02 of the 14 macros are clocked in a cycle, against all 14
 before, which removes about 29 mW of the macros' Liberty power at the
 typical corner. These shares and the power saved by them rest on the
 typical-only macro view, and are estimates. A vendor view that charges
@@ -424,7 +435,10 @@ until the request falls.
 
 Each domain has its own reset input. ``rst_n`` passes a two-stage synchronizer
 on ``clk`` and ``s_axi_aresetn`` one on ``s_axi_aclk``, so both are asserted
-and released on a clock edge. Both clocks must run during reset. ``scan_mode``
+and released on a clock edge. The slave's ready, valid and request registers
+also clear on the first ``s_axi_aclk`` edge that samples ``s_axi_aresetn``
+low, because BVALID and RVALID must be low during an AXI reset, and the
+synchronizer holds them in reset until two edges after the release. Both clocks must run during reset. ``scan_mode``
 bypasses both synchronizers. Control registers are reset synchronously and
 datapath registers are not reset. Clock gates are opened by the reset and by
 every clear term, except the SRAM gates, which open on chip enable and
@@ -454,7 +468,8 @@ Reset              Minimum length              Reason
 =================  ==========================  ================================
 
 The synchronizer stages delay the assertion and the release alike, so they do
-not add to the minimum length. The core leaves reset on the third ``clk`` edge
+not add to the minimum length. The raw ``s_axi_aresetn`` is timed into the
+slave's registers as an AXI input. The core leaves reset on the third ``clk`` edge
 after ``rst_n`` rises and accepts input beats from the fourth. A core reset
 also clears STATUS.
 
@@ -819,7 +834,9 @@ Gate                                       Flops  Enable
 ``u_replay.u_lower_gate``                  64     lower beat of a word arrives
 ``u_replay.g_write[m].u_word_gate``        137    upper beat of a word for macro ``m``
                                                   arrives (``m`` = 0, 1)
-``u_replay.u_previous.u_entry_gate``       128    previous A-scan's read word arrives
+``u_replay.u_previous.g_macro[m]``         128    previous A-scan's read word for macro
+``.u_entry_gate``                                 ``m`` arrives (``m`` = 0, 1)
+``u_replay.u_previous.u_start_gate``       128    start word arrives
 ``u_replay.u_playback.u_entry_gate``       256    replayed read word arrives
 ``u_mask.g_entry[e].u_entry_gate``         64     stream word ``e`` of the floor table
                                                   arrives (``e`` = 0, 1)

@@ -38,6 +38,13 @@ names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[
 reason = "registers are 32-bit words, and the byte offset within a word is ignored"
 
 [[crossing]]
+scheme = "other"
+from = ["s_axi_aresetn"]
+to = ["u_regs.u_slave.*"]
+modes = ["func"]
+reason = "the raw AXI reset also clears the slave's ready, valid and request registers on the first s_axi_aclk edge that samples it low, as the AXI protocol asks of BVALID and RVALID during reset; it is timed there as an AXI input, and an assertion that meets no edge's setup leaves them for the next edge to clear"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["rst_n", "s_axi_aresetn"]
 modes = ["func"]
