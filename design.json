@@ -73,7 +73,8 @@
       "+test=axi_reset +seed=8",
       "+test=resets +seed=9",
       "+test=spacing +seed=10",
-      "+test=random +seed=11"
+      "+test=random +seed=11",
+      "+test=gaps_resets +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

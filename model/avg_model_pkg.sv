@@ -246,6 +246,7 @@ package avg_model_pkg;
     context_t    ctx;
     longint      start;
     int          beats;
+    int          timely_beats;
     int          replay_beats;
     bit          broken;
     bit          gapped;
@@ -255,6 +256,7 @@ package avg_model_pkg;
     function new(longint start_cycle);
       start = start_cycle;
       beats = 0;
+      timely_beats = 0;
       replay_beats = BEATS;
       broken = 0;
       gapped = 0;
@@ -305,6 +307,7 @@ package avg_model_pkg;
   class avg_model;
     int          lanes;
     int          stepping;
+    bit          gap_rule;
     int          phi;
     bit          phi_known;
     ascan_record previous;
@@ -325,6 +328,7 @@ package avg_model_pkg;
     function new(int lanes_value, int stepping_value);
       lanes = lanes_value;
       stepping = stepping_value;
+      gap_rule = 0;
       reset();
     endfunction
 
@@ -350,16 +354,21 @@ package avg_model_pkg;
 
     // a sum is defined when every bin that it takes was delivered in order, and the first words were
     // fetched in time: bins 0 to 7 need five idle cycles before the first beat, and with no idle
-    // cycle at all bins 8 to 11 are left open too
+    // cycle at all bins 8 to 11 are left open too; this leaves more bins open than the rule of the
+    // specification (Framing errors) for a first beat that follows the previous A-scan closely
+    // with gap_rule set, a gap keeps the sum defined: beats count on across it, and a bin whose beat
+    // reached the port after cycle 1,023 of its A-scan is left out of the sum
     function bit step_defined(ascan_record a, ascan_record b);
       int open_bins;
-      if (a.gapped || a.merged || b.gapped || b.merged)
+      if (a.merged || b.merged)
+        return 0;
+      if (!gap_rule && (a.gapped || b.gapped))
         return 0;
       if (!window_floors_known(a))
         return 0;
       open_bins = a.idle >= 5 ? 0 : a.idle > 0 ? 8 : 12;
       for (int k = 0; k < BINS; k++)
-        if (bin_in_window(k, a.ctx, lanes))
+        if (bin_in_window(k, a.ctx, lanes) && !(gap_rule && k >= 2 * a.timely_beats))
           if (k >= 2 * a.beats || k >= 2 * b.beats || k < open_bins)
             return 0;
       return 1;
@@ -371,7 +380,7 @@ package avg_model_pkg;
       x = 0;
       y = 0;
       for (int k = 0; k < BINS; k++) begin
-        if (bin_in_window(k, a.ctx, lanes)
+        if (bin_in_window(k, a.ctx, lanes) && !(gap_rule && k >= 2 * a.timely_beats)
             && unmasked(bin_power(bin_i(a.bin_data[k]), bin_q(a.bin_data[k])), a.floors[k], int'(a.ctx.floor_shift))) begin
           bin_product(a.bin_data[k], b.bin_data[k], re, im);
           x += re;

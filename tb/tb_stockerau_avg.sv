@@ -751,6 +751,8 @@ module tb_stockerau_avg;
       current_ascan.bin_data[2 * current_ascan.beats] = in_data[31:0];
       current_ascan.bin_data[2 * current_ascan.beats + 1] = in_data[63:32];
       current_ascan.beats++;
+      if (cycle < current_ascan.start + BEATS)
+        current_ascan.timely_beats++;
     end else if (trk_enable) begin
       status_hit(FRAMING, cycle);
     end
@@ -1739,7 +1741,8 @@ module tb_stockerau_avg;
     stim.new_object();
   endtask
 
-  task automatic finish_run(int minimum_beats);
+  // a run that goes on into another keeps its errors and does not stop
+  task automatic finish_run(int minimum_beats, bit stop = 1);
     wait_quiet();
     check_state();
     check_log(log_count > 256 ? log_count - 256 : 0, log_count > 256 ? 256 : log_count);
@@ -1749,6 +1752,8 @@ module tb_stockerau_avg;
       fail("expected output still outstanding at the end");
     $display("checked %0d output beats in %0d bursts, %0d A-scans, %0d log entries, %0d cycles",
              beats_checked, bursts_started, ascans_started, log_count, cycle);
+    if (!stop)
+      return;
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -2782,6 +2787,668 @@ module tb_stockerau_avg;
     finish_run(minimum);
   endtask
 
+  // gaps inside bursts
+
+  class gap_step;
+    input_plan plan;
+    string     what;
+    int        window_first;
+    int        window_last;
+    int        zero_bins [$];
+    bit        keep_zeros;
+    int        spacing;
+    bit        hand;
+    bit        framing_once;
+  endclass
+
+  localparam logic [31:0] HAND_UPPER = 32'h0180_0589;
+
+  gap_step previous_step = null;
+  bit      gap_masked = 0;
+  int      gap_zero_bins [$];
+  int      gap_outputs = 0;
+
+  function automatic input_plan gap_plan(bit last_mark);
+    input_plan plan;
+    plan = new(0, last_mark);
+    for (int k = 0; k < BINS; k++)
+      plan.bin_data[k] = pack_bin((chance(50) ? 1 : -1) * random_range(100, 20000),
+                                  (chance(50) ? 1 : -1) * random_range(100, 20000));
+    return plan;
+  endfunction
+
+  function automatic gap_step gap_new(string what, input_plan plan, int window_first, int window_last);
+    gap_step step;
+    step = new();
+    step.plan = plan;
+    step.what = what;
+    step.window_first = window_first < 0 ? 0 : window_first;
+    step.window_last = window_last > BINS - 1 ? BINS - 1 : window_last;
+    step.keep_zeros = 0;
+    step.spacing = 0;
+    step.hand = 0;
+    step.framing_once = 0;
+    return step;
+  endfunction
+
+  // cycle of the last beat, counted from the first
+  function automatic int last_beat(input_plan plan);
+    if (plan.gap_at > 0 && plan.gap_at < plan.beats)
+      return plan.beats - 1 + plan.gap_cycles;
+    return plan.beats - 1;
+  endfunction
+
+  // bins of the window whose floor is 0 in the masked form: some at random, and the given ones
+  function automatic void gap_zeros(gap_step step, int must, int also, int avoid_first, int avoid_last);
+    for (int k = step.window_first; k <= step.window_last; k++)
+      if ((chance(40) || k == must || k == also) && !(k >= avoid_first && k <= avoid_last))
+        step.zero_bins.push_back(k);
+  endfunction
+
+  // masked neighbours around the bins under test
+  function automatic void gap_widen(gap_step step);
+    step.window_first = step.window_first - random_below(17);
+    step.window_last = step.window_last + random_below(17);
+    if (step.window_first < 0)
+      step.window_first = 0;
+    if (step.window_last > BINS - 1)
+      step.window_last = BINS - 1;
+  endfunction
+
+  // floors of 0xFFFF but at the given bins; with keep, zeros set before stay
+  task automatic zero_floors(int chosen [$], bit keep);
+    int zeros [$];
+    bit words [int];
+    zeros = chosen;
+    if (keep)
+      foreach (gap_zero_bins[n])
+        zeros.push_back(gap_zero_bins[n]);
+    foreach (gap_zero_bins[n])
+      words[gap_zero_bins[n] / 2] = 1;
+    foreach (zeros[n])
+      words[zeros[n] / 2] = 1;
+    foreach (words[w]) begin
+      int low;
+      int high;
+      low = 16'hffff;
+      high = 16'hffff;
+      foreach (zeros[n]) begin
+        if (zeros[n] == 2 * w)
+          low = 0;
+        if (zeros[n] == 2 * w + 1)
+          high = 0;
+      end
+      if (stim.floor_value[2 * w] != low || stim.floor_value[2 * w + 1] != high)
+        write_floor(w, low, high);
+    end
+    gap_zero_bins = zeros;
+  endtask
+
+  int gap_entries = 0;
+  int gap_wrong = 0;
+
+  // printed beyond the first 40 errors, so that every wrong entry shows
+  function automatic void gap_fail(string message);
+    errors++;
+    $display("ERROR cycle %0d: %s", cycle, message);
+  endfunction
+
+  task automatic check_entry(gap_step step);
+    int entry;
+    logic [31:0] lower;
+    logic [31:0] upper;
+    logic [63:0] seen;
+    logic [63:0] want;
+    logic [63:0] care;
+    string phase;
+    wait_until(step.plan.start + SUM_DUE + LOG_SETTLE);
+    entry = (log_count + 255) % 256;
+    if (log_count == 0 || log_due[entry] != step.plan.start + SUM_DUE) begin
+      gap_fail($sformatf("bench: no log entry for %s", step.what));
+      return;
+    end
+    want = log_value[entry];
+    care = log_care[entry];
+    if ((care & LOG_STEP_BITS) != LOG_STEP_BITS)
+      gap_fail($sformatf("bench: the model leaves the step of %s open", step.what));
+    if (step.hand && want[63:32] != HAND_UPPER)
+      gap_fail($sformatf("bench: the model gives %h for %s", want[63:32], step.what));
+    read_register(ADDR_LOG + 14'(8 * entry), lower);
+    read_register(ADDR_LOG + 14'(8 * entry + 4), upper);
+    seen = {upper, lower};
+    phase = care[0] ? $sformatf("%0d", want[15:0]) : "open";
+    gap_entries++;
+    if (((seen ^ want) & care) != 0 || (step.hand && upper !== HAND_UPPER))
+      gap_wrong++;
+    if (((seen ^ want) & care) != 0)
+      gap_fail($sformatf("%s, window %0d..%0d: log entry %0d reads step %0d, m %0d, e %0d, phase %0d (%h %h), expected %0d, %0d, %0d, %s (%h %h) from X = %0d, Y = %0d",
+                     step.what, step.window_first, step.window_last, entry, seen[31:16], seen[48:32], seen[53:49],
+                     seen[15:0], upper, lower,
+                     want[31:16], want[48:32], want[53:49], phase, want[63:32], want[31:0], model.sum_re, model.sum_im));
+    if (step.hand && upper !== HAND_UPPER)
+      gap_fail($sformatf("%s: upper word of log entry %0d is %h, worked by hand %h (m 1417, e 0)", step.what, entry, upper,
+                     HAND_UPPER));
+
+    // a wrong phase is reported once; later entries and outputs follow the phase that the block holds
+    if (care[0] && seen[15:0] !== want[15:0])
+      model.phi = int'(seen[15:0]);
+  endtask
+
+  // FRAMING is set by the gap and cleared once the beats resume; the rest of the burst must not set it again
+  task automatic check_framing_once(gap_step step);
+    logic [31:0] status;
+    wait_until(step.plan.start + step.plan.gap_at + step.plan.gap_cycles + 50);
+    write_register(ADDR_STATUS, 32'h1);
+    wait_until(step.plan.start + last_beat(step.plan) + 50);
+    if (status_set[FRAMING] || status_uncertain[FRAMING])
+      gap_fail($sformatf("bench: FRAMING expected set after %s", step.what));
+    read_register(ADDR_STATUS, status);
+    if (status[FRAMING] !== 1'b0)
+      gap_fail($sformatf("%s: STATUS reads %h after the burst, FRAMING set again after it was cleared behind the gap", step.what,
+                     status));
+  endtask
+
+  // an A-scan with its window and floors; the writes go in the burst before it, or after that A-scan's
+  // 1,024 cycles in the masked form unless its zeros are kept, and the entry of the A-scan before is
+  // checked once due
+  task automatic take_step(gap_step step);
+    gap_step earlier;
+    longint start;
+    earlier = previous_step;
+    if (earlier != null) begin
+      if (gap_masked && !step.keep_zeros)
+        wait_until(earlier.plan.start + (last_beat(earlier.plan) + 20 > BEATS + 16 ? last_beat(earlier.plan) + 20 : BEATS + 16));
+      else
+        wait_until(earlier.plan.start + 150);
+    end
+    if (gap_masked)
+      zero_floors(step.zero_bins, step.keep_zeros);
+    write_register(ADDR_WINDOW, {5'h0, 11'(step.window_last), 5'h0, 11'(step.window_first)});
+    if (earlier == null)
+      start = cycle + 20;
+    else if (step.spacing > 0)
+      start = earlier.plan.start + step.spacing;
+    else
+      start = earlier.plan.start + ASCAN_CYCLES > cycle + 20 ? earlier.plan.start + ASCAN_CYCLES : cycle + 20;
+    if (start < cycle + 12)
+      gap_fail($sformatf("bench: the writes for %s ended too late", step.what));
+    step.plan.start = start;
+    schedule(step.plan);
+    if (step.plan.gap_at < 0 && step.plan.beats == BEATS && step.plan.last_mark && step.window_first <= step.window_last)
+      gap_outputs++;
+    if (earlier != null) begin
+      if (earlier.framing_once)
+        check_framing_once(earlier);
+      check_entry(earlier);
+    end
+    previous_step = step;
+  endtask
+
+  task automatic end_steps();
+    if (previous_step != null)
+      check_entry(previous_step);
+    previous_step = null;
+    wait_quiet();
+  endtask
+
+  // P with bin k = (k + 1, 0), then Q of (4, 0) with a gap of 3 cycles after beat 47: X = 4 * 215 on bin 214
+  task automatic worked_case(string form);
+    input_plan plan;
+    gap_step step;
+    plan = new(0, 1);
+    for (int k = 0; k < BINS; k++)
+      plan.bin_data[k] = pack_bin(k + 1, 0);
+    step = gap_new($sformatf("worked case P, %s", form), plan, 214, 214);
+    step.zero_bins.push_back(214);
+    take_step(step);
+    plan = new(0, 1);
+    for (int k = 0; k < BINS; k++)
+      plan.bin_data[k] = pack_bin(4, 0);
+    plan.gap_at = 48;
+    plan.gap_cycles = 3;
+    step = gap_new($sformatf("worked case Q, gap of 3 cycles after beat 47, %s", form), plan, 214, 214);
+    step.zero_bins.push_back(214);
+    step.spacing = gap_masked ? 0 : ASCAN_CYCLES + random_below(4);
+    step.hand = 1;
+    take_step(step);
+  endtask
+
+  // gaps of 1 to 30 cycles after early, middle and late beats, the window on bins that reach the sum
+  // in time, then an A-scan whose window lies on the bins after the gap of the one before
+  task automatic gap_sweep(string form);
+    int gaps [30];
+    string places [3] = '{"early", "middle", "late"};
+    foreach (gaps[n])
+      gaps[n] = n + 1;
+    for (int n = 29; n > 0; n--) begin
+      int other;
+      int swap;
+      other = random_below(n + 1);
+      swap = gaps[n];
+      gaps[n] = gaps[other];
+      gaps[other] = swap;
+    end
+    for (int n = 0; n < 30; n++) begin
+      input_plan plan;
+      gap_step step;
+      int g;
+      int before_gap;
+      int timely;
+      int first;
+      int last;
+      int must;
+      int also;
+      g = gaps[n];
+      timely = BEATS - 1 - g;
+      case (n % 3)
+        0: before_gap = random_range(0, 12);
+        1: before_gap = random_range(100, 900);
+        default: before_gap = random_range(timely - 12, timely - 1);
+      endcase
+      plan = gap_plan(1);
+      plan.gap_at = before_gap + 1;
+      plan.gap_cycles = g;
+      also = -1;
+      case (n % 5)
+        0: begin
+          first = 2 * random_range(before_gap + 1, timely);
+          last = first;
+          must = first;
+        end
+        1: begin
+          first = 2 * random_range(before_gap + 1, timely);
+          must = first;
+          last = first + random_range(1, 7);
+          if (last > 2 * timely + 1)
+            last = 2 * timely + 1;
+          if (first > 2 * (before_gap + 1) && chance(50))
+            first--;
+        end
+        2: begin
+          first = 2 * (before_gap + 1) - random_range(2, 6);
+          last = 2 * (before_gap + 1) + random_range(0, 6);
+          if (last > 2 * timely + 1)
+            last = 2 * timely + 1;
+          must = 2 * (before_gap + 1);
+          also = 2 * before_gap;
+        end
+        3: begin
+          first = 2 * timely;
+          last = first + 1;
+          must = first;
+        end
+        default: begin
+          first = 2 * timely - random_below(4);
+          last = 2 * (timely + 1) + random_range(1, 3);
+          must = 2 * timely;
+          also = 2 * (timely + 1);
+        end
+      endcase
+      step = gap_new($sformatf("%s, gap of %0d cycles after %s beat %0d", form, g, places[n % 3], before_gap), plan,
+                     first, last);
+      gap_zeros(step, must, also, -1, -1);
+      if (gap_masked)
+        gap_widen(step);
+      step.framing_once = !gap_masked && before_gap + 1 + g + 50 < 900;
+      take_step(step);
+
+      // the next A-scan reads the bins after the gap as the previous A-scan; without floors to write it
+      // starts after exactly the 5 idle cycles, or at 1,040
+      if (gap_masked && n % 2 == 1)
+        continue;
+      first = 2 * random_range(before_gap + 1, BEATS - 1) - random_below(2);
+      step = gap_new($sformatf("%s, A-scan after the gap of %0d cycles after beat %0d", form, g, before_gap), gap_plan(1),
+                     first, first + random_range(1, 9));
+      gap_zeros(step, step.window_first + step.window_first % 2, -1, -1, -1);
+      if (gap_masked) begin
+        gap_widen(step);
+      end else begin
+        step.spacing = last_beat(plan) + 6 > ASCAN_CYCLES ? last_beat(plan) + 6 : ASCAN_CYCLES;
+        if (chance(30))
+          step.spacing += random_below(3);
+      end
+      take_step(step);
+    end
+  endtask
+
+  // A-scans cut short by a gap, each followed by a first beat after 5 idle cycles or more
+  task automatic cut_cases(string form);
+    input_plan plan;
+    gap_step cut;
+    gap_step step;
+    int beats;
+    int g;
+    int before_gap;
+    int first;
+
+    // cut after some beats, the next start at 1,040
+    beats = random_range(300, 800);
+    plan = gap_plan(1);
+    plan.beats = beats;
+    first = 2 * random_range(4, beats - 8);
+    cut = gap_new($sformatf("%s, A-scan cut after %0d beats", form, beats), plan, first, first + random_range(1, 9));
+    gap_zeros(cut, first, -1, -1, -1);
+    take_step(cut);
+    first = 2 * random_range(4, beats - 8);
+    step = gap_new($sformatf("%s, first beat 1,040 cycles after the A-scan cut after %0d beats", form, beats),
+                   gap_plan(1), first, first + random_range(1, 9));
+    gap_zeros(step, first, -1, cut.window_first, cut.window_last);
+    step.keep_zeros = 1;
+    step.spacing = ASCAN_CYCLES;
+    take_step(step);
+
+    // a gap, then cut so that the next start at 1,040 has exactly 5 idle cycles before it
+    g = random_range(1, 30);
+    before_gap = random_range(100, 800);
+    beats = ASCAN_CYCLES - 5 - g;
+    plan = gap_plan(1);
+    plan.gap_at = before_gap + 1;
+    plan.gap_cycles = g;
+    plan.beats = beats;
+    first = 2 * random_range(before_gap + 1, BEATS - 1 - g);
+    cut = gap_new($sformatf("%s, gap of %0d cycles after beat %0d and cut after %0d beats", form, g, before_gap, beats),
+                  plan, first - random_below(4), first + random_range(1, 5));
+    gap_zeros(cut, first, -1, -1, -1);
+    take_step(cut);
+    first = 2 * random_range(before_gap + 1, beats - 6);
+    step = gap_new($sformatf("%s, first beat 5 idle cycles after the A-scan with a gap of %0d cycles cut after %0d beats",
+                             form, g, beats), gap_plan(1), first - random_below(2), first + random_range(1, 9));
+    gap_zeros(step, first, -1, cut.window_first, cut.window_last);
+    step.keep_zeros = 1;
+    step.spacing = ASCAN_CYCLES;
+    take_step(step);
+
+    // cut after some beats, and a first beat 5 idle cycles later, which is also early
+    beats = random_range(400, 900);
+    plan = gap_plan(1);
+    plan.beats = beats;
+    first = 2 * random_range(4, beats - 8);
+    cut = gap_new($sformatf("%s, A-scan cut after %0d beats", form, beats), plan, first, first + random_range(1, 9));
+    gap_zeros(cut, first, -1, -1, -1);
+    take_step(cut);
+    first = 2 * random_range(4, beats - 8);
+    step = gap_new($sformatf("%s, first beat 5 idle cycles after the A-scan cut after %0d beats", form, beats),
+                   gap_plan(1), first, first + random_range(1, 9));
+    gap_zeros(step, first, -1, cut.window_first, cut.window_last);
+    step.keep_zeros = 1;
+    step.spacing = beats + 5;
+    take_step(step);
+    first = 2 * random_range(4, beats - 8);
+    step = gap_new($sformatf("%s, A-scan 1,040 cycles after the early one", form), gap_plan(1), first,
+                   first + random_range(1, 9));
+    gap_zeros(step, first, -1, -1, -1);
+    if (!gap_masked)
+      step.spacing = ASCAN_CYCLES + random_below(4);
+    take_step(step);
+  endtask
+
+  task automatic run_gaps(bit stop = 1);
+    model.gap_rule = 1;
+    watchdog_limit = 240000;
+    power_up(16, 8);
+    identify();
+
+    // first form: every floor 0
+    for (int w = 0; w < BINS / 2; w++)
+      write_floor(w, 0, 0);
+    write_register(ADDR_SHIFTS, {20'h0, 4'(random_range(8, 13)), 8'h0});
+    write_register(ADDR_CTRL, 32'h1);
+    gap_masked = 0;
+    worked_case("floors 0");
+    gap_sweep("floors 0");
+    cut_cases("floors 0");
+    end_steps();
+
+    // second form: every floor 0xFFFF at floor shift 15, but those of the bins under test
+    for (int w = 0; w < BINS / 2; w++)
+      write_floor(w, 16'hffff, 16'hffff);
+    write_register(ADDR_SHIFTS, {20'h0, 4'(random_range(8, 13)), 8'h0f});
+    gap_masked = 1;
+    worked_case("floors 0xFFFF but bin 214");
+    gap_sweep("floors 0xFFFF");
+    cut_cases("floors 0xFFFF");
+    end_steps();
+    $display("%0d log entries of A-scans with or after gaps checked, %0d wrong", gap_entries, gap_wrong);
+    finish_run(gap_outputs * BEATS, stop);
+  endtask
+
+  // responses and ready signals across an AXI reset: BVALID and RVALID must be low at every sample
+  // after the first s_axi_aclk edge that samples s_axi_aresetn low, up to the first edge that samples it
+  // high again, so that edge 1 alone may show a value from before the reset; the ready signals must be
+  // low after edge 3 while the reset lasts (two synchronizer stages and the edge that clears them)
+  bit    reset_watch = 0;
+  bit    reset_window = 0;
+  int    reset_edges = 0;
+  int    reset_count = 0;
+  string reset_case = "";
+  string reset_trace = "";
+  bit    reset_flagged [5];
+  int    reset_faults [5] = '{0, 0, 0, 0, 0};
+  string reset_names [5] = '{"BVALID", "RVALID", "AWREADY", "WREADY", "ARREADY"};
+
+  always @(negedge s_axi_aresetn)
+    if (reset_watch) begin
+      reset_window = 1;
+      reset_edges = 0;
+      reset_count++;
+      reset_trace = "";
+      foreach (reset_flagged[n])
+        reset_flagged[n] = 0;
+    end
+
+  always @(posedge s_axi_aclk)
+    if (reset_window) begin
+      if (s_axi_aresetn === 1'b0)
+        reset_edges++;
+      else
+        reset_window = 0;
+    end
+
+  always @(negedge clk)
+    if (reset_watch && reset_window) begin
+      logic values [5];
+      int checked;
+      values = '{s_axi_bvalid, s_axi_rvalid, s_axi_awready, s_axi_wready, s_axi_arready};
+      if (s_axi_aclk === 1'b0)
+        reset_trace = {reset_trace, $sformatf(" %b%b", s_axi_bvalid, s_axi_rvalid)};
+      checked = reset_edges >= 3 && s_axi_aresetn === 1'b0 ? 5 : reset_edges >= 1 ? 2 : 0;
+      for (int n = 0; n < checked; n++)
+        if (values[n] !== 1'b0 && !reset_flagged[n]) begin
+          string when;
+          string rule;
+          when = $sformatf("after s_axi_aclk edge %0d", reset_edges);
+          if (s_axi_aclk === 1'b0)
+            when = $sformatf("at s_axi_aclk edge %0d", reset_edges + 1);
+          rule = "where edge 1 alone may show a value from before it";
+          if (n >= 2)
+            rule = "past the edge that clears it";
+          reset_flagged[n] = 1;
+          reset_faults[n]++;
+          fail($sformatf("%s: %s is %b %s of the AXI reset, %s", reset_case, reset_names[n], values[n], when, rule));
+        end
+    end
+
+  // the master goes into the same reset: its valids and readies fall with s_axi_aresetn, which stays
+  // low for the given number of s_axi_aclk edges; it falls at a core clock's falling edge, or the
+  // given picoseconds after the next s_axi_aclk edge
+  task automatic axi_reset_at(int length, int after_ps);
+    if (after_ps < 0) begin
+      @(negedge clk);
+    end else begin
+      @(posedge s_axi_aclk);
+      #(real'(after_ps) / 1000.0);
+    end
+    s_axi_aresetn = 1'b0;
+    axi_generation++;
+    axi_reset_fall = cycle;
+    axi_reset_rise = cycle + 2 * length;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+    #(2.0 * real'(length));
+    s_axi_aresetn = 1'b1;
+  endtask
+
+  // a WINDOW write cut by a reset took effect or not; the model follows what the register holds
+  task automatic resolve_window(logic [31:0] old_window, logic [31:0] new_window, bit acknowledged, string what);
+    logic [31:0] seen;
+    read_register(ADDR_WINDOW, seen);
+    if (seen !== new_window && (seen !== old_window || acknowledged))
+      fail($sformatf("%s: WINDOW reads %h after the reset, written %h over %h", what, seen, new_window, old_window));
+    if (seen === new_window && !acknowledged)
+      write_register(ADDR_WINDOW, new_window);
+  endtask
+
+  // the case seen on the released RTL, driven by hand: a WINDOW write (or read) taken on edge E0, or its
+  // response presented on E0 with BREADY (RREADY) low, and the reset falling 100 ps after E0
+  task automatic reset_on_edge(bit read, bit presented);
+    logic [31:0] old_window;
+    logic [31:0] new_window;
+    string what;
+    string access;
+    string event_name;
+    old_window = {5'h0, reg_window_last, 5'h0, reg_window_first};
+    new_window = {5'h0, 11'(random_range(120, 180)), 5'h0, 11'(random_range(0, 40))};
+    access = "write to WINDOW";
+    if (read)
+      access = "read of WINDOW";
+    event_name = "taken";
+    if (presented)
+      event_name = "with its response presented and held";
+    what = $sformatf("%s %s on edge E0, reset 100 ps after E0 for %0d edges", access, event_name, AXI_RESET_CYCLES);
+    reset_case = what;
+    axi_drive_point();
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+    if (read) begin
+      s_axi_arvalid = 1'b1;
+      s_axi_araddr = ADDR_WINDOW;
+    end else begin
+      s_axi_awvalid = 1'b1;
+      s_axi_awaddr = ADDR_WINDOW;
+      s_axi_wvalid = 1'b1;
+      s_axi_wdata = new_window;
+      s_axi_wstrb = 4'hf;
+    end
+    for (int t = 0; t < AXI_TIMEOUT; t++) begin
+      axi_sample_point();
+      if (read ? s_axi_arready === 1'b1 : s_axi_awready === 1'b1 && s_axi_wready === 1'b1)
+        break;
+    end
+    if ((read ? s_axi_arready : s_axi_awready & s_axi_wready) !== 1'b1)
+      fail($sformatf("%s: not taken", what));
+    if (presented) begin
+      axi_drive_point();
+      s_axi_arvalid = 1'b0;
+      s_axi_awvalid = 1'b0;
+      s_axi_wvalid = 1'b0;
+      for (int t = 0; t < AXI_TIMEOUT; t++) begin
+        axi_sample_point();
+        if ((read ? s_axi_rvalid : s_axi_bvalid) === 1'b1)
+          break;
+      end
+      if ((read ? s_axi_rvalid : s_axi_bvalid) !== 1'b1)
+        fail($sformatf("%s: no response", what));
+    end
+    axi_reset_at(AXI_RESET_CYCLES, 100);
+    if (read)
+      check_register(ADDR_WINDOW);
+    else
+      resolve_window(old_window, new_window, 0, what);
+    $display("%s: BVALID and RVALID at edges 1 to %0d:%s", what, AXI_RESET_CYCLES + 1, reset_trace);
+  endtask
+
+  // accesses cut by resets in every core cycle from the address phase through the response
+  task automatic reset_sweep(int kind, bit held, int after_ps, bit longer);
+    string kinds [4] = '{"write to WINDOW", "read of WINDOW", "floor write", "floor read"};
+    for (int k = 0; k < 36; k++) begin
+      axi_request request;
+      logic [31:0] old_window;
+      logic [31:0] new_window;
+      int length;
+      int word;
+      int old_low;
+      int old_high;
+      int new_low;
+      int new_high;
+      length = longer ? AXI_RESET_CYCLES + random_range(1, 8) : AXI_RESET_CYCLES;
+      old_window = {5'h0, reg_window_last, 5'h0, reg_window_first};
+      new_window = {5'h0, 11'(random_range(120, 180)), 5'h0, 11'(random_range(0, 40))};
+      word = random_range(100, 127);
+      old_low = stim.floor_value[2 * word];
+      old_high = stim.floor_value[2 * word + 1];
+      new_low = random_below(65536);
+      new_high = random_below(65536);
+      case (kind)
+        0: request = write_request(ADDR_WINDOW, new_window);
+        1: request = read_request(ADDR_WINDOW);
+        2: request = write_request(ADDR_FLOOR + 14'(4 * word), {16'(new_high), 16'(new_low)});
+        default: request = read_request(ADDR_FLOOR + 14'(4 * word));
+      endcase
+      request.response_delay = held ? 8 : 0;
+      request.check = kind % 2 == 1;
+      reset_case = kinds[kind];
+      if (held)
+        reset_case = {reset_case, " with its response held"};
+      reset_case = {reset_case, $sformatf(", reset %0d cycles after it was issued, ", k)};
+      if (after_ps < 0)
+        reset_case = {reset_case, "falling between edges"};
+      else
+        reset_case = {reset_case, $sformatf("falling %0d ps after an edge", after_ps)};
+      reset_case = {reset_case, $sformatf(", %0d edges long", length)};
+      fork
+        issue(request);
+        begin
+          wait_cycles(k);
+          axi_reset_at(length, after_ps);
+        end
+      join
+
+      // the first access after the reset is served normally, then what the cut access left
+      case (kind)
+        0: resolve_window(old_window, new_window, request.done && request.resp === RESP_OKAY, reset_case);
+        1: check_register(ADDR_WINDOW);
+        2: resolve_floor(word, old_low, old_high, new_low, new_high, request.done && request.resp === RESP_OKAY);
+        default: check_register(ADDR_FLOOR + 14'(4 * other_floor_word(word)));
+      endcase
+      if (kind >= 2)
+        check_floors(word & ~3, 4);
+    end
+  endtask
+
+  task automatic run_reset_response(bit stop = 1);
+    int floor_shift;
+    int counts [$];
+    longint slot;
+    watchdog_limit = cycle + 150000;
+    open_run(128);
+    floor_shift = random_range(0, 4);
+    configure(random_range(0, 40), random_range(120, 180), floor_shift, random_range(8, 13));
+    write_register(ADDR_CTRL, 32'h1);
+    reset_watch = 1;
+
+    reset_on_edge(0, 0);
+    reset_on_edge(1, 0);
+    reset_on_edge(0, 1);
+    reset_on_edge(1, 1);
+    for (int kind = 0; kind < 4; kind++)
+      for (int held = 0; held < 2; held++)
+        for (int longer = 0; longer < 2; longer++) begin
+          reset_sweep(kind, held, -1, longer);
+          reset_sweep(kind, held, 100, longer);
+        end
+    $display("%0d AXI resets: BVALID high after edge 1 in %0d, RVALID in %0d; AWREADY high after edge 3 in %0d, WREADY in %0d, ARREADY in %0d",
+             reset_count, reset_faults[0], reset_faults[1], reset_faults[2], reset_faults[3], reset_faults[4]);
+
+    // averaging goes on with the configuration kept
+    reset_case = "after the reset sweep";
+    counts = '{2};
+    slot = schedule_positions(cycle + 40, counts, ASCAN_CYCLES, floor_shift);
+    finish_run(BEATS, stop);
+  endtask
+
   initial begin
     string test;
     int seed;
@@ -2805,6 +3472,11 @@ module tb_stockerau_avg;
       "resets": run_resets();
       "spacing": run_spacing();
       "random": run_random();
+      "gaps_resets": begin
+        run_gaps(0);
+        beats_checked = 0;
+        run_reset_response();
+      end
       default: begin
         $display("ERROR unknown test %s", test);
         $display("BENCH FAIL");
