@@ -20,12 +20,14 @@ rule. The copy with this patch alone runs with STEPPING 0 and
 FIRST_REPEAT_CLEAR 1. The run stepping_b sends positions of N = 2, 1, 16, 1,
 1, 3 and 2 at exactly 1,040 cycles, with a phase reference inside the 16, and
 checks every log entry's phase against the stepping-B chain and the model.
+The bench has twelve runs at most, so the run gaps_resets_stepping_b takes
+the base's run gaps_resets and then stepping_b in one simulation, and the
+copies' design descriptions name it in place of gaps_resets.
 
 diff --git a/rtl/phase_turnaround.sv b/rtl/phase_turnaround.sv
-index 3873a6e..4098098 100644
 --- a/rtl/phase_turnaround.sv
 +++ b/rtl/phase_turnaround.sv
-@@ -247,7 +247,10 @@ module phase_turnaround
+@@ -247,7 +247,10 @@
    // running phase, clear before add
    logic [15:0] running_phase;
  
@@ -38,10 +40,9 @@ index 3873a6e..4098098 100644
    always_ff @(posedge stage_clk[LOG_STAGE])
      if (rst || phase_clear)
 diff --git a/tb/tb_stockerau_avg.sv b/tb/tb_stockerau_avg.sv
-index 8d2b0a2..cc93bbd 100644
 --- a/tb/tb_stockerau_avg.sv
 +++ b/tb/tb_stockerau_avg.sv
-@@ -21,6 +21,18 @@ module tb_stockerau_avg;
+@@ -21,6 +21,18 @@
    localparam int INCOH_SAT = 2;
    localparam int QUEUE_OVERFLOW = 3;
  
@@ -60,7 +61,7 @@ index 8d2b0a2..cc93bbd 100644
    // minimum reset lengths
    localparam int CORE_RESET_CYCLES = 8;
    localparam int AXI_RESET_CYCLES = 4;
-@@ -379,7 +391,7 @@ module tb_stockerau_avg;
+@@ -379,7 +391,7 @@
    // register view, updated at each write response
  
    int          lanes = 2;
@@ -69,7 +70,7 @@ index 8d2b0a2..cc93bbd 100644
    bit          reg_enable = 0;
    bit [10:0]   reg_window_first = 0;
    bit [10:0]   reg_window_last = 2047;
-@@ -587,7 +599,7 @@ module tb_stockerau_avg;
+@@ -587,7 +599,7 @@
    ascan_record pending [$];
    ascan_record current_ascan = null;
    ascan_record newest = null;
@@ -78,7 +79,7 @@ index 8d2b0a2..cc93bbd 100644
    bit          have_last_start = 0;
    longint      last_start = 0;
    longint      last_merge = -100000;
-@@ -1717,17 +1729,13 @@ module tb_stockerau_avg;
+@@ -1719,17 +1731,13 @@
      logic [31:0] id;
      read_register(ADDR_ID, id);
      lanes = int'(id[1:0]);
@@ -98,8 +99,8 @@ index 8d2b0a2..cc93bbd 100644
      void'(read_matches(ADDR_ID, id, cycle));
      check_state();
    endtask
-@@ -2782,6 +2790,57 @@ module tb_stockerau_avg;
-     finish_run(minimum);
+@@ -3449,6 +3457,57 @@
+     finish_run(BEATS, stop);
    endtask
  
 +  // every log entry from the given one: a first repeat has phase 0, any other A-scan the phase before it
@@ -156,11 +157,19 @@ index 8d2b0a2..cc93bbd 100644
    initial begin
      string test;
      int seed;
-@@ -2805,6 +2864,7 @@ module tb_stockerau_avg;
-       "resets": run_resets();
-       "spacing": run_spacing();
-       "random": run_random();
+@@ -3477,6 +3536,15 @@
+         beats_checked = 0;
+         run_reset_response();
+       end
 +      "stepping_b": run_stepping_b();
++      "gaps_resets_stepping_b": begin
++        run_gaps(0);
++        beats_checked = 0;
++        run_reset_response(0);
++        beats_checked = 0;
++        watchdog_limit = cycle + 80000;
++        run_stepping_b();
++      end
        default: begin
          $display("ERROR unknown test %s", test);
          $display("BENCH FAIL");

@@ -32,10 +32,9 @@ keeps the flag, and a core reset alone and both resets together clear it,
 each in the middle of a replay that saturates in every beat.
 
 diff --git a/rtl/axi_regs.sv b/rtl/axi_regs.sv
-index 7b590e7..f8493ee 100644
 --- a/rtl/axi_regs.sv
 +++ b/rtl/axi_regs.sv
-@@ -37,6 +37,7 @@ module axi_regs
+@@ -37,6 +37,7 @@
    input  logic        ev_framing,
    input  logic        ev_repeat_overflow,
    input  logic        ev_queue_overflow,
@@ -43,7 +42,7 @@ index 7b590e7..f8493ee 100644
  
    output logic        fl_req,
    output logic        fl_we,
-@@ -114,6 +115,7 @@ module axi_regs
+@@ -114,6 +115,7 @@
      .ev_framing         (ev_framing),
      .ev_repeat_overflow (ev_repeat_overflow),
      .ev_queue_overflow  (ev_queue_overflow),
@@ -52,10 +51,9 @@ index 7b590e7..f8493ee 100644
      .fl_we              (fl_we),
      .fl_addr            (fl_addr),
 diff --git a/rtl/register_file.sv b/rtl/register_file.sv
-index b197d96..36396ae 100644
 --- a/rtl/register_file.sv
 +++ b/rtl/register_file.sv
-@@ -24,6 +24,7 @@ module register_file
+@@ -24,6 +24,7 @@
    input  logic        ev_framing,
    input  logic        ev_repeat_overflow,
    input  logic        ev_queue_overflow,
@@ -63,7 +61,7 @@ index b197d96..36396ae 100644
  
    output logic        fl_req,
    output logic        fl_we,
-@@ -51,6 +52,7 @@ module register_file
+@@ -51,6 +52,7 @@
    logic framing;
    logic repeat_overflow;
    logic queue_overflow;
@@ -71,7 +69,7 @@ index b197d96..36396ae 100644
  
    logic        start;
    logic        answer;
-@@ -120,6 +122,7 @@ module register_file
+@@ -120,6 +122,7 @@
        ADDR_STATUS[13:2]: begin
          read_value[ST_FRAMING] = framing;
          read_value[ST_REPEAT_OVERFLOW] = repeat_overflow;
@@ -79,7 +77,7 @@ index b197d96..36396ae 100644
          read_value[ST_QUEUE_OVERFLOW] = queue_overflow;
        end
        ADDR_WINDOW[13:2]: begin
-@@ -151,6 +154,7 @@ module register_file
+@@ -151,6 +154,7 @@
        framing <= 1'b0;
        repeat_overflow <= 1'b0;
        queue_overflow <= 1'b0;
@@ -87,7 +85,7 @@ index b197d96..36396ae 100644
        cfg_window_first <= '0;
        cfg_window_last <= 11'h7FF;
        cfg_floor_shift <= '0;
-@@ -166,6 +170,7 @@ module register_file
+@@ -166,6 +170,7 @@
        framing <= ev_framing | (framing & ~(write_status & request_wdata[ST_FRAMING]));
        repeat_overflow <= ev_repeat_overflow | (repeat_overflow & ~(write_status & request_wdata[ST_REPEAT_OVERFLOW]));
        queue_overflow <= ev_queue_overflow | (queue_overflow & ~(write_status & request_wdata[ST_QUEUE_OVERFLOW]));
@@ -96,10 +94,9 @@ index b197d96..36396ae 100644
        if (write_window[0])
          cfg_window_first[7:0] <= request_wdata[7:0];
 diff --git a/rtl/stepping_tie.sv b/rtl/stepping_tie.sv
-index 4855a66..eca0a52 100644
 --- a/rtl/stepping_tie.sv
 +++ b/rtl/stepping_tie.sv
-@@ -4,7 +4,7 @@ module stepping_tie (
+@@ -4,7 +4,7 @@
  
    // Tie cells rather than a constant, so that a metal-only stepping can
    // re-tie the field without synthesis folding it into the read mux.
@@ -109,10 +106,9 @@ index 4855a66..eca0a52 100644
    TIELOx1_ASAP7_75t_R u_tie_2 (.L(stepping[2]));
    TIELOx1_ASAP7_75t_R u_tie_3 (.L(stepping[3]));
 diff --git a/rtl/stockerau_avg.sv b/rtl/stockerau_avg.sv
-index cdf8ee5..7aa3abe 100644
 --- a/rtl/stockerau_avg.sv
 +++ b/rtl/stockerau_avg.sv
-@@ -292,6 +292,7 @@ module stockerau_avg
+@@ -297,6 +297,7 @@
      .ev_framing         (ev_framing),
      .ev_repeat_overflow (ev_repeat_overflow),
      .ev_queue_overflow  (ev_queue_overflow),
@@ -122,7 +118,6 @@ index cdf8ee5..7aa3abe 100644
      .fl_addr            (fl_addr),
 diff --git a/tb/cells/TIEHIx1_ASAP7_75t_R.sv b/tb/cells/TIEHIx1_ASAP7_75t_R.sv
 new file mode 100644
-index 0000000..f8abfb9
 --- /dev/null
 +++ b/tb/cells/TIEHIx1_ASAP7_75t_R.sv
 @@ -0,0 +1,7 @@
@@ -134,10 +129,9 @@ index 0000000..f8abfb9
 +
 +endmodule
 diff --git a/tb/tb_stockerau_avg.sv b/tb/tb_stockerau_avg.sv
-index cc93bbd..a44ab58 100644
 --- a/tb/tb_stockerau_avg.sv
 +++ b/tb/tb_stockerau_avg.sv
-@@ -47,6 +47,10 @@ module tb_stockerau_avg;
+@@ -47,6 +47,10 @@
    // a replay cut short by the next start loses this many beats of its spacing
    localparam int CUT_LOSS = 9;
  
@@ -148,7 +142,7 @@ index cc93bbd..a44ab58 100644
    // tolerances where no exact cycle is specified
    localparam int LOG_SETTLE = 80;
    localparam int AXI_TIMEOUT = 300;
-@@ -2838,7 +2842,129 @@ module tb_stockerau_avg;
+@@ -3505,7 +3509,129 @@
      if (cleared < 4)
        fail($sformatf("bench: only %0d first repeats had a phase to clear", cleared));
      check_log(0, log_count);
