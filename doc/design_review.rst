@@ -12,7 +12,9 @@ the plan, and rows P1 to P4 from the review of release 1.2's power work
 gates and the averager's operand copy), and rows C1 to C8 from the review
 of the first ECO pass's leaf clock-net split as release builds 5 and 6 make it
 (threshold 55 ps at SS, the copy taking the half of the sinks nearest the
-slowest one).
+slowest one), and rows M1 to M6 from the review of the correlation and
+floor reads that keep an A-scan open across input gaps and of the AXI
+reset's first-edge clear.
 
 .. list-table::
    :header-rows: 1
@@ -349,3 +351,54 @@ slowest one).
        ``lsort`` is stable); each net is split once in the pass. Routing
        and placement repeat exactly at a fixed thread count.
      - the script (``flow/scripts/eco_repair.tcl``)
+   * - M1
+     - A burst cut short right after an upper beat, with a first beat 0 or 1
+       cycles later, loses that word in the write stream's one-word buffer,
+       and a lone lower beat is never written; the next A-scan correlates
+       those bins with data of an older A-scan, also beyond beat 3.
+     - medium
+     - No change to the design, since it is a framing error. Framing errors
+       gives the rule for beats ``2v`` and ``2v + 1`` in place of the one
+       for beats 0 to 3.
+     - the specification's rule; such bins are undefined and not checked
+   * - M2
+     - The plan's one-word buffer per macro cannot refill a replay in time
+       at two of the four wheel phases.
+     - high (plan only)
+     - The design takes an even beat straight from the macro when its word
+       arrives in that cycle; the plan now says so.
+     - every bench run with a replay, at the phases its starts take
+       (``test=spacing``, ``test=random``)
+   * - M3
+     - A merged first beat forces a floor read and takes the stream's slot,
+       and consecutive first beats hold register accesses off.
+     - medium (plan only)
+     - Only a first beat that starts an A-scan forces the read, as in the
+       design; the plan states it and the longest wait, 5 cycles.
+     - ``test=framing``, ``test=random`` (merged starts)
+   * - M4
+     - The plan gives neither the cycle of the forced floor read nor when
+       its word is used, and two readings fail in normal operation.
+     - medium (plan only)
+     - The plan states that the read is made in the cycle in which the
+       first beat is on the input port; the compare's cycle stands in
+       Schedule and latency.
+     - the bench's gap runs in their second form, floors 0xFFFF
+       (``test=gaps_resets``), and ``test=workload``
+   * - M5
+     - ``s_axi_aresetn`` is asynchronous, but its raw value clears the
+       slave's registers as a timed input; asserted inside their setup
+       window, BVALID can be unsettled for one edge.
+     - medium
+     - The interface asks for the AXI input timing for the first-edge
+       clear, the specification states what happens otherwise, and the
+       crossing is listed with that reason.
+     - the reset sweep of ``test=gaps_resets``; sign-off ``crossings``
+       takes the listed scheme as stated and does not prove it
+   * - M6
+     - The reason given for the AXI reset's minimum length no longer
+       matches the first-edge clear.
+     - low
+     - Restated: 2 synchronizer stages, so that the synchronized reset
+       follows the raw clear, and 2 cycles of margin.
+     - ``test=axi_reset``, ``test=resets``

@@ -22,7 +22,8 @@ Port                   Width  Dir   Clock       Function
 ``out_data``           96     out   core_clk    bins ``2j`` in [47:0] and ``2j+1`` in [95:48]; each bin
                                                 coherent I [15:0], coherent Q [31:16], incoherent [47:32]
 ``s_axi_aclk``         1      in                AXI4-Lite clock, ``clk`` divided by 2
-``s_axi_aresetn``      1      in    async       AXI4-Lite reset, active low
+``s_axi_aresetn``      1      in    async       AXI4-Lite reset, active low; assert it with the
+                                                AXI input timing for the first-edge clear
 ``s_axi_aw*``          16     in/o  axi_clk     ``awvalid``, ``awready``, ``awaddr[13:0]``
 ``s_axi_w*``           38     in/o  axi_clk     ``wvalid``, ``wready``, ``wdata[31:0]``, ``wstrb[3:0]``
 ``s_axi_b*``           4      in/o  axi_clk     ``bvalid``, ``bready``, ``bresp[1:0]``

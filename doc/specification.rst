@@ -320,10 +320,11 @@ Further rules of the input stage:
   A-scan, and restarts the count of the 1,040-cycle spacing.
 * A product of the beat in the input register in cycle ``t`` joins the sum
   of its A-scan when ``t + 5`` is before the A-scan's due cycle.
-* A first beat needs no idle cycles before it. Bins of its beats 0 to 3 are
-  correlated with undefined values when the previous A-scan has fewer than
-  4 beats, or when the fourth beat of the previous A-scan was on the port
-  less than 12 cycles before.
+* A first beat needs no idle cycles before it. Bins of beats ``2v`` and
+  ``2v + 1`` are correlated with undefined values when the previous A-scan
+  has no beat ``2v + 1``, or when its beat ``2v + 1`` was on the input port
+  less than 12 cycles before the first beat, because the replay set keeps a
+  word of two beats only once its upper beat has come and has been written.
 
 Memories
 --------
@@ -359,22 +360,27 @@ in slots of its own: the write of the arriving A-scan (slot 0), the
 correlation read for the arriving A-scan (slots 1 and 3) and the replay read
 (slot 2). Streams start at any phase of the wheel, so each has a one-word
 buffer for every macro. Because every stream owns its slots, no two can
-collide, whatever the sets or framing errors. The correlation stream reads a
-macro's word once, when the macro's next beat after the one in the input
-register, or after the last one in a gap, moves into it. With two slots in
-four the word arrives before its first beat after any gap, and never before
-the last beat of the word that it replaces. Because a first beat comes
-without warning, beats 0 and 1 of the previous A-scan are held in a start
-word, read again once the arriving A-scan has written them, and beats 2 and
-3 are read at the first beat.
+collide, whatever the sets or framing errors. An even beat whose word
+arrives in the cycle in which the beat is taken comes straight from the
+macro, and the buffer keeps the word for the odd beat. The correlation
+stream reads a macro's word once, in the first of its slots after the
+macro's next beat (after the one in the input register, or after the last
+one in a gap) falls in a new word. With two slots in four the word arrives
+before its first beat after any gap, and never before the last beat of the
+word that it replaces. Because a first beat comes without warning, beats 0
+and 1 of the previous A-scan are held in a start word, read again once the
+arriving A-scan has written them, and beats 2 and 3 are read at the first
+beat.
 
 The floor table is read by the stream one cycle in four and is free for
 register accesses in the others. While an A-scan is open, also across a gap,
 the stream reads the word after that of the beat in the input register, or
 of the last beat. While the input is idle after the last beat it reads word
-0 again, and an accepted first beat on the input port takes the next access
-of the floor table whatever its slot, to read word 0, so a register access
-may wait one cycle more. A floor write applies to an A-scan whose first beat
+0 again, and a first beat that starts an A-scan takes the access of the
+next cycle whatever its slot, in the cycle in which it is on the input
+port, to read word 0. A merged first beat does not. A register access
+therefore waits up to 5 cycles, where four A-scans start in consecutive
+cycles beside a stream slot. A floor write applies to an A-scan whose first beat
 is on the port 2 or more cycles after the floor access is acknowledged in
 the core. The log takes one write per A-scan in cycle 1,051 and serves
 register reads in between.
@@ -462,14 +468,18 @@ Reset              Minimum length              Reason
                                                core reset, 1 cycle for the
                                                asynchronous edge, 2 cycles of
                                                margin
-``s_axi_aresetn``  4 cycles of ``s_axi_aclk``  2 synchronizer stages, 1 edge
-                                               to clear the ready registers,
-                                               1 cycle of margin
+``s_axi_aresetn``  4 cycles of ``s_axi_aclk``  2 synchronizer stages, so
+                                               that the synchronized reset
+                                               follows the raw clear of the
+                                               slave, 2 cycles of margin
 =================  ==========================  ================================
 
 The synchronizer stages delay the assertion and the release alike, so they do
 not add to the minimum length. The raw ``s_axi_aresetn`` is timed into the
-slave's registers as an AXI input. The core leaves reset on the third ``clk`` edge
+slave's registers as an AXI input, so the first-edge clear holds for an
+assertion with the AXI input timing. An assertion at any other time clears
+them one edge later at the latest, and a register that samples it inside
+its setup window can show an unsettled value for that one edge. The core leaves reset on the third ``clk`` edge
 after ``rst_n`` rises and accepts input beats from the fourth. A core reset
 also clears STATUS.
 
