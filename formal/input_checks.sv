@@ -17,6 +17,7 @@ module input_checks
     rst <= rst_next;
 
   logic       phase_ref_taken;
+  logic       start_next;
   logic       beat_valid;
   logic       beat_first;
   logic [9:0] beat_index;
@@ -42,6 +43,7 @@ module input_checks
     .cfg_floor_shift    ('0),
     .cfg_power_shift    ('0),
     .phase_ref_taken    (phase_ref_taken),
+    .start_next         (start_next),
     .beat_valid         (beat_valid),
     .beat_first         (beat_first),
     .beat_index         (beat_index),

@@ -4,6 +4,7 @@ module mask_gate_checks
   input logic        step,
   input logic        rst_next,
   input logic        test_enable_next,
+  input logic        start_next_next,
   input logic        beat_valid_next,
   input logic        beat_first_next,
   input logic [9:0]  beat_index_next,
@@ -25,6 +26,7 @@ module mask_gate_checks
   // inputs change just after a clock edge, and the first cycle is a reset
   logic        rst = 1'b1;
   logic        test_enable;
+  logic        start_next;
   logic        beat_valid;
   logic        beat_first;
   logic [9:0]  beat_index;
@@ -39,6 +41,7 @@ module mask_gate_checks
   always_ff @(posedge clk) begin
     rst <= rst_next;
     test_enable <= test_enable_next;
+    start_next <= start_next_next;
     beat_valid <= beat_valid_next;
     beat_first <= beat_first_next;
     beat_index <= beat_index_next;
@@ -69,6 +72,7 @@ module mask_gate_checks
     .clk         (clk),
     .rst         (rst),
     .test_enable (test_enable),
+    .start_next  (start_next),
     .beat_valid  (beat_valid),
     .beat_first  (beat_first),
     .beat_index  (beat_index),

@@ -4,6 +4,7 @@ module mask_register_checks
   input logic        step,
   input logic        rst_next,
   input logic        test_enable_next,
+  input logic        start_next_next,
   input logic        beat_valid_next,
   input logic        beat_first_next,
   input logic [9:0]  beat_index_next,
@@ -25,6 +26,7 @@ module mask_register_checks
   // inputs change just after a clock edge, and the first cycle is a reset
   logic        rst = 1'b1;
   logic        test_enable;
+  logic        start_next;
   logic        beat_valid;
   logic        beat_first;
   logic [9:0]  beat_index;
@@ -39,6 +41,7 @@ module mask_register_checks
   always_ff @(posedge clk) begin
     rst <= rst_next;
     test_enable <= test_enable_next;
+    start_next <= start_next_next;
     beat_valid <= beat_valid_next;
     beat_first <= beat_first_next;
     beat_index <= beat_index_next;
@@ -83,6 +86,7 @@ module mask_register_checks
     .clk         (clk),
     .rst         (rst),
     .test_enable (test_enable),
+    .start_next  (start_next),
     .beat_valid  (beat_valid),
     .beat_first  (beat_first),
     .beat_index  (beat_index),
@@ -108,7 +112,7 @@ module mask_register_checks
   assign return_load = dut.register_flight[1];
 
   for (genvar e = 0; e < 2; e++) begin : g_load
-    assign entry_load[e] = (dut.slot == 2'd2) && (dut.stream_entry[1] == 1'(e));
+    assign entry_load[e] = dut.stream_flight[1] && (dut.stream_entry[1] == 1'(e));
   end
 
   // gates

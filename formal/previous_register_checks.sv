@@ -7,6 +7,7 @@ module previous_register_checks (
   input logic              beat_first_next,
   input logic [9:0]        beat_index_next,
   input logic              start_set_next,
+  input logic              start_written_next,
   input logic [1:0][127:0] pair_rdata_next
 );
 
@@ -24,6 +25,7 @@ module previous_register_checks (
   logic              beat_first;
   logic [9:0]        beat_index;
   logic              start_set;
+  logic              start_written;
   logic [1:0][127:0] pair_rdata;
 
   always_ff @(posedge clk) begin
@@ -34,6 +36,7 @@ module previous_register_checks (
     beat_first <= beat_first_next;
     beat_index <= beat_index_next;
     start_set <= start_set_next;
+    start_written <= start_written_next;
     pair_rdata <= pair_rdata_next;
   end
 
@@ -60,50 +63,80 @@ module previous_register_checks (
 
   assign functional = !test_seen && !test_enable;
 
-  logic            issue;
-  logic            read_set;
+  logic [1:0]      issue;
+  logic [1:0]      read_set;
   logic [1:0][7:0] read_address;
   logic            prev_valid;
   logic [63:0]     prev_data;
 
   replay_previous_reader dut (
-    .clk          (clk),
-    .rst          (rst),
-    .test_enable  (test_enable),
-    .slot_open    (slot_open),
-    .beat_valid   (beat_valid),
-    .beat_first   (beat_first),
-    .beat_index   (beat_index),
-    .start_set    (start_set),
-    .pair_rdata   (pair_rdata),
-    .issue        (issue),
-    .read_set     (read_set),
-    .read_address (read_address),
-    .prev_valid   (prev_valid),
-    .prev_data    (prev_data)
+    .clk           (clk),
+    .rst           (rst),
+    .test_enable   (test_enable),
+    .slot_open     (slot_open),
+    .beat_valid    (beat_valid),
+    .beat_first    (beat_first),
+    .beat_index    (beat_index),
+    .start_set     (start_set),
+    .start_written (start_written),
+    .pair_rdata    (pair_rdata),
+    .issue         (issue),
+    .read_set      (read_set),
+    .read_address  (read_address),
+    .prev_valid    (prev_valid),
+    .prev_data     (prev_data)
   );
 
-  gate_check u_entry_check (
+  // gates
+  gate_check u_entry0_check (
     .step        (step),
     .checking    (started),
     .clk         (clk),
-    .enable      (dut.arriving),
+    .enable      (dut.entry_arriving[0]),
     .test_enable (test_enable),
-    .macro_clk   (dut.entry_clk)
+    .macro_clk   (dut.g_macro[0].entry_clk)
+  );
+
+  gate_check u_entry1_check (
+    .step        (step),
+    .checking    (started),
+    .clk         (clk),
+    .enable      (dut.entry_arriving[1]),
+    .test_enable (test_enable),
+    .macro_clk   (dut.g_macro[1].entry_clk)
+  );
+
+  gate_check u_start_check (
+    .step        (step),
+    .checking    (started),
+    .clk         (clk),
+    .enable      (dut.start_arriving),
+    .test_enable (test_enable),
+    .macro_clk   (dut.start_clk)
   );
 
   // reference registers on the free clock
   logic [1:0][127:0] entry;
+  logic [127:0]      start_word;
+
+  for (genvar m = 0; m < 2; m++) begin : g_reference
+    always_ff @(posedge clk)
+      if (dut.entry_arriving[m])
+        entry[m] <= pair_rdata[m];
+  end
 
   always_ff @(posedge clk)
-    if (dut.arriving)
-      entry <= pair_rdata;
+    if (dut.start_arriving)
+      start_word <= pair_rdata[0];
 
   // registers against their references
   always_comb
-    if (first_step)
+    if (first_step) begin
       assume (dut.entry == entry);
-    else if (functional)
+      assume (dut.start_word == start_word);
+    end else if (functional) begin
       assert (dut.entry == entry);
+      assert (dut.start_word == start_word);
+    end
 
 endmodule

@@ -36,6 +36,7 @@ module register_window
   input  logic        ev_repeat_overflow,
   input  logic        ev_queue_overflow,
 
+  input  logic        start_next,
   input  logic        beat_valid,
   input  logic        beat_first,
   input  logic [9:0]  beat_index,
@@ -112,6 +113,7 @@ module register_window
     .clk         (clk),
     .rst         (core_rst),
     .test_enable (1'b0),
+    .start_next  (start_next),
     .beat_valid  (beat_valid),
     .beat_first  (beat_first),
     .beat_index  (beat_index),

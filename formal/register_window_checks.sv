@@ -20,6 +20,7 @@ module register_window_checks
 
   input logic         phase_ref_taken_next,
   input logic [2:0]   events_next,
+  input logic         start_next_next,
   input logic         beat_valid_next,
   input logic         beat_first_next,
   input logic [9:0]   beat_index_next,
@@ -108,6 +109,7 @@ module register_window_checks
   // core-side inputs, changing after clk edges
   logic        phase_ref_taken;
   logic [2:0]  events;
+  logic        start_next;
   logic        beat_valid;
   logic        beat_first;
   logic [9:0]  beat_index;
@@ -120,6 +122,7 @@ module register_window_checks
   always_ff @(posedge clk) begin
     phase_ref_taken <= phase_ref_taken_next;
     events <= events_next;
+    start_next <= start_next_next;
     beat_valid <= beat_valid_next;
     beat_first <= beat_first_next;
     beat_index <= beat_index_next;
@@ -183,6 +186,7 @@ module register_window_checks
     .ev_framing         (events[0]),
     .ev_repeat_overflow (events[1]),
     .ev_queue_overflow  (events[2]),
+    .start_next         (start_next),
     .beat_valid         (beat_valid),
     .beat_first         (beat_first),
     .beat_index         (beat_index),
@@ -196,6 +200,27 @@ module register_window_checks
     .lg_rdata           (lg_rdata),
     .log_next           (log_next)
   );
+
+  // A floor access for a start takes the place of a register access. The
+  // input stage starts no more A-scans than its context queue holds, so a
+  // floor access is answered within 12 cycles of its request, as the input
+  // and access proofs show, and the checks take that as given. Without the
+  // limit a run of starts would hold off the answer past an AXI reset.
+  logic access_out;
+  logic access_late;
+
+  assign access_out = u_window.u_mask.read_needed || u_window.u_mask.register_flight != '0 || u_window.u_mask.write_needed;
+
+  access_time u_access_time (
+    .clk     (clk),
+    .rst     (core_rst),
+    .request (u_window.u_mask.fl_req),
+    .out     (access_out),
+    .late    (access_late)
+  );
+
+  always_comb
+    assume (!access_late);
 
   // Log reads are answered once, 3 to 7 cycles after the request, as the
   // turnaround's own proof shows, and a core reset drops them.
