@@ -1,6 +1,10 @@
 module mask_access_checks
   import avg_pkg::*;
-(
+#(
+  // the planted fault drops the start limit, so that starts in every cycle
+  // hold a register access off
+  parameter bit START_LIMIT = 1'b1
+) (
   input logic        step,
   input logic        rst_next,
   input logic        start_next_next,
@@ -55,7 +59,7 @@ module mask_access_checks
   );
 
   always_comb
-    if (!rst && start_next)
+    if (START_LIMIT && !rst && start_next)
       assume (start_room);
 
   logic        mask_valid;
