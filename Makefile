@@ -63,9 +63,13 @@ layout:
 # clock buffers off the dead-end rails of the SRAM channels. The third pass
 # repairs hold once more on the second pass's routed parasitics alone,
 # since the second pass repairs on estimates of the nets that its own clock
-# split changes (release build 7: 13 endpoints short at FF). The trim at
-# the end changes threshold voltages only (slew and the hold target at FF),
-# so the third pass's wires stay and only the GDS is new. Every pass
+# split changes (release build 7: 13 endpoints short at FF). The fourth
+# gives each register clock pin still over the slew threshold a leaf buffer
+# of its own, since the copies of the first two passes hang on the upper
+# nets that feed them (release build 8: one spare flop on such a net at
+# 96.8 ps at TT), and repairs hold again. The trim at the end changes
+# threshold voltages only (setup and slew at SS, the hold target at FF),
+# so the fourth pass's wires stay and only the GDS is new. Every pass
 # routes on 14 threads (ECO_ROUTE_CORES), since nothing else runs beside
 # it. Each pass is a file target, so a run that was stopped resumes after
 # the last pass that finished.
@@ -74,6 +78,7 @@ ECO_RESULTS = $(FLOW_WORK)/results/asap7/stockerau_avg/$(ECO_VARIANT)
 ECO_FIRST_RESULTS = $(FLOW_WORK)/results/asap7/stockerau_avg/eco_pass1
 ECO_SECOND_RESULTS = $(FLOW_WORK)/results/asap7/stockerau_avg/eco_pass2
 ECO_THIRD_RESULTS = $(FLOW_WORK)/results/asap7/stockerau_avg/eco_pass3
+ECO_FOURTH_RESULTS = $(FLOW_WORK)/results/asap7/stockerau_avg/eco_pass4
 ECO_SCRIPT ?= eco_repair.tcl
 ECO_ROUTE_CORES ?= 14
 
@@ -93,7 +98,11 @@ $(ECO_THIRD_RESULTS)/6_final.odb: $(ECO_SECOND_RESULTS)/6_final.odb flow/scripts
 	$(MAKE) --no-print-directory eco-pass ECO_PASS=eco_pass3 ECO_FROM=$(ECO_SECOND_RESULTS) \
 	  ECO_SCRIPT=eco_hold.tcl ECO_ROUTE_CORES=14
 
-$(ECO_RESULTS)/6_final.gds: $(ECO_THIRD_RESULTS)/6_final.odb flow/scripts/eco_trim.tcl
+$(ECO_FOURTH_RESULTS)/6_final.odb: $(ECO_THIRD_RESULTS)/6_final.odb flow/scripts/eco_clock_pins.tcl
+	$(MAKE) --no-print-directory eco-pass ECO_PASS=eco_pass4 ECO_FROM=$(ECO_THIRD_RESULTS) \
+	  ECO_SCRIPT=eco_clock_pins.tcl ECO_ROUTE_CORES=14
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_FOURTH_RESULTS)/6_final.odb flow/scripts/eco_trim.tcl
 	$(MAKE) --no-print-directory eco-trim
 
 eco-pass:
@@ -106,7 +115,7 @@ eco-pass:
 
 eco-trim:
 	mkdir -p $(ECO_RESULTS)
-	$(ORFS_COMMON) FLOW_VARIANT=$(ECO_VARIANT) ECO_SOURCE=$(ECO_THIRD_RESULTS) \
+	$(ORFS_COMMON) FLOW_VARIANT=$(ECO_VARIANT) ECO_SOURCE=$(ECO_FOURTH_RESULTS) \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_trim.tcl RUN_LOG_NAME_STEM=6_eco_trim run
 	$(ORFS_COMMON) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 

@@ -3,6 +3,10 @@
 # the layout needs no routing, only a new GDS.
 #  - a signal net whose slowest load is near the slew limit at the slow
 #    corner gets the SLVT master of its driver, which drives harder;
+#  - a path short of the setup target at the slow corner gets the SLVT
+#    master on its data cells (release build 8: +0.82 ps on one path,
+#    u_averager.pong_we to u_averager.previous_word[13], after the third
+#    pass's route, where the next path read +21.5 ps);
 #  - a path short of the hold target at the fast corner gets a slower
 #    master (SLVT to LVT, LVT to RVT) on cells that have setup slack to give.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -31,6 +35,9 @@ set db [ord::get_db]
 set hold_target [expr {[info exists ::env(TRIM_HOLD_TARGET)] ? $::env(TRIM_HOLD_TARGET) : 12.0}]
 set setup_keep [expr {[info exists ::env(TRIM_SETUP_KEEP)] ? $::env(TRIM_SETUP_KEEP) : 30.0}]
 set slew_limit 320.0
+# setup at SS: the specification review's aim of +10 ps, and 5 ps for
+# stepping B's routing again
+set setup_target [expr {[info exists ::env(TRIM_SETUP_TARGET)] ? $::env(TRIM_SETUP_TARGET) : 15.0}]
 
 report_worst_slack -max -digits 2
 report_worst_slack -min -digits 2
@@ -65,6 +72,28 @@ proc output_setup_slack {inst} {
   }
   return $worst
 }
+
+# setup: the data cells of the paths under the target take the SLVT master
+# of the same size. The paths are read once, before any swap: with both
+# corners loaded the incremental update after a swap can print stale setup
+# slack (see the end), so no second round reads them again.
+set setup_swaps 0
+foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 400 \
+                    -endpoint_path_count 1 -slack_max $setup_target] {
+  foreach pin [[$path_end path] pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {$inst eq "NULL" || [is_clock_cell $inst]} continue
+    if {[[$inst getMaster] getType] ne "CORE"} continue
+    if {![regexp {_ASAP7_75t_(L|R)$} [[$inst getMaster] getName]]} continue
+    set faster [twin $inst SL]
+    if {$faster eq "NULL"} continue
+    utl::info FLW 997 [format "%s: setup %.1f ps, %s %s now %s" [get_full_name [$path_end pin]] \
+      [$path_end slack] [$inst getName] [[$inst getMaster] getName] [$faster getName]]
+    $inst swapMaster $faster
+    incr setup_swaps
+  }
+}
+report_checks -path_delay max -corner slow -group_path_count 2 -digits 1
 
 # slew: drivers of signal nets with a load above 97% of the limit
 set slew_swaps 0
@@ -157,7 +186,7 @@ report_worst_slack -min -digits 2
 report_checks -path_delay max -group_path_count 2 -digits 1
 report_checks -path_delay min -group_path_count 2 -digits 1
 report_check_types -max_slew -max_capacitance -violators
-utl::info FLW 993 "trim: $slew_swaps drivers swapped for slew, $hold_swaps cells for hold"
+utl::info FLW 993 "trim: $setup_swaps cells swapped for setup, $slew_swaps drivers for slew, $hold_swaps cells for hold"
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $::env(ECO_SOURCE)/6_1_fill.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
