@@ -176,9 +176,13 @@ FORMAL_PROOFS = formal-turnaround formal-input formal-register-window formal-sra
 
 formal: $(FORMAL_PROOFS)
 
+# sby runs with its own job count and not as a client of make's jobserver:
+# under make -j 3 beside the function checks and the flow, an engine of
+# turnaround.sby waited for a job slot until its 20-minute time-out (CI at
+# fcbe97e: task gate20, 5 s of process time).
 $(FORMAL_PROOFS): formal-%:
 	mkdir -p $(FORMAL_WORK)
-	cd formal && sby -f -j $(FORMAL_JOBS) --prefix $(FORMAL_WORK)/$(subst -,_,$*) $(subst -,_,$*).sby
+	cd formal && MAKEFLAGS= sby -f -j $(FORMAL_JOBS) --prefix $(FORMAL_WORK)/$(subst -,_,$*) $(subst -,_,$*).sby
 
 # the bench on the RTL with the turnaround monitor bound in
 turnaround:
