@@ -1,4 +1,8 @@
-module previous_register_checks (
+module previous_register_checks #(
+  // the planted fault of the survivor check: the copy keeps its flag at a
+  // first beat without a fetch
+  parameter bit TAG_CLEAR = 1'b1
+) (
   input logic              step,
   input logic              rst_next,
   input logic              test_enable_next,
@@ -138,5 +142,27 @@ module previous_register_checks (
       assert (dut.entry == entry);
       assert (dut.start_word == start_word);
     end
+
+  // Survivor 4 of release 1.3's mutant draw resets tag_valid to 1. A copy
+  // of the flag with that reset and the RTL's next state equals the RTL's
+  // flag in every cycle in which fetch reads it (a macro wants a word and no
+  // first beat is in the input register). Where the flag is not read, fetch
+  // does not depend on it, so the mutant fetches as the RTL does and no
+  // output can differ.
+  logic [1:0] mutant_tag_valid;
+
+  for (genvar m = 0; m < 2; m++) begin : g_mutant
+    always_ff @(posedge clk)
+      if (rst)
+        mutant_tag_valid[m] <= 1'b1;
+      else if (dut.fetch[m])
+        mutant_tag_valid[m] <= 1'b1;
+      else if (TAG_CLEAR && dut.starting)
+        mutant_tag_valid[m] <= 1'b0;
+
+    always_comb
+      if (started && dut.wanted[m] && !dut.starting)
+        assert (mutant_tag_valid[m] == dut.tag_valid[m]);
+  end
 
 endmodule
