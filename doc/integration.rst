@@ -238,6 +238,8 @@ A           1.2          119.06          104.47          "Release build 7, base 
 B           1.2          118.85          104.38          "Release build 7, stepping B
                                                          sign-off", "Release build 7,
                                                          whole-run power"
+A           1.3          118.69          not measured    "Release build 8, base
+                                                         sign-off"
 ==========  ===========  ==============  ==============  ==============================
 
 From release 1.1 every SRAM is clocked through a clock gate in its wrapper,

@@ -967,6 +967,17 @@ holds 545 BUFx24 in SLVT in its upper levels, 172 BUFx12f in LVT and 16
 BUFx24 in SLVT as register leaves, 7 BUFx24 copies of the first ECO
 pass, 289 BUFx4 padding buffers, 22 delay buffers and 78 clock gates.
 
+Release 1.3's base (run "Release build 8") was laid out again. The first
+two ECO passes hang their copies of clock drivers on the nets that feed
+the originals, and one upper net of the register tree, which also clocks
+one spare flop directly, took four of them; that flop's clock pin read
+96.8 ps at the typical corner. A fourth ECO pass gives each register
+clock pin still over 55 ps at the slow corner a BUFx4 leaf of its own
+beside the register (one, there). Sign-off then reads the worst register
+clock pin at 43.9 ps at the typical corner, the port registers within
+32.7 ps of the mean at the slow corner, and a mean register arrival of
+340.9 ps there.
+
 Scan
 ~~~~
 

@@ -43,21 +43,30 @@ Run              Contents
 ``spacing``      Spacings of 1,040 to 1,043 across position changes and an
                  ENABLE write (R1).
 ``random``       A mixed soak of the above.
+``gaps_resets``  Gaps of 1 to 30 cycles after beats across the A-scan and
+                 bursts cut short, with every floor 0 and then with every floor
+                 0xFFFF at FLOOR_SHIFT 15 but those of the bins under test,
+                 each log entry checked against the model; then an AXI reset
+                 asserted in each cycle of a write and of a read, with a
+                 response presented and held among them, and BVALID and RVALID
+                 checked low at every ``s_axi_aclk`` edge of the reset from the
+                 first one that samples it.
 ===============  ===============================================================
 
-The eleven runs take about 3.3 s together on the RTL. In the final
-sign-off run, and again in a run of the function checks alone
-(``--only lock,design,bench,coverage,mutants``) after the proofs below were
-added, the bench covers 99.9% of the lines and 99.0% of the branches, and
-catches 29 of the 30 mutants drawn over all modules and 17 of the 20 in
-control logic.
+The twelve runs take about 6 s together on the RTL (run "Bench, gap
+mend"). ``gaps_resets`` fails on the RTL of release 1.2 (194 errors in its
+gap part, 452 in its reset part). In the base's sign-off of release 1.3
+(run "Release build 8, base sign-off") the bench covers 99.9% of the
+lines (943 of 944) and 99.1% of the branches (315 of 318), and catches 28
+of the 30 mutants drawn over all modules and 18 of the 20 in control
+logic.
 
 Turnaround
 ----------
 
 The phase turnaround is measured on the RTL by ``make turnaround``
 (``scripts/turnaround_sim.sh``). It builds the bench with the monitor
-``tb/turnaround_monitor.sv`` bound in and runs each of the eleven runs. For
+``tb/turnaround_monitor.sv`` bound in and runs each of the bench's runs. For
 every A-scan the monitor counts the cycles from the cycle in which the
 correlation sum is due at the turnaround to the first rotated bin at the
 rotator's output. Where the last product entered the sum in the cycle
@@ -76,8 +85,10 @@ Proofs
 ------
 
 Units whose mutants no port shows, and the clock gates, are proved in
-``formal/`` with SymbiYosys (``make formal``, about 5 minutes). Every
-proof but the averager's isolation uses ``abc pdr`` with ``aigsmt z3``,
+``formal/`` with SymbiYosys (``make formal``, 13 min 28 s on 3 jobs at
+cac36f1: 16 proofs and 21 planted faults). Every
+proof but the averager's isolation and the input stage's start limit
+uses ``abc pdr`` with ``aigsmt z3``,
 and every task fails on any result other than the expected one,
 including a time-out (20 minutes, 5 for the isolation proof). The clocks are modelled as
 built: ``s_axi_aclk`` rises with every second ``clk`` edge, and the clock
@@ -97,14 +108,23 @@ Proof, unit                            Property                             Seen
                                        A-scans are due in consecutive
                                        cycles.
 ``input.sby``, ``avg_input``           At most four A-scans are due in      On a copy with the due offset cut to 6
-                                       consecutive cycles.                  cycles, a bound of three failed at step
-                                                                            13 and four held.
+                                       consecutive cycles (task ``due``).   cycles, a bound of three failed at step
+                                       Task ``starts``: ``start_next``      13 and four held. Task
+                                       rises only where the model of four   ``queue_unlimited`` never reports the
+                                       places held 16 cycles each has       context queue full and must fail (base
+                                       room, proved by k-induction          case, step 5).
+                                       (``smtbmc z3``, depth 3) on queue
+                                       invariants.
 ``register_window.sby``,               Survivor 94's dropped flag gives     Task ``short_reset`` cuts the AXI reset
 ``reset_control``, ``axi_regs`` and    the same acknowledge as the RTL's,   to one ``s_axi_aclk`` cycle and must fail
 ``noise_mask``                         and survivor 108's address the same  (step 44). Checked alone, the first
                                        macro address and word select, in    property fails at two cycles and holds
-                                       every cycle in which each is read.   at three, the second fails at one and
-                                                                            holds at two.
+                                       every cycle in which each is read    at three, the second fails at one and
+                                       (task ``rtl``). Task ``access``, on  holds at two. Task ``starts_unlimited``
+                                       ``noise_mask`` alone: with starts    drops the start limit from the access
+                                       limited as ``input.sby`` proves, a   task and must fail (step 29).
+                                       floor register access is answered
+                                       within 12 cycles of its request.
 ``sram_gate.sby``, wrappers and units  At every rising edge of ``clk``,     Tasks ``wrapper_open``, ``floor_open``
                                        the clock pin of each macro in       and ``log_open`` hold a gate enable high
                                        ``sram_256x128``, ``sram_256x64``,   and fail at the first edge checked (steps
@@ -120,14 +140,15 @@ Proof, unit                            Property                             Seen
                                        high. Each unit is checked from the
                                        first edge after its reset cycle,
                                        with its inputs free.
-``register_gate.sby``, the replay      Every register gate of release 1.2   Tasks ``word_open``, ``playback_open``
-buffer and its two readers,            (Clock trees) clocks its registers   and ``window_open`` hold a gate enable
-``noise_mask``, ``phase_estimator``    exactly when its enable or           high, ``previous_closed`` and
-                                       ``test_enable`` was high, and each   ``floor_entry_closed`` hold one low, and
-                                       gated register equals a reference    ``estimator_scan`` ties the estimator's
-                                       register in the checker that is      test enable low. Each fails at the first
-                                       clocked by ``clk`` with the          edge checked (step 1, and step 3 for the
-                                       original load condition, in every    test enable).
+``register_gate.sby``, the replay      Every register gate (Clock trees)    Tasks ``word_open``, ``playback_open``,
+buffer and its two readers,            clocks its registers exactly when    ``start_open`` and ``window_open`` hold a
+``noise_mask``, ``phase_estimator``    its enable or ``test_enable`` was    gate enable high, ``previous_closed``
+                                       high, and each gated register (the   (macro 0's entry of the previous reader)
+                                       previous reader's two entries and    and ``floor_entry_closed`` hold one low,
+                                       its start word among them) equals a  and ``estimator_scan`` ties the
+                                       reference register in the checker    estimator's test enable low. Each fails
+                                       that is clocked by ``clk`` with the  at the first edge checked (step 1, and
+                                       original load condition, in every    step 3 for the test enable).
                                        cycle while ``test_enable`` has
                                        stayed low. The reference starts
                                        equal to the register, and the
@@ -147,7 +168,12 @@ buffer and its two readers,            (Clock trees) clocks its registers   and 
                                        equal operands give equal products.
 =====================================  ===================================  =========================================
 
-The register window proof starts once each domain has come out of its
+The register window proof (task ``rtl``) holds ``start_next`` low: with it
+free, ``abc pdr`` did not finish within 3,000 s, with the access limit
+alone or with the start limit as well (run "Formal, gap mend"). It takes
+the access task's bound as given. So the wait that a start's forced floor
+read adds is proved, but its effect on the data that a register access
+returns is not. The proof starts once each domain has come out of its
 first reset, holds ``rst_n`` low for at least 8 ``clk`` cycles and
 ``s_axi_aresetn`` for at least 4 ``s_axi_aclk`` cycles, and leaves the
 AXI4-Lite master free. Log reads are answered as the turnaround proof
@@ -171,25 +197,32 @@ checked by the bench.
 Surviving mutants
 -----------------
 
-Sign-off's draw leaves three mutants that no run of the bench catches. The
+Sign-off's draw leaves four mutants that no run of the bench catches. The
 bench sees the ports only, and the mutant runs simulate a flattened
 netlist, so the proofs above cannot count for sign-off, and sign-off still
-lists all three. The numbers are those of the draw on release 1.2's RTL
-(run "Release 1.2, function checks": 29 of 30 caught, control 18 of 20).
-The draws on releases 1.0 and 1.1 also left the floor request mutant in
-the last row. Release 1.2 drew no mutant in it, since the request
-registers now load on their own gated clock.
+lists all four. The numbers are those of the draw on release 1.3's RTL
+(run "Release build 8, base sign-off": 28 of 30 caught, control 18 of
+20; the draw on release 1.2's RTL left the mutants of the second to
+fourth rows, with 29 of 30 caught). The draws on releases 1.0 and 1.1 also left the
+floor request mutant in the last row; releases 1.2 and 1.3 drew no
+mutant in it, since the request registers load on their own gated clock.
 
 ==================================================  ====================================================
 Mutant (sign-off's number)                          Covered by, and what remains
 ==================================================  ====================================================
+Previous reader's fetched-word flag reset to 1,     Proved unseen at the ports by ``register_gate.sby``
+``tag_valid[m] <= 1'b1`` in reset (4, new in        (task ``previous``): a copy of the flag with that
+release 1.3)                                        reset equals the RTL's flag in every cycle in which
+                                                    a fetch reads it, and where it is not read no fetch
+                                                    depends on it. The planted fault ``tag_unclosed``
+                                                    fails at step 3.
 Turnaround gate of stage 20 held open, enable at    Caught by ``turnaround.sby`` (task ``gate20``).
-``ENA`` stuck at 1 (10)                             The open gate reloads values that no later stage
+``ENA`` stuck at 1 (10 in release 1.2, 11 in 1.3)   The open gate reloads values that no later stage
                                                     takes, so no port shows it. That rests on reasoning
                                                     and is not proved.
 Turnaround gate of stage 5 held open,               Caught by ``turnaround.sby`` (task ``gate5``). Not
 ``stage_input_valid[5]`` stuck at 1 in the gate     seen at the ports for the same reason, not proved.
-enable (102)
+enable (102 in release 1.2, 101 in 1.3)
 Register file's dropped-request flag, ``~answer``   Proved unseen at the ports by
 inverted in ``busy & ~answer`` (94)                 ``register_window.sby``, with the resets at their
                                                     minimum lengths.
@@ -206,7 +239,9 @@ applied to copies (``make stepb-rtl``, Stockerau-AVG specification, Stepping
 B). The bench takes the stepping as the define ``STEPPING``, which the ID
 must report and which turns on the INCOH_SAT model, and the phase rule as
 ``FIRST_REPEAT_CLEAR``, which follows ``STEPPING`` unless set. Both copies
-run the eleven runs above and one more:
+run the twelve runs above with one more inside the last, since the bench
+has twelve runs at most: ``gaps_resets_stepping_b`` runs ``gaps_resets``
+and then ``stepping_b``.
 
 ================  ===============================================================
 Run               Contents
@@ -239,6 +274,10 @@ coverage                        lines 99.9% (915 of 916), branches 99.1% (317
                                 of 320)
 mutants                         29 of 30 caught (96.7%), control 17 of 20 (85%)
 ==============================  ================================================
+
+With the gap and reset tests, ``make stepb-bench`` at 1bab2b3 passed on
+both copies (16 of 16 bench items each, run "Bench, gap mend"); the
+function checks were not run on stepping B again.
 
 The four survivors are those of the base, listed below. None of the draw
 fell in the stepping-B logic, which the failing cases below cover instead.
@@ -274,7 +313,9 @@ Known weaknesses
 * The clock gates of the estimator and the averager have no proof like the
   turnaround's, and their power-only mutants would survive as well.
 * The turnaround measurement and the proofs run outside sign-off
-  (``make turnaround``, ``make formal``) and are not part of CI.
+  (``make turnaround``, ``make formal``); CI and ``make signoff`` run both.
+* The register window proof holds ``start_next`` low (Proofs above), so a
+  forced floor read's effect on a register access's data is not proved.
 * Since each SRAM is clocked only in its access cycles, the macro model's
   unknown output after a clocked cycle without chip enable is no longer
   reached in the functional mode. The bench would therefore not catch read

@@ -670,3 +670,80 @@ figure.
      - -
      - -
      - -
+
+   * - Unit checks, gap mend
+     - c05477a, own unit benches of the previous reader and the noise mask in a scratch folder (not committed)
+     - reader 200 seeds and mask 80 seeds pass with random gaps, cut-short A-scans and first beats at every wheel phase; release 1.2's RTL fails them; found the write stream's loss after a burst cut short after an upper beat (design review M1) (record "Release build 8: the gap and AXI reset mend, laid out again")
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+
+   * - Bench, gap mend
+     - c05477a's RTL with the bench of 54a3e90 (signoff run --only lock,design,bench), and release 1.2's RTL; make stepb-bench at 1bab2b3
+     - 16 of 16 bench items pass, 123 log entries after gaps and 1,156 AXI resets without a fault; on release 1.2's RTL test=gaps_resets fails (194 gap and 452 reset errors); both stepping-B copies pass (16 of 16)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+
+   * - Formal, gap mend
+     - 471fe3d to cac36f1, make formal and trial variants of the register window proof in scratch folders
+     - register window proof with start_next free: time-out at 1,200 s, and at 3,000 s with the access limit alone or with the start limit as well; with start_next held low it passes in about a minute; start limit (k-induction), access time, survivor 4's proof pass; planted faults queue_unlimited (step 5), starts_unlimited (step 29), tag_unclosed (step 3) fail
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+
+   * - Release build 8
+     - c05477a, make signoff in a fresh clone with an empty build/, stopped when the base's layout was complete, resumed in fresh clones of 471fe3d and fcbe97e
+     - base to GDS with four ECO passes and the trim, stepping B on it (record "Release build 8: the gap and AXI reset mend, laid out again")
+     - +7.96 (third pass, routed), +11.5 (fourth pass, routed)
+     - 0
+     - +12.0 (third and fourth pass, estimated)
+     - 0
+     - 0 (router, base and all four ECO routes)
+     - 69,687 (synthesized)
+     - -
+
+   * - Release build 8, first base sign-off
+     - 471fe3d (three ECO passes and the trim)
+     - SIGNOFF FAIL, clocks: spare_g025_flop_1/CLK 96.8 ps at TT (limit 60) on an upper net of the register tree; setup +0.8 ps; every other check passed, 118.69 mW over the window
+     - +0.8
+     - 0
+     - +10.7 (FF)
+     - 0
+     - 0
+     - 69,687 (synthesized)
+     - 10,927
+
+   * - Release build 8, base sign-off
+     - fcbe97e (fourth ECO pass, setup swaps in the trim)
+     - SIGNOFF PASS, 27 passed; 118.69 mW over the window; own checks passed but make formal (gate20 time-out, jobserver)
+     - +21.1
+     - 0
+     - +28.8 (SS), +18.5 (TT), +10.6 (FF)
+     - 0
+     - 0
+     - 69,687 (synthesized)
+     - 10,930
+
+   * - Release build 8, stepping B sign-off
+     - fcbe97e
+     - running when this landed: every check that had finished passed (slack 36 of 36, clocks 16 of 16, frozen, equiv, rtl, bench, lvs); spare gates 1 and 12
+     - -
+     - -
+     - -
+     - -
+     - 0 (router)
+     - -
+     - -

@@ -3,19 +3,19 @@ stockerau_avg,bench_ascan_cycles,1040
 stockerau_avg,bench_latency_cycles,1086
 stockerau_avg,bench_workload_from_ns,16525
 stockerau_avg,bench_workload_to_ns,27999
-stockerau_avg,cell_area_um2,10965.1
+stockerau_avg,cell_area_um2,10930.1
 stockerau_avg,core_area_um2,55142.9
 stockerau_avg,die_area_um2,57318.2
 stockerau_avg,excepted_endpoints,0
 stockerau_avg,exceptions,4
-stockerau_avg,hold_slack_ns,0.008997
+stockerau_avg,hold_slack_ns,0.010591
 stockerau_avg,latency_spread_cycles,0
 stockerau_avg,period_ns,1
-stockerau_avg,power_mw,119.063
-stockerau_avg,setup_slack_ns,0.017033
-stockerau_avg,synth_cells,68906
-stockerau_avg,timed_endpoints,37926
-stockerau_avg,wire_length_um,389662
+stockerau_avg,power_mw,118.687
+stockerau_avg,setup_slack_ns,0.021149
+stockerau_avg,synth_cells,69687
+stockerau_avg,timed_endpoints,38294
+stockerau_avg,wire_length_um,389841
 stockerau_avg_b,bench_ascan_cycles,1040
 stockerau_avg_b,bench_latency_cycles,1086
 stockerau_avg_b,bench_workload_from_ns,16525

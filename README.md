@@ -11,6 +11,34 @@ built flat in ASAP7 at 1.0 GHz with 14 SRAM macros.
 
 ## Revisions
 
+Release 1.3 is in progress: the base is signed off, stepping B's sign-off
+was still running when this README was written. Its sources are those of
+fcbe97e (with the proof and `make formal` changes of 2d17981 and cac36f1,
+which no layout stage reads), built in run "Release build 8". It mends two faults of the base RTL, so of both
+revisions: beats that came after a gap inside a burst were correlated
+with the arriving A-scan's own data and compared with another bin's
+floor, and BVALID and RVALID could rise during an AXI reset (record
+"Release build 8: the gap and AXI reset mend, laid out again"). Ports,
+register map and schedule are unchanged; the bench's new run
+`test=gaps_resets` fails on release 1.2's RTL and passes on release
+1.3's. The base was laid out again from synthesis, with a fourth ECO
+pass that gives a register clock pin over the slew threshold a leaf
+buffer of its own, and setup swaps in the trim; stepping B's two metal
+changes were made again on it.
+
+Run "Release build 8" is `make signoff` in a fresh clone of c05477a with
+an empty `build/` (started 07:50:57), stopped on purpose when the base's
+layout was complete, resumed in a fresh clone of 471fe3d (the base's
+sign-off failed `clocks`: `spare_g025_flop_1/CLK` at 96.8 ps at TT,
+against 60 ps), and resumed in a fresh clone of fcbe97e, which adds the
+fourth ECO pass and the trim's setup swaps. From fcbe97e the build
+signed off the base; stepping B's sign-off was running:
+
+    SIGNOFF PASS stockerau_avg: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+        stepping B: sign-off still running when this landed (see Status)
+
+`signoff run --release` was not run on release 1.3 (see Status).
+
 Release 1.2 is commit b0cc459: the sources of 5381bea with the
 sign-off records of their build. It brings power over the workload's
 sustained window under the limit of 120 mW on both revisions (119.06 mW
@@ -69,6 +97,8 @@ goal.
 
 | Release | Revision | Verdict | Worst setup, hold (ps) | Power over the window (mW) | Power over the whole run (mW) | Spare gates used | Base-layer XOR | Run, commit |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| 1.3 | Base (stepping A) | SIGNOFF PASS (27 passed in the build; `--release` not run) | +21.1 (func SS), +10.6 (FF) | 118.69 | not measured | none | reference | release build 8, base; fcbe97e |
+| 1.3 | Stepping B | sign-off running when this landed: every check that had finished passed (slack, clocks, frozen, equiv, rtl, bench, lvs among them) | passed (figures in the sign-off's report when it ends) | not yet read | not measured | change 1: 1 (g004); change 2: 12 (g018, g015, g011, g000, g001) | not yet run | release build 8, stepping B; fcbe97e |
 | 1.2 | Base (stepping A) | SIGNOFF PASS (27 passed in the build; 29 passed with `--release`) | +17.0 (func SS), +9.0 (FF) | 119.06 | 104.47 (run "Release build 7, whole-run power") | none | reference | release build 7, base; 5381bea (release 1.2: b0cc459) |
 | 1.2 | Stepping B | SIGNOFF PASS (28 passed in the build; 30 passed with `--release`), no cell added, removed, resized or moved | +19.1 (func SS), +5.1 (FF) | 118.85 | 104.38 (run "Release build 7, whole-run power") | change 1: 1 (g004); change 2: 12 (g018, g015, g011, g000, g001) | empty: 17 layers, 19,631,963 shapes equal | release build 7, stepping B; 5381bea (release 1.2: b0cc459) |
 | 1.1 | Base (stepping A) | SIGNOFF PASS (27 passed in the build; 29 passed with `--release`) against the limits of its time; against today's limits it misses `power_mw` over the window | +17.8 (func SS), +9.1 (FF) | 122.14 (run "Release 1.1, window power"), over the limit | 107.27 | none | reference | release build 3, base; bbef8e9 (release 1.1: 3aaee4a) |
@@ -127,138 +157,170 @@ over the sustained window" in `runs/` gives each change with the line
 of release 1.1's report that it answers, and release 1.2's figures on
 the routed base before its ECO passes (118.64 mW in release build 4).
 
+Release 1.3 (run "Release build 8, base sign-off", `make power-breakdown`
+on its report) draws 118.69 mW on the base over the same window, 1.31
+mW under the limit: clock tree and clock gates 5.67, registers 7.90,
+other standard cells 14.02, SRAM Liberty 10.10, allowance 81.00. By
+unit: clock tree 5.53, averager 10.00, replay buffer 6.42, rotator 4.50,
+top level 3.50, phase estimator 2.64, noise mask 2.48, hold buffers
+1.05, turnaround 0.71, input, registers, reset and spares 0.87. The
+mended reader and mask draw about as before (replay buffer 6.56 and noise
+mask 2.52 mW in release 1.2, on another layout). Stepping B's power was
+not yet read when this was written.
+
 ## Targets and results
-Figures are release 1.2's base (stepping A) from run "Release build 7,
-base sign-off" (sign-off in `make signoff` at 5381bea, on the build of
-run "Release build 7") and the own checks on the same layout; stepping
+Figures are release 1.3's base (stepping A) from run "Release build 8,
+base sign-off" (sign-off in `make signoff` at fcbe97e, on the build of
+run "Release build 8") and the own checks on the same layout; stepping
 B's are in the revision table above. SRAM figures rest on the
 typical-only fakeram views and are estimates. The flow: synthesis to
-GDS, three ECO passes on the routed layout (SLVT swaps, hold repair and
+GDS, four ECO passes on the routed layout (SLVT swaps, hold repair and
 clock-net splits; leaf splits by cluster, hold repair, hold-buffer
 removal and clock buffers onto the SRAM channels' straps; hold repair on
-the routed parasitics), each routed again, and a threshold-voltage trim
-(record "Release build 7: both revisions from one clean build, with a
-third ECO pass").
+the routed parasitics; a leaf buffer for each register clock pin still
+over 55 ps at SS, and hold repair), each routed again, and a
+threshold-voltage trim (record "Release build 8: the gap and AXI reset
+mend, laid out again").
 
 | Target (specification) | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Core clock, setup at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, slack >= 0 (the review's aim: +10 ps) | +17.0 ps (func SS, at an accumulator SRAM's address); TT +233.4 ps, FF +277.1 ps; shift +4.73 ns at SS | release build 7, 5381bea |
-| Hold at SS, TT and FF, both modes | >= 0 (the review's aim: +5 ps at FF) | +12.8 ps SS, +18.7 ps TT (+19.0 in shift), +9.0 ps FF in both modes | release build 7, 5381bea |
-| Clocks at port registers | 5% of the period (50 ps) in func | port registers within 47.0 ps of the mean at SS in func (36.3 ps at FF; 47.0 ps in shift, against 500 ps) | release build 7, 5381bea |
-| Core clock insertion and spread (review's aims, project clock report at SS) | 400 ps, 60 ps | mean register leaf arrival 390.9 ps; register leaves from 359.0 to 446.6 ps, spread 87.7 ps (over the aim, see Status) | `make clock-report` on release build 7's base at 4559036 (5381bea's trim swaps no clock cell, and sign-off reads the same port and pin figures) |
-| Clock-pin slew at TT (sign-off's ASAP7 limit) | 60 ps | 50.0 ps, 0 of 8,540 pins over | release build 7, 5381bea |
-| Input slew | 320 ps (cell limit) | worst signal pin 288.5 ps at SS, 273.2 ps at TT, 283.9 ps at FF | release build 7, 5381bea |
-| Power over the workload's sustained window (sign-off, TT) | <= 120 mW | 119.06 mW (104.47 mW over the whole run) | release build 7, 5381bea |
-| A-scan interval, sustained | <= 1,040 cycles | 1,040 | release build 7 (bench), 5381bea |
-| First averaged bin after the final repeat's first bin | <= 1,100 cycles, constant | 1,086 in every run, spread 0 | release build 7 (bench), 5381bea |
-| Phase turnaround | <= 48 cycles | 48 in every A-scan of every bench run, from the sum holding the last bin to the first rotated bin | turnaround monitor on the bench (`make turnaround`), release build 7, 5381bea |
-| Outline | 2:1, long side west to east, die area 56,800 to 57,320 um2 | die 338.58 x 169.29 um (57,318 um2), core 334.26 x 164.97 um | release build 7, 5381bea |
-| Utilization incl. spares and macros | 54% (own check: at most 55%) | 54.82% (cells 11,271 um2 with taps, macros 18,960 um2, core 55,143 um2) | own floorplan check, release build 7, 5381bea |
-| Spare cells | 2 to 3% of cell area | 97 groups, 2.33% of the final cell area (256.0 um2) | own floorplan check, release build 7, 5381bea |
-| Scan | 10 balanced chains | 10 chains of 853 or 854 flops, 8,535 scan flops; shift simulation of every chain passes (1,054 cycles) | own checks, release build 7, 5381bea |
-| Standard cells | about 50,000 | 82,034 placed, taps and fill aside (65,017 without buffers and ties by sign-off's count; planned size corrected in the specification); 68,906 synthesized | release build 7, 5381bea |
-| SLVT share | <= 32% of cells | 11.8% of 82,034 cells, taps and fill aside | own floorplan check, release build 7, 5381bea |
-| Static IR drop | <= 2% per rail | VDD 4.65 mV (0.66%), VSS 4.77 mV (0.68%) (sign-off, bump feed points, power over the window); own share analysis at 0.5 toggles a cycle, every share within its budget: mesh and bumps 4.41 / 6.19 mV (9.0), via stacks 1.32 / 2.02 mV (2.1), rails and ties 1.57 / 1.92 mV (2.9), total 6.04 / 7.08 mV (14.0) on VDD / VSS | release build 7 and own IR shares, 5381bea |
-| Signal and supply layers | M1 to M7, M8 and M9 | routing on M2 to M7 (389,662 um), supply mesh on M8 and M9 | release build 7, 5381bea |
-| DRC, LVS | clean | DRC: 0 markers in judged rules on the 116 of 578 windows that the deck ran on (121,154 in the 18 rules that stock blocks also break, not judged); LVS passes; router violations 0 | release build 7, 5381bea |
-| RTL against the final netlist | every register proved | 8,560 registers' next states, 8,351 clocks and resets, 1,882 macro inputs proved | release build 7, 5381bea |
-| Bench, coverage, mutants, gate-level bench | pass | pass; lines 99.9%, branches 99.0%, mutants 96.7% (control 90%), 3 survivors, each caught by an own proof or proved not to reach a port (`make formal`); bench passes on the synthesized and final netlists | release build 7, 5381bea |
+| Core clock, setup at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, slack >= 0 (the review's aim: +10 ps) | +21.1 ps (func SS, `u_rotator.difference[7]` to `u_rotator.bin[1].q_difference_middle[22]`); TT +243.4 ps, FF +325.1 ps; shift +4.83 ns at SS | release build 8, fcbe97e |
+| Hold at SS, TT and FF, both modes | >= 0 (the review's aim: +5 ps at FF) | +28.8 ps SS, +18.5 ps TT, +10.6 ps FF, in both modes | release build 8, fcbe97e |
+| Clocks at port registers | 5% of the period (50 ps) in func | port registers within 32.7 ps of the mean at SS in func (28.6 ps at TT, 26.6 ps at FF; 32.7 ps in shift, against 500 ps) | release build 8, fcbe97e |
+| Core clock insertion and spread (review's aims) | 400 ps, 60 ps | sign-off's mean register arrival of `core_clk` 340.9 ps at SS, and its skew figure 67 ps; the project's clock report (`make clock-report`) was not run on release build 8 | release build 8, fcbe97e |
+| Clock-pin slew at TT (sign-off's ASAP7 limit) | 60 ps | 43.9 ps, 0 of 8,632 pins over | release build 8, fcbe97e |
+| Input slew | 320 ps (cell limit) | worst signal pin 277.8 ps at SS, 271.4 ps at TT, 280.6 ps at FF | release build 8, fcbe97e |
+| Power over the workload's sustained window (sign-off, TT) | <= 120 mW | 118.69 mW (the whole run was not measured on release 1.3) | release build 8, fcbe97e |
+| A-scan interval, sustained | <= 1,040 cycles | 1,040 | release build 8 (bench), fcbe97e |
+| First averaged bin after the final repeat's first bin | <= 1,100 cycles, constant | 1,086 in every run, spread 0 | release build 8 (bench), fcbe97e |
+| Phase turnaround | <= 48 cycles | 48 in every A-scan of every bench run, `test=gaps_resets` among them, from the sum holding the last bin to the first rotated bin | turnaround monitor on the bench (`make turnaround`), release build 8, fcbe97e |
+| Outline | 2:1, long side west to east, die area 56,800 to 57,320 um2 | die 338.58 x 169.29 um (57,318 um2), core 334.26 x 164.97 um | release build 8, fcbe97e |
+| Utilization incl. spares and macros | 54% (own check: at most 55%) | 54.76% (cells 11,236 um2 with taps, macros 18,960 um2, core 55,143 um2) | own floorplan check, release build 8, fcbe97e |
+| Spare cells | 2 to 3% of cell area | 98 groups, 2.37% of the final cell area (258.6 um2) | own floorplan check, release build 8, fcbe97e |
+| Scan | 10 balanced chains | 10 chains of 862 or 863 flops, 8,627 scan flops; shift simulation of every chain passes (1,063 cycles) | own checks, release build 8, fcbe97e |
+| Standard cells | about 50,000 | 81,042 placed, taps and fill aside (65,688 without buffers and ties by sign-off's count; planned size corrected in the specification); 69,687 synthesized | release build 8, fcbe97e |
+| SLVT share | <= 32% of cells | 13.0% of 81,042 cells, taps and fill aside | own floorplan check, release build 8, fcbe97e |
+| Static IR drop | <= 2% per rail | VDD 3.85 mV (0.55%), VSS 4.76 mV (0.68%) (sign-off, bump feed points, power over the window); own share analysis at 0.5 toggles a cycle, every share within its budget: mesh and bumps 4.67 / 6.18 mV (9.0), via stacks 1.31 / 2.04 mV (2.1), rails and ties 1.61 / 1.47 mV (2.9), total 6.05 / 7.51 mV (14.0) on VDD / VSS | release build 8 and own IR shares, fcbe97e |
+| Signal and supply layers | M1 to M7, M8 and M9 | routing on M2 to M7 (389,841 um), supply mesh on M8 and M9 | release build 8, fcbe97e |
+| DRC, LVS | clean | DRC: 0 markers in judged rules on the 116 of 578 windows that the deck ran on (116,714 in the 19 rules that stock blocks also break, not judged); LVS passes; router violations 0 | release build 8, fcbe97e |
+| RTL against the final netlist | every register proved | 8,653 registers' next states, 8,441 clocks and resets, 1,882 macro inputs proved | release build 8, fcbe97e |
+| Bench, coverage, mutants, gate-level bench | pass | pass; 12 runs; lines 99.9%, branches 99.1%, mutants 93.3% (control 90%), 4 survivors, each caught by an own proof or proved not to reach a port (`make formal`); bench passes on the synthesized and final netlists | release build 8, fcbe97e |
 
 ## Status
 
-Release 1.2 is signed off: both revisions give SIGNOFF PASS with power
-over the window under 120 mW from one `make signoff` of a clean build
-(run "Release build 7", resumed as the record says), the XOR of stepping
-B against the base is empty, `signoff/pending` is empty, and `signoff
-run --release` passed on both revisions at b0cc459 (29 and 30 passed;
-see Revisions). In the build, at
-5381bea (`lock` is not applicable in a clone outside the project's home,
-and `record` has nothing to compare against while it records):
+Release 1.3 is not complete: the base gives SIGNOFF PASS with power over
+the window under 120 mW in one `make signoff` (run "Release build 8",
+resumed as Revisions says); stepping B's sign-off, its XOR against the
+base and its spare count were still running in that make when this was
+written. `signoff/pending` is empty. State:
+
+* The two RTL faults are mended in both revisions (c05477a), each with a
+  bench test that fails on release 1.2's RTL and passes on release 1.3's
+  (`test=gaps_resets`; 194 and 452 errors on release 1.2).
+* `signoff run --release` was not run on release 1.3: each revision's
+  run takes about 50 minutes of the machine, and the session ended
+  first. Release 1.2's passed (29 and 30 passed). `make views` was not
+  run on release 1.3 either.
+* In the build at fcbe97e, the own check `make formal` failed on one
+  task: `turnaround.sby`'s `gate20`, an expected failure, spent its
+  20-minute time-out waiting for a job slot from make's jobserver (5 s of
+  process time); every other task gave its expected result. 2d17981
+  runs sby outside make's jobserver, and `make formal` at cac36f1, which adds the proof of the new surviving mutant, passed in a
+  fresh clone in 13 min 28 s (16 proofs pass, 21 planted faults fail).
+  The other own checks passed on the final base (below).
+
+In the build, at fcbe97e (`lock` is not applicable in a clone outside
+the project's home, and `record` has nothing to compare against while it
+records):
 
     SIGNOFF PASS stockerau_avg: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
-    SIGNOFF PASS stockerau_avg_b: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+        stepping B: sign-off still running when this landed (see Status)
 
-Slack by mode and corner on the base, setup and hold in ps (sign-off):
+Slack by mode and corner on the base, setup and hold in ps (sign-off,
+register paths):
 
 | Mode | SS setup | SS hold | TT setup | TT hold | FF setup | FF hold |
 | --- | --- | --- | --- | --- | --- | --- |
-| func | +17.0 | +12.8 | +233.4 | +18.7 | +277.1 | +9.0 |
-| shift | +4,727.9 | +12.8 | +4,784.0 | +19.0 | +4,809.8 | +9.0 |
+| func | +21.1 | +28.8 | +243.4 | +18.5 | +325.1 | +10.6 |
+| shift | +4,830.1 | +28.8 | +4,859.4 | +18.5 | +4,869.6 | +10.6 |
 
-Stepping B: setup +19.1 ps at SS, +235.1 ps at TT and +278.3 ps at FF in func (shift +4.73 ns at SS); hold +12.6 ps at SS, +19.3 ps at TT and +5.1 ps at FF in both modes; 118.85 mW over the window. No cell was added, removed, resized or moved (`frozen` passed). The path of change 2 that missed at 4559036 reads +34.4 ps at FF; the worst hold path at FF ends at `u_mask.request_data[28]/D` (+21.0 ps on the base: routing the whole layout again took 16 ps off it).
+The worst hold path at FF ends at `u_rotator.bin[1].real_middle[1]/D`,
+the worst setup path at SS at `u_rotator.bin[1].q_difference_middle[22]/D`.
+The trim gave the one path that the third pass's route had left at
++0.82 ps (`u_averager.pong_we` to `u_averager.previous_word[13]`) eleven
+SLVT masters; the routing of the fourth pass had already moved it to
++11.5 ps.
+
+Stepping B: the metal-only changes were made again on the new base with the same spare gates as in release 1.2 (1 and 12), and the whole layout was routed again (36 min 36 s, 0 violations). Its sign-off (`signoff run --record`, started 18:33) was still running when this landed; every check that had finished had passed: slack 36 of 36, clocks 16 of 16, frozen, equiv, rtl, lvs, electrical, corners, crossings, grid, design, exceptions, constrained, sdc and bench. The XOR and the spare count follow it in the same make.
 
 The own checks passed on the base's final layout in the same build:
-floorplan and scan 18 of 18, the scan shift simulation (10 chains, 1,054
-cycles), the four-state simulation, the IR shares, the spare map, the
-proofs (with every planted fault failing as planted) and the turnaround
-measurement (48 cycles in every run). Change 1 of stepping B passed its
-logic checks (size, structure, crossings, equiv, frozen, rtl), its two
-changes used 1 and 12 spare gates (at most 30 each), and the XOR of every layer below M1 was
-empty (17 base layers, 19,631,963 shapes equal). `make views` built every view of both
-revisions from that build at b0cc459 (run "Release 1.2, views", 3 min
-49 s after the `--release` runs: GDS, LEF, Liberty and SPEF at SS, TT
-and FF, the netlist with and without the physical cells, and the SDC of
-each mode, twelve views of each revision in `build/views/A` and
-`build/views/B`).
-
-The clock tree of the final base (sign-off, and the project's clock
-report at SS on the base at 4559036, whose trim differs only in data
-cells): mean register arrival of `core_clk` 390.9 ps (the
-review's aim 400 ps; 428 ps in release 1.1), register leaves from 359.0
-to 446.6 ps (spread 87.7 ps against the aim of 60 ps), port registers
-within 47.0 ps of the mean (limit 50 ps), worst register clock pin 50.0
-ps at TT. Clock cells by kind and master (`scripts/tree_count.tcl`): 545
-BUFx24 SLVT in the upper levels; register leaves 172 BUFx12f LVT and 16
-BUFx24 SLVT (12 from the tree step, 4 the second ECO pass's copies); 7
-BUFx24 SLVT copies of the first ECO pass; 289 BUFx4 SLVT padding; 9
-BUFx24 SLVT and 13 BUFx4 LVT delay buffers; 78 ICGx4 SLVT clock gates.
-In release 1.1 the tree had 633 BUFx24 SLVT and no BUFx12f.
+floorplan and scan 18 of 18, the scan shift simulation (10 chains, 1,063
+cycles), the four-state simulation, the IR shares, the spare map and the
+turnaround measurement (48 cycles in every run); the proofs as above.
+Change 1 of stepping B passed its logic checks (size, structure,
+crossings, equiv, frozen, rtl).
 
 Open, or noticed and left:
 
-* The three ECO passes and the project's clock report read the routed
+* Framing rule kept from the mend's review (design review M1): a burst
+  cut short right after an upper beat, with a first beat 0 to 2 cycles
+  later, loses that word in the write stream's one-word buffer, and a
+  lone lower beat is never written. The specification (Framing errors)
+  leaves bins of beats `2v` and `2v + 1` undefined when the previous
+  A-scan has no beat `2v + 1` or it came less than 12 cycles before the
+  first beat, and the bench does not check them. The model leaves more
+  bins open than that rule in the same case.
+* The AXI reset clears the slave's handshake registers on the first
+  `s_axi_aclk` edge that samples it only when `s_axi_aresetn` is asserted
+  with the AXI input timing (Interface); asserted at any other time, a
+  register may show an unsettled value for one edge (design review M5).
+  Sign-off's `crossings` takes that path's listed scheme ("other") as
+  stated and does not verify it.
+* The register window proof holds `start_next` low: with it free, `abc
+  pdr` did not finish in 3,000 s. The wait that a start's forced floor
+  read adds to a register access is proved (12 cycles), its effect on the
+  access's data is not (`doc/verification.rst`).
+* The four ECO passes and the project's clock report read the routed
   SPEF once in a session of the slow and the fast corner, and the fast
   corner's hold then reads up to 12 ps off sign-off's (run "SPEF corner
-  test"). The trim reads it for each corner since 4559036 and its view
-  equals sign-off's; the third pass's repair to +12 ps was judged on the
-  single read, and the clock report's fast-corner figures (hold +6.2 ps
-  at 4559036) are not sign-off's (+8.2 ps there). The passes are not changed in this
-  release, since each change would route the layout again.
+  test"). The trim reads it for each corner and its view has equalled
+  sign-off's; the passes' repairs to +12 ps are judged on the single
+  read. The passes are not changed, since each change would route the
+  layout again.
+* The first two ECO passes hang their copies of clock drivers on the net
+  that feeds each original, and look at no upper net again: in release
+  build 8 that left one register on an upper net at 96.8 ps at TT. The
+  fourth pass mends such pins after the fact (only standard-cell
+  registers; the SRAMs' clock pins read 55 to 57 ps at SS, which
+  sign-off does not hold to the register limit). The upper net's buffer
+  inputs still read 77 to 122 ps at SS (cells' limit 320 ps).
 * The second ECO pass estimates from placement the nets whose pins its
-  leaf clock split changes; in release build 7 that read the clock
-  behind the first pass's copy of leaf 62 about 45 ps early (run "ECO
-  view test"), and the routed layout missed hold by 16.9 ps. The third
-  pass repairs hold on the routed parasitics afterwards; the second
-  pass's view is unchanged.
-* The register-leaf spread of `core_clk` is 87.7 ps at SS, over the
-  review's aim of 60 ps (46.7 ps in release 1.1): the gated branches
-  and the ECO passes' copies widen it. The port registers stand within
-  47.0 ps of the mean, 3 ps inside the 50 ps limit.
-* Hold at FF is +9.0 ps on the base and +5.1 ps on stepping B: the
-  review's +5 ps holds, with 0.1 ps to spare on stepping B. Stepping B
-  routes the whole layout again, which took 16 ps off one AXI request
-  path into the noise mask (+21.0 ps on the base); routing only the
-  nets that its changes touch would keep the base's margins, and is not
-  made (it ran out of memory on change 2 in an earlier release).
-* Power over the window is 119.06 mW on the base and 118.85 mW on
-  stepping B: 0.94 mW and 1.15 mW under the limit.
-* The worst setup path at SS ends at an accumulator SRAM's address pin,
-  timed with the typical-only fakeram view, so +17.0 ps is an estimate.
-* The IR shares' via stacks on VSS read 2.02 mV of their 2.1 mV at a
+  leaf clock split changes; the third pass repairs hold on the routed
+  parasitics afterwards. The second pass's view is unchanged.
+* The trim's setup message (`FLW-0997`) prints every path's slack as 0.0
+  ps: it prints the path end's slack in seconds as ps. The paths that it
+  swapped were those under +15 ps at SS (one path in release build 8).
+* Setup at SS is +21.1 ps on the base; the trim aims at +15 ps, with 5
+  ps for stepping B's routing again. Hold at FF is +10.6 ps on the base
+  and not yet read on stepping B (Stepping B below).
+* Power over the window is 118.69 mW on the base, 1.31 mW under the
+  limit; stepping B's was not yet read.
+* Several setup paths end at an accumulator SRAM's pins, timed with the
+  typical-only fakeram view, and are estimates.
+* The IR shares' via stacks on VSS read 2.04 mV of their 2.1 mV at a
   stack of the macro grid (78.448, 54.915), as in every run since
   release build 4; no margin is planned there.
-* A whole `make signoff` from an empty `build/` took 5 h 3 min of
-  working time on this machine in release build 7 (see Build time); on
-  the slower machine of the budget it would not fit a session and needs
-  the resume, which release build 7 exercised. Every ECO pass and
-  stepping B route the whole layout again.
-* The first ECO pass's clock-net split can leave a far sink on a long
-  wire (design review C2); the second pass splits such nets again by
-  cluster, and the first pass's rule is unchanged. The nets into the
-  SRAMs' clock gates, which hold no register, read up to 110.0 ps at a
-  gate's clock pin at TT in release build 6 (not read on release build
-  7's layout); sign-off judges register clock pins against 60 ps and
-  every pin against the cells' 320 ps limit.
+* Utilization is 54.76%, 0.24 points under the own check's 55%
+  (54.82% in release 1.2); synthesis gave 69,687 cells, against 68,906
+  in release 1.2.
+* A whole `make signoff` from an empty `build/` takes over 5 hours of
+  working time on this machine (see Build time); on the slower machine
+  of the budget it needs the resume. Every ECO pass and stepping B route
+  the whole layout again.
+* `runs/spare_cells.csv` is the map that stepping B's change scripts
+  read. It is release build 7's map, which names 97 of release build 8's
+  98 spare groups (the new group `g097` is left out, so no change takes
+  it); `make spare-map` writes the full map of the final base.
 * Left ungated: the input stage's context queue (96 flops, about 0.1 mW),
   since its proof reads the unit on one clock; the register file's
   configuration (about 0.15 mW with the AXI4-Lite slave), since stepping
@@ -274,13 +336,16 @@ Open, or noticed and left:
 * With the SRAMs clocked only in their access cycles, the macro model's
   unknown output after an unused clocked cycle is no longer reached, so the
   bench would not catch read data taken a cycle late (`doc/verification.rst`).
-* Three mutants survive the bench on release 1.2's RTL as sign-off counts
-  them (96.7%, control 90%). The two turnaround clock-gate mutants are
-  caught by an own proof and the third is proved not to reach a port
-  (`make formal`, see `doc/verification.rst`).
-* The routed base's GDS is written again on every resume (13 to 26 s),
-  since the flow's GDS merge has a phony prerequisite; whether the file is
-  byte for byte the same was not checked.
+* Four mutants survive the bench on release 1.3's RTL as sign-off counts
+  them (93.3%, control 90%). The two turnaround clock-gate mutants are
+  caught by an own proof, and the other two are proved not to reach a
+  port (`make formal`, see `doc/verification.rst`).
+* The routed base's GDS is written again on every resume, since the
+  flow's GDS merge has a phony prerequisite; whether the file is byte for
+  byte the same was not checked.
+* Every ECO script and stepping-B patch in the tree runs in release 1.3's
+  build; none had to be set aside. The stepping-B patches were rebased
+  on the new bench (1bab2b3), with their RTL hunks unchanged.
 * The records of release build 4 (its `runs/signoff.csv` rows, reports and
   pictures) went with the machine that built them; its figures in `runs/`
   are those read off its output at the time.
@@ -338,6 +403,29 @@ on the causes left out):
 | Stepping B: sign-off | 27 |
 | XOR, spare count | 3 |
 | Total | 303 (5 h 3 min) |
+
+Release build 8 (release 1.3) ran on a machine of the same kind, with
+nothing else beside the routes. Its working time, stage by stage, from
+the flow's logs and the make's output (the stops, the failed base
+sign-off at 471fe3d and the time spent on its cause left out):
+
+| Stage | Release build 8 (min) |
+| --- | --- |
+| Synthesis, floorplan, placement | 12 |
+| Clock tree | 6 |
+| Global route (with repair) | 15 |
+| Detailed route (14 threads) | 29 |
+| Fill, report, GDS | 5 |
+| First ECO pass and its route (14 threads) | 35 |
+| Second ECO pass and its route (14 threads) | 40 |
+| Third ECO pass and its route (14 threads) | 37 |
+| Fourth ECO pass and its route (14 threads) | 42 |
+| Trim, report, GDS | 8 |
+| Base sign-off, own checks, stepping B's preparation, side by side | 50 |
+| Stepping B: route, report, GDS | 45 |
+| Stepping B: sign-off | over 72 (running) |
+| XOR, spare count | - |
+| Total | over 396 (stepping B's sign-off still running) |
 
 The resume was exercised once on purpose, as design review finding 2 of
 release 1.1 asked: `make signoff` was stopped (its whole process group)
@@ -430,22 +518,27 @@ function checks passed (run "Release 1.2, function checks") and `make
 formal` passed. At 4e2ca6a the whole `make ci` passed in a fresh clone
 with an empty HOME in 24 min 48 s, at low priority beside release build
 6's synthesis, placement and tree ("ci: 7 passed, 0 failed"; bench 15 of
-15, floorplan check 18 of 18 on the placed database).
+15, floorplan check 18 of 18 on the placed database). At fcbe97e, `make ci` failed on the
+`gate20` time-out described in Status; at 2d17981 the whole `make ci`
+passed in a fresh clone with an empty HOME in 30 min 18 s, at low
+priority beside release build 8's sign-off and stepping B's route
+("ci: 7 passed, 0 failed"; bench 16 of 16 items with its 12 runs,
+floorplan check 18 of 18 on the placed database).
 
 | Target | What it does |
 | --- | --- |
 | `make bench` | the testbench runs on the RTL, through sign-off |
 | `make synth`, `floorplan`, `place`, `cts`, `global-route`, `route`, `finish` | the flow, one stage at a time |
-| `make eco` | on the routed database with its extracted parasitics, three passes each routed again: slow paths swapped to SLVT, hold repaired, and clock nets over the cells' slew limit or with register clock pins over 55 ps at SS split; then register leaf nets still over 55 ps at SS on the routed parasitics split again by cluster, hold repaired once more, hold buffers that the routed layout doesn't need removed and clock buffers moved onto the SRAM channels' straps (up to two rows from their own); then hold repaired on the second pass's routed parasitics alone. Then a threshold-voltage trim on the parasitics read for each corner (slew drivers to SLVT, short hold paths to slower masters) with no new wires, the final report and the GDS |
+| `make eco` | on the routed database with its extracted parasitics, three passes each routed again: slow paths swapped to SLVT, hold repaired, and clock nets over the cells' slew limit or with register clock pins over 55 ps at SS split; then register leaf nets still over 55 ps at SS on the routed parasitics split again by cluster, hold repaired once more, hold buffers that the routed layout doesn't need removed and clock buffers moved onto the SRAM channels' straps (up to two rows from their own); then hold repaired on the second pass's routed parasitics alone; then a leaf buffer of its own for each standard-cell register clock pin still over 55 ps at SS, and hold repaired again. Then a threshold-voltage trim on the parasitics read for each corner (data cells of paths under +15 ps at SS to SLVT, slew drivers to SLVT, short hold paths to slower masters) with no new wires, the final report and the GDS |
 | `make layout` | placement to the GDS after the ECO |
-| `make signoff` | the layout from a clean build, `signoff run` in full with `--record`, the own checks and stepping B's preparation side by side, then stepping B with its own recorded sign-off, the XOR and the spare count (5 h 3 min of working time on this machine in the run "Release build 7", outside CI; see Build time) |
+| `make signoff` | the layout from a clean build, `signoff run` in full with `--record`, the own checks and stepping B's preparation side by side, then stepping B with its own recorded sign-off, the XOR and the spare count (5 h 3 min of working time on this machine in the run "Release build 7", outside CI; see Build time for release build 8) |
 | `make own-checks` | the own checks on the final layout |
 | `make flow-ci` | the flow through global placement with its checks |
 | `make early` | sign-off's early check on the placed database |
 | `make check-floorplan-placed`, `check-floorplan` | the floorplan and scan targets on the placed or final database |
 | `make scan-shift-sim` | a shift through every chain of the final netlist |
 | `make four-state` | four-state simulation in Icarus: no control output unknown after reset |
-| `make formal` | the proofs in `formal/` (turnaround clock gates and log reads, input due spacing, register window, SRAM clock gates at the wrappers and their units, the register clock gates, the averager's operand copy against release 1.1's averager) |
+| `make formal` | the proofs in `formal/` (turnaround clock gates and log reads, input due spacing and start limit, register window and floor access time, SRAM clock gates at the wrappers and their units, the register clock gates and the previous reader's fetch flag, the averager's operand copy against release 1.1's averager), each with planted faults that must fail |
 | `make turnaround` | the bench on the RTL with the turnaround monitor bound in |
 | `make sram-activity` | the share of cycles in which each SRAM is clocked over the workload's power window, on the RTL |
 | `make power-breakdown` | power by unit and group (clock, sequential, combinational, macro) from a sign-off run's per-instance report (`POWER_RUN`, default `build/signoff/full`) |
@@ -478,11 +571,15 @@ the map (name, master and place of every spare cell) from the final
 database to `build/dft/spare_cells.csv`, and `runs/spare_cells.csv` is its
 copy from the signed-off base of run "Release build 7" (2,425 cells: 1,843
 gates and flops and 582 tie cells, in 97 groups; the count of groups
-follows the cell area at global placement).
+follows the cell area at global placement). Stepping B's change scripts
+read that copy. Release build 8's base has 98 groups (2,450 cells: 1,862
+gates and flops and 588 tie cells); its new group `g097` is not in the
+copy, so no change takes it. Groups by region on release build 8's base
+(`make spare-map` there):
 
 | Region of the core (group centres) | West (x < 113 um) | Middle | East (x > 225 um) |
 | --- | --- | --- | --- |
-| North (y > 100 um) | 28 | 21 | 25 |
+| North (y > 100 um) | 28 | 22 | 25 |
 | South, above the macro row | 10 | 6 | 7 |
 
 ## Repository
