@@ -295,8 +295,9 @@ stepping B sign-off" (``signoff run --record`` in ``make signoff``)::
     PASS  bench        16 of 16 items passed, 3237 s
     PASS  rtl          6 of 6 items passed, 3470 s
 
-Every check that had finished by then had passed (frozen, electrical,
-corners, crossings, grid, design, exceptions, constrained and sdc too);
-coverage, mutants, gatesim, power, routing, drc, ir and macros were
-still running when this record landed, and the XOR and the spare count
-follow in the same make.
+    figures: ... power_mw=118.49 period_ns=1 setup_slack_ns=0.02112 hold_slack_ns=0.010411 ...
+    SIGNOFF PASS stockerau_avg_b: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    xor: PASS, 17 base layers and 19620226 shapes equal
+
+The spare count passed (1 and 12 gates, at most 30). The make exited 1
+only for the own formal check's jobserver time-out at fcbe97e.

@@ -739,10 +739,10 @@ figure.
 
    * - Release build 8, stepping B sign-off
      - fcbe97e
-     - running when this landed: every check that had finished passed (slack 36 of 36, clocks 16 of 16, frozen, equiv, rtl, bench, lvs); spare gates 1 and 12
-     - -
-     - -
-     - -
+     - SIGNOFF PASS, 28 passed; 118.49 mW over the window; XOR empty (19,620,226 shapes); spare gates 1 and 12
+     - +21.1
+     - 0
+     - +10.4 (FF)
      - -
      - 0 (router)
      - -

@@ -11,8 +11,8 @@ built flat in ASAP7 at 1.0 GHz with 14 SRAM macros.
 
 ## Revisions
 
-Release 1.3 is in progress: the base is signed off, stepping B's sign-off
-was still running when this README was written. Its sources are those of
+Release 1.3 is signed off on both revisions in run "Release build 8"
+(figures at fcbe97e; records committed in this commit's parent and this one). Its sources are those of
 fcbe97e (with the proof and `make formal` changes of 2d17981 and cac36f1,
 which no layout stage reads), built in run "Release build 8". It mends two faults of the base RTL, so of both
 revisions: beats that came after a gap inside a burst were correlated
@@ -32,10 +32,10 @@ layout was complete, resumed in a fresh clone of 471fe3d (the base's
 sign-off failed `clocks`: `spare_g025_flop_1/CLK` at 96.8 ps at TT,
 against 60 ps), and resumed in a fresh clone of fcbe97e, which adds the
 fourth ECO pass and the trim's setup swaps. From fcbe97e the build
-signed off the base; stepping B's sign-off was running:
+signed off both revisions:
 
     SIGNOFF PASS stockerau_avg: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
-        stepping B: sign-off still running when this landed (see Status)
+        SIGNOFF PASS stockerau_avg_b: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
 
 `signoff run --release` was not run on release 1.3 (see Status).
 
@@ -98,7 +98,7 @@ goal.
 | Release | Revision | Verdict | Worst setup, hold (ps) | Power over the window (mW) | Power over the whole run (mW) | Spare gates used | Base-layer XOR | Run, commit |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- |
 | 1.3 | Base (stepping A) | SIGNOFF PASS (27 passed in the build; `--release` not run) | +21.1 (func SS), +10.6 (FF) | 118.69 | not measured | none | reference | release build 8, base; fcbe97e |
-| 1.3 | Stepping B | sign-off running when this landed: every check that had finished passed (slack, clocks, frozen, equiv, rtl, bench, lvs among them) | passed (figures in the sign-off's report when it ends) | not yet read | not measured | change 1: 1 (g004); change 2: 12 (g018, g015, g011, g000, g001) | not yet run | release build 8, stepping B; fcbe97e |
+| 1.3 | Stepping B | SIGNOFF PASS (28 passed in the build; `--release` not run) | +21.1 (func SS), +10.4 (FF) | 118.49 | not measured | change 1: 1 (g004); change 2: 12 (g018, g015, g011, g000, g001) | empty: 17 layers, 19,620,226 shapes equal | release build 8, stepping B; fcbe97e |
 | 1.2 | Base (stepping A) | SIGNOFF PASS (27 passed in the build; 29 passed with `--release`) | +17.0 (func SS), +9.0 (FF) | 119.06 | 104.47 (run "Release build 7, whole-run power") | none | reference | release build 7, base; 5381bea (release 1.2: b0cc459) |
 | 1.2 | Stepping B | SIGNOFF PASS (28 passed in the build; 30 passed with `--release`), no cell added, removed, resized or moved | +19.1 (func SS), +5.1 (FF) | 118.85 | 104.38 (run "Release build 7, whole-run power") | change 1: 1 (g004); change 2: 12 (g018, g015, g011, g000, g001) | empty: 17 layers, 19,631,963 shapes equal | release build 7, stepping B; 5381bea (release 1.2: b0cc459) |
 | 1.1 | Base (stepping A) | SIGNOFF PASS (27 passed in the build; 29 passed with `--release`) against the limits of its time; against today's limits it misses `power_mw` over the window | +17.8 (func SS), +9.1 (FF) | 122.14 (run "Release 1.1, window power"), over the limit | 107.27 | none | reference | release build 3, base; bbef8e9 (release 1.1: 3aaee4a) |
@@ -165,8 +165,7 @@ unit: clock tree 5.53, averager 10.00, replay buffer 6.42, rotator 4.50,
 top level 3.50, phase estimator 2.64, noise mask 2.48, hold buffers
 1.05, turnaround 0.71, input, registers, reset and spares 0.87. The
 mended reader and mask draw about as before (replay buffer 6.56 and noise
-mask 2.52 mW in release 1.2, on another layout). Stepping B's power was
-not yet read when this was written.
+mask 2.52 mW in release 1.2, on another layout). Stepping B: 118.49 mW.
 
 ## Targets and results
 Figures are release 1.3's base (stepping A) from run "Release build 8,
@@ -208,11 +207,13 @@ mend, laid out again").
 
 ## Status
 
-Release 1.3 is not complete: the base gives SIGNOFF PASS with power over
-the window under 120 mW in one `make signoff` (run "Release build 8",
-resumed as Revisions says); stepping B's sign-off, its XOR against the
-base and its spare count were still running in that make when this was
-written. `signoff/pending` is empty. State:
+Release 1.3 is signed off: both revisions give SIGNOFF PASS with power
+over the window under 120 mW in one `make signoff` (run "Release build
+8", resumed as Revisions says; base 118.69 mW, stepping B 118.49 mW),
+the XOR of stepping B against the base is empty (17 layers, 19,620,226
+shapes), its changes use 1 and 12 spare gates, and `signoff/pending` is
+empty. The make itself exits 1 only because of the own formal check's
+jobserver time-out described below. State:
 
 * The two RTL faults are mended in both revisions (c05477a), each with a
   bench test that fails on release 1.2's RTL and passes on release 1.3's
@@ -234,7 +235,7 @@ the project's home, and `record` has nothing to compare against while it
 records):
 
     SIGNOFF PASS stockerau_avg: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
-        stepping B: sign-off still running when this landed (see Status)
+        SIGNOFF PASS stockerau_avg_b: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
 
 Slack by mode and corner on the base, setup and hold in ps (sign-off,
 register paths):
@@ -251,7 +252,7 @@ The trim gave the one path that the third pass's route had left at
 SLVT masters; the routing of the fourth pass had already moved it to
 +11.5 ps.
 
-Stepping B: the metal-only changes were made again on the new base with the same spare gates as in release 1.2 (1 and 12), and the whole layout was routed again (36 min 36 s, 0 violations). Its sign-off (`signoff run --record`, started 18:33) was still running when this landed; every check that had finished had passed: slack 36 of 36, clocks 16 of 16, frozen, equiv, rtl, lvs, electrical, corners, crossings, grid, design, exceptions, constrained, sdc and bench. The XOR and the spare count follow it in the same make.
+Stepping B (run "Release build 8, stepping B sign-off"): SIGNOFF PASS, 28 passed; setup +21.1 ps at SS, +238.4 at TT, +320.9 at FF; hold +30.1 ps at SS, +19.6 at TT, +10.4 at FF; worst clock pin 45.7 ps at TT; 118.49 mW over the window; `frozen` passed (no cell added, removed, resized or moved); spare gates 1 and 12; XOR empty.
 
 The own checks passed on the base's final layout in the same build:
 floorplan and scan 18 of 18, the scan shift simulation (10 chains, 1,063
@@ -302,9 +303,9 @@ Open, or noticed and left:
   swapped were those under +15 ps at SS (one path in release build 8).
 * Setup at SS is +21.1 ps on the base; the trim aims at +15 ps, with 5
   ps for stepping B's routing again. Hold at FF is +10.6 ps on the base
-  and not yet read on stepping B (Stepping B below).
+  and +10.4 ps on stepping B (setup +21.1 ps at SS).
 * Power over the window is 118.69 mW on the base, 1.31 mW under the
-  limit; stepping B's was not yet read.
+  limit; 118.49 mW on stepping B.
 * Several setup paths end at an accumulator SRAM's pins, timed with the
   typical-only fakeram view, and are estimates.
 * The IR shares' via stacks on VSS read 2.04 mV of their 2.1 mV at a
